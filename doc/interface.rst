@@ -1,0 +1,485 @@
+Jetty-BRC interface
+===================
+
+Jetty-BRC recombines the two digitized bands of one scope channel. Every core
+cycle it takes one beat of eight 8-bit samples from each band, corrects and
+aligns them, and sends one beat of eight 10-bit output samples to the
+acquisition memory writer. Each output sample is a FIR over both bands whose
+coefficients are chosen by the mixing phase of that sample. This page gives
+everything that is seen at the ports and in the registers, in enough detail to
+build a checking model from it.
+
+Conventions
+-----------
+
+``clk`` is the core clock (0.943 ns) and ``ring_clk`` the register ring clock
+(10 ns). The two are asynchronous. A core *cycle c* is the clk period that ends
+with the rising edge at which the inputs of cycle c are sampled. Outputs change
+just after a rising edge and hold for the whole next cycle.
+
+Samples are two's complement. Sample k of a beat (k = 0 to 7) is in bits
+[8k+7:8k] of a band bus and in bits [10k+9:10k] of ``sample_data``. Sample 0 is
+the earliest in time. Sample k of each band comes from sub-ADC k.
+
+``TAPS`` is the number of taps per band. It is 6 in this revision.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring domain reset, active low
+   * - ``band_a_valid``, ``band_a_data``
+     - in
+     - 1, 64
+     - clk
+     - band A beat (direct band)
+   * - ``band_b_valid``, ``band_b_data``
+     - in
+     - 1, 64
+     - clk
+     - band B beat (mixed band)
+   * - ``run``
+     - in
+     - 1
+     - clk
+     - acquisition running, a level
+   * - ``resync``
+     - in
+     - 1
+     - clk
+     - phase reload, one cycle per event
+   * - ``sample_valid``, ``sample_data``
+     - out
+     - 1, 80
+     - clk
+     - output beat
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring_clk
+     - flit from the previous ring node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring_clk
+     - flit to the next ring node
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - clk, ring_clk
+     - scan chains 0 to 10 on clk, chain 11 on ring_clk
+
+The links are valid-only. There is no back-pressure on any port.
+``sample_data`` is all zeros in every cycle in which ``sample_valid`` is 0, and
+``ring_out_data`` is all zeros in every cycle in which ``ring_out_valid`` is 0.
+
+Data path
+---------
+
+Input correction
+~~~~~~~~~~~~~~~~
+
+Each sample x of band A goes through offset and gain for its sub-ADC k, and
+band B alike with its own registers::
+
+    d = x - OFFSET[k]                       9-bit signed, -255 to 255
+    p = d * GAIN[k]                         GAIN is unsigned, 512 means 1.0
+    y = sat8((p + 256) >>> 9)               rounded half up, then saturated
+
+``sat8`` clips to -128 and 127, and ``>>>`` is an arithmetic shift. With the
+reset values (offset 0, gain 512) y equals x.
+
+Acceptance
+~~~~~~~~~~
+
+The core is *running* in cycle c when ``run`` was 1 in cycles c-2, c-1 and c,
+the core was out of reset in those cycles, and no configuration copy is in
+progress (see `Commit`_). A band beat is *accepted* when its valid is 1 in a
+cycle in which the core is running. So after ``run`` rises, beats are accepted
+from the third cycle on. This leaves time for the partition clock gates to
+open. Beats that are not accepted are dropped: the recombiner treats them as
+beats of eight zero samples marked invalid, and they take their place in the
+delay lines and in the FIR history like any other beat.
+
+Band delay
+~~~~~~~~~~
+
+Each band has a delay ``DELAY_A`` or ``DELAY_B`` of 0 to 63 beats. A band's
+corrected beats are delayed by its delay before they enter the FIRs, so that
+the band B contribution from input cycle c meets the band A contribution from
+input cycle c + DELAY_B - DELAY_A.
+
+FIR
+~~~
+
+Let a[i] and b[i] be the corrected and delayed sample streams, indexed by
+sample time (8 samples a beat), with dropped beats reading as zeros. Output
+sample n has phase index q(n) (see `Phase sequencer`_) and is::
+
+    s = sum over j = 0 .. TAPS-1 of  CA[q][j] * a[n-j] + CB[q][j] * b[n-j]
+    out = sat10((s + 32) >>> 6)
+
+CA and CB are 10-bit signed coefficients, s is at most 21 bits, and ``sat10``
+clips to -512 and 511. In fixed point, samples are Q0.7, coefficients Q1.8 and
+outputs Q0.9. The coefficient set is chosen per output sample position
+(0 to 7), so each position has its own table for each band, bank and phase.
+
+The history a[n-j] reaches back across beat boundaries into the previous beats
+of that band, as they left the delay line.
+
+Output timing
+~~~~~~~~~~~~~
+
+The output beat in cycle u is made from the band A beat of input cycle
+u - 15 - DELAY_A and the band B beat of input cycle u - 15 - DELAY_B. With both
+delays at 0 the latency from band input to sample output is 15 cycles.
+``sample_valid`` in cycle u is 1 when both of those beats were accepted.
+
+Phase sequencer
+---------------
+
+The phase belongs to band B's sample time. For each band B input cycle c the
+sequencer computes a 28-bit phase acc(c) of sample 0 of that beat::
+
+    acc(c) = INIT                  if resync was 1 in cycle c
+           = step(acc(c-1))        else if the core was running in cycle c
+           = acc(c-1)              otherwise
+
+    step(x):  s = x + 8 * INC                 29 bits
+              if s >= MODULUS: s = s - MODULUS
+              result = s mod 2^28
+
+``resync`` is sampled in every cycle out of reset, running or not. After a core
+reset acc is 0. The phase of sample k of the beat, and its phase index, are::
+
+    t = acc(c) + k * INC
+    if t >= MODULUS: t = t - MODULUS
+    q = bits [27:22] of (t mod 2^28)
+
+These formulas hold for every programmed value, including INIT at or above
+MODULUS, 8 * INC at or above MODULUS, and MODULUS of 0. MODULUS 0 gives a
+plain wrap at 2^28.
+
+The per-sample compare ``t >= MODULUS`` is the lane's *wrap bit*, and the
+compare ``s >= MODULUS`` of an advancing step is the sequencer's *wrap select*.
+The base revision uses neither outside the formulas above.
+
+Coefficient banks
+-----------------
+
+Each output position, band and bank has 64 coefficient words, one per phase
+index. A word holds TAPS coefficients, tap j in bits [10j+9:10j] and the
+unused high bits ignored. All output samples read from the *active bank*,
+which is 0 after a core reset and changes only on a bank swap (see
+`Bank swap`_).
+
+Register ring
+-------------
+
+A flit is ``ring_in_valid`` with ``ring_in_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - write (1) or read (0)
+   * - 46
+     - done
+   * - 45:44
+     - station
+   * - 43:32
+     - word address
+   * - 31:0
+     - data
+
+Every node passes every flit on one ring_clk cycle later, with the station
+decremented by one (modulo 4). A node executes a flit that it receives with
+done 0 and station 0: it sets done, and for a read it puts the read data in
+the data field. A refused flit (see `Refusals`_) is passed on with done still 0,
+so the controller sees it come back undone and sends it again. The station
+wraps to 3 after a refusal, so no later node on the ring executes it.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses 0x000 to 0x7FF are coefficient words. The address bits are
+{slice[1:0], position[0], band[0], bank[0], phase[5:0]}, where output position
+k = 2 x slice + position, band 0 is A and band 1 is B. A coefficient word is
+written as a write of its upper 32 bits to COEF_HIGH, then a write of its lower
+32 bits to the coefficient address. COEF_HIGH is not consumed, so several words
+with the same upper half need one COEF_HIGH write. Coefficient words are write
+only, and reads of them return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x800
+     - COEF_HIGH
+     - RW
+     - 31:0
+     - 0 (ring reset)
+     - upper half of the next coefficient word
+   * - 0x801
+     - INC
+     - RW, held
+     - 24:0
+     - none
+     - phase increment per sample
+   * - 0x802
+     - MODULUS
+     - RW, held
+     - 27:0
+     - none
+     - phase modulus
+   * - 0x803
+     - INIT
+     - RW, held
+     - 27:0
+     - none
+     - phase loaded by resync
+   * - 0x804
+     - DELAY
+     - RW, held
+     - 5:0, 13:8
+     - none
+     - DELAY_A in 5:0, DELAY_B in 13:8
+   * - 0x810 + k
+     - OFFSET_A[k]
+     - RW, held
+     - 7:0
+     - none
+     - signed offset of band A sub-ADC k
+   * - 0x818 + k
+     - OFFSET_B[k]
+     - RW, held
+     - 7:0
+     - none
+     - signed offset of band B sub-ADC k
+   * - 0x820 + k
+     - GAIN_A[k]
+     - RW, held
+     - 9:0
+     - none
+     - unsigned gain of band A sub-ADC k
+   * - 0x828 + k
+     - GAIN_B[k]
+     - RW, held
+     - 9:0
+     - none
+     - unsigned gain of band B sub-ADC k
+   * - 0x840
+     - COMMIT
+     - W
+     -
+     -
+     - any write requests a commit; reads return 0
+   * - 0x841
+     - BANK
+     - RW, held
+     - 0
+     - none
+     - target bank; a write requests a bank swap
+   * - 0x842
+     - STATUS
+     - R
+     - 5:0
+     -
+     - see below
+
+Unused bits read as 0. Writes to any other address are executed and ignored,
+and reads of them return 0.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - BUSY
+     - the core is running, draining or copying a configuration
+   * - 1
+     - COMMIT_PENDING
+     - a commit request is outstanding
+   * - 2
+     - SWAP_PENDING
+     - a bank swap request is outstanding
+   * - 3
+     - CORE_RESET
+     - the core domain is in reset
+   * - 4
+     - ACTIVE_BANK
+     - the active bank
+   * - 5
+     - SWAP_DONE
+     - reserved, reads 0
+
+Bits 0, 3 and 4 come from the core through synchronizers, so they lag the core
+by up to three ring_clk cycles.
+
+Held words and commit
+~~~~~~~~~~~~~~~~~~~~~
+
+INC, MODULUS, INIT, DELAY, the offsets and the gains are *held words*. They
+live on the ring side and take no effect until a commit copies all of them at
+once into the active configuration of the core. Held words have no reset value
+and are not changed by either reset, so software writes each of them before
+the first commit after power-up.
+
+A commit write raises a commit request. The core serves it only while it is
+idle (not running and drained, see `Clock gating`_): it copies every held word
+into the active configuration, then acknowledges. While the copy is in
+progress the core is not running, so no beat is accepted. Software keeps
+``run`` low from the commit write until COMMIT_PENDING reads 0.
+
+Bank swap
+~~~~~~~~~
+
+A write to BANK stores the target bank and raises a swap request. The core
+serves it at once, running or not, by making the target bank active, then
+acknowledges. Every lane of a beat reads one bank. Which beat is the first to
+use the new bank depends on the crossing and is not specified. Serving a swap
+request twice has the same effect as serving it once.
+
+Refusals
+~~~~~~~~
+
+A node refuses, and passes on undone, these flits and no others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Refused while
+   * - write to COMMIT
+     - CORE_RESET, BUSY, COMMIT_PENDING or SWAP_PENDING
+   * - write to BANK
+     - CORE_RESET, COMMIT_PENDING or SWAP_PENDING
+   * - write to a held word
+     - COMMIT_PENDING
+
+Reads, coefficient writes and COEF_HIGH writes are always executed. So a
+request never meets another request, and a held word never changes while a
+commit copies it.
+
+Requests meeting one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``resync`` and ``run`` in one cycle
+     - resync wins: acc takes INIT for that beat
+   * - ``resync`` while not running
+     - acc takes INIT and holds it
+   * - ring write to a coefficient word of the active bank
+     - output samples whose read overlaps the write get an unspecified
+       coefficient for that word; all other samples are exact
+   * - bank swap while a commit is outstanding
+     - refused, retried by the controller
+   * - commit while a swap is outstanding
+     - refused, retried by the controller
+   * - commit while running or draining
+     - refused, retried by the controller
+   * - ``run`` rises during a commit copy
+     - beats are dropped until the copy ends
+   * - two coefficient writes to one word
+     - the later write wins
+   * - held word write while a commit is outstanding
+     - refused, retried by the controller
+
+Resets
+------
+
+Both resets are taken in through synchronizers and act synchronously. At power
+up both are asserted together for at least four ring_clk cycles with both
+clocks running.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, band beats are not accepted, ``run`` and ``resync`` are
+ignored, ``sample_valid`` is 0 and ``sample_data`` is 0. Every core register
+returns to its reset value: acc 0, active bank 0, active configuration INC 0,
+MODULUS 0, INIT 0, DELAY_A and DELAY_B 0, offsets 0 and gains 512. Beats
+already in the pipeline are lost. The ring node keeps working: it executes
+reads, coefficient and COEF_HIGH writes and held word writes, refuses COMMIT
+and BANK writes, and shows CORE_RESET. A request that was raised before or
+during the core reset is served after it ends, since both requests copy held
+values. The core registers leave reset at the second rising clk edge at which
+``rst_n`` is high; ``run``, ``resync`` and the band inputs are sampled from the
+next edge on.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+While ``ring_rst_n`` is low, flits arriving on ``ring_in`` are dropped,
+``ring_out_valid`` is 0 and ``ring_out_data`` is 0, and no coefficient word is
+written. COEF_HIGH returns to 0. Held words, the target bank and outstanding
+requests are kept, so the core's active configuration, active bank and data
+path carry on untouched, and a commit or swap in progress completes. The node
+executes flits from the second rising ring_clk edge at which ``ring_rst_n`` is
+high.
+
+Both resets together clear the outstanding requests as well.
+
+Clock gating
+------------
+
+The front end, the four tap slices and part of the top run on gated clocks.
+The gates are open while the core is in reset, while ``run`` is high, for 96
+cycles after ``run`` falls (the *drain*, which empties the pipeline and both
+delay lines), while a configuration copy is in progress, and in scan shift.
+The core is *idle* when ``run`` is low and the drain is over. Once idle, every
+internal sample, history and delay line entry is zero or marked invalid, so
+closing and opening the gates changes nothing that the ports show.
+
+Scan
+----
+
+``scan_en`` high selects scan shift in every scan flop and opens every clock
+gate. Chains 2s and 2s+1 (s = 0 to 4) run through the front end (s = 0) and
+tap slices 0 to 3 (s = 1 to 4), chain 10 through the top's core registers and
+chain 11 through the top's ring registers. Chains may invert. In functional
+mode ``scan_en`` is 0 and ``scan_out`` is not specified.
