@@ -125,7 +125,7 @@ Acceptance
 
 The core is *running* in cycle c when ``run`` was 1 in cycles c-2, c-1 and c,
 the core was out of reset in those cycles, and no configuration copy is in
-progress (see `Commit`_). A band beat is *accepted* when its valid is 1 in a
+progress (see `Held words and commit`_). A band beat is *accepted* when its valid is 1 in a
 cycle in which the core is running. So after ``run`` rises, beats are accepted
 from the third cycle on. This leaves time for the partition clock gates to
 open. Beats that are not accepted are dropped: the recombiner treats them as

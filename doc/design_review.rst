@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding came with
+a concrete case that fails. The plan was fixed as shown, and the last column
+names the testbench runs (each chosen with the ``+test`` plusarg) or the flow
+runs and checks that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The front end's gate is closed while idle. A write of DELAY_B = 12
+       reaches its registers with no clock edge and is lost, while the ring
+       reads back 12.
+     - high
+     - A gate stays open while a configuration write to its partition is in
+       progress, and the write is acknowledged.
+     - ``idle_config``
+   * - DR-2
+     - The sequencer ran at input time while data are delayed. With both band
+       delays at 2, every beat met the phase of the beat two later (16 phase
+       rows off), and ``run`` falling stepped the phase.
+     - high
+     - The phase follows band B's time. ``run`` and ``resync`` pass through
+       band B's delay vector and a fixed delay before the sequencer.
+     - ``delays``, ``resync``
+   * - DR-3
+     - Gate enable registers clocked beside the gates, about 400 ps ahead of
+       the leaves, break the 100 ps skew, and the ``run`` and ``resync`` port
+       registers must lie within 30 ps of their mean.
+     - high
+     - Every register is on a balanced leaf. The enable is timed as a
+       clock-gating check against the early clock at the gate.
+     - sign-off's clock and port-register skew checks, the project's skew
+       script
+   * - DR-4
+     - Toggle crossings misfire when one domain is reset. A ring reset after
+       an odd number of swaps swaps the core to the bank being rewritten or
+       copies reset values, and ring writes during a core reset are lost
+       though acknowledged.
+     - high
+     - Four-phase request and acknowledge. Each side reloads its view of the
+       other's level after its own reset, and commit and swap writes are
+       refused while the core is in reset or a request is outstanding.
+     - ``reset_core``, ``reset_ring``
+   * - DR-5
+     - The gates open three cycles after ``run`` rises, so beats of the first
+       cycles are dropped while the sequencer advances.
+     - medium
+     - Beats are accepted from the third cycle after ``run`` rises, as the
+       interface states, and the sequencer uses the same running signal.
+     - ``run_edges``
+   * - DR-6
+     - Sample -127 with offset +3 gives -130, which wraps to +126 in 8 bits
+       and leaves as a full-scale positive sample.
+     - medium
+     - The difference is kept at 9 bits, the multiplier is 9 x 10, and
+       saturation follows it.
+     - ``saturation``
+   * - DR-7
+     - With MODULUS = 8, INC = 2 and acc = 0xFFFFFF8, the model gives 0 and a
+       29-bit sign test gives 8. An increment wider than 25 bits overflows
+       the constant 8 x INC - MODULUS.
+     - medium
+     - INC is 25 bits, and the second sum is 30 bits in the loop and in the
+       lane adders.
+     - ``programming``, the model's self-test
+   * - DR-8
+     - A bank bit carried down some five stages needs eight bank bits per
+       stage for a swap at a wrap inside a beat, about 40 flops against the
+       three that stepping B allows.
+     - medium
+     - Lane addresses are formed in the stage right after the accumulator,
+       each lane's bank bit from that beat's wrap bits.
+     - the stepping B ECO's frozen check and cell count, after netlist freeze
+   * - DR-9
+     - A slice core of 7,600 um2 sized at 54% from synthesized cells reaches
+       62 to 69% once scan, the clock tree and repair add 20 to 35%.
+     - medium
+     - Cores are sized as (macros + 1.3 x synthesized cell area) / 0.54 and
+       corrected at the first placement. TAPS is chosen on placed counts.
+     - the first placement's utilization record
+   * - DR-10
+     - A split of 25%, 50% and 25% of the period across a partition edge
+       left nothing for the 28 ps uncertainty and 5% OCV.
+     - low
+     - 20% in each partition, 50% on the top's wire and 10% for uncertainty
+       and OCV.
+     - the partitions' port budgets, flat timing
+   * - DR-11
+     - Output registers at 550 ps insertion appeared to miss the 510 ps
+       output budget by 130 ps.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, which must lie within 30 ps of their mean, and the band
+       inputs need hold delay.
+     - sign-off's port budget and clock checks
+
+Second reading
+--------------
+
+A second reading of the fixed plan worked four more cases through it. Each is
+now handled as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - How the design handles it
+     - Covered by
+   * - A band delay is raised while idle, and old beats left in the delay
+       line are replayed as valid.
+     - The drain keeps the gates open for 96 cycles after ``run`` falls, so
+       every entry of both 64-entry valid vectors is flushed.
+     - ``idle_config``
+   * - Held configuration words change while the core copies them.
+     - Held words have no reset and are kept through a ring reset, and writes
+       to them are refused while a commit is outstanding.
+     - ``reset_ring``, ``banks``
+   * - A request pending across a core reset is never served.
+     - The core's acknowledge resets to 0, and the core serves any
+       synchronized request that it has not acknowledged. A swap carries its
+       target bank, so serving it twice is harmless.
+     - ``reset_core``
+   * - Band B's delay is changed during a run.
+     - COMMIT is refused while the core is running, draining or copying, and
+       the core serves a commit only while idle. Beats are dropped during a
+       copy.
+     - ``banks``, ``delays``

@@ -1,0 +1,645 @@
+Jetty-BRC plan
+==============
+
+Jetty-BRC is the band recombiner of one scope channel, and the acquisition
+ASIC carries four of them. The scope's analog front end splits the channel
+into two bands and mixes the upper one down with a clock that is not locked to
+the ADCs, so the digitized pair is a periodically time-varying image of the
+input. We undo that with a bank of FIRs whose coefficients follow the mixing
+phase of every output sample.
+
+Every core cycle the block takes one beat of eight 8-bit samples from each
+band, corrects offset and gain per sub-ADC, aligns the bands by a programmed
+delay, and sends eight 10-bit samples to the acquisition memory writer
+(8.5 GSa/s). It is built in ASAP7 for 1.06 GHz and signed off at SS, 0.63 V,
+100 C. The ports, registers and behaviour are specified in *Jetty-BRC
+interface*, and the partition ports and register stages in *Partition
+interfaces*. This page covers how the block is built and why.
+
+Levels and instances
+--------------------
+
+The block is hardened in three levels, each with its own sign-off
+configuration and limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - top
+     - ``brc``
+     - 1
+     - 9,000 of its own
+     - none
+   * - front end
+     - ``brc_fe``
+     - ``u_fe``
+     - 20,000
+     - 2 x ``fakeregfile_64x64``
+   * - tap slice
+     - ``brc_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 24,000 each
+     - 4 x ``fakeregfile_128x64`` each
+
+That makes about 125,000 cells and 18 SRAMs as placed. The top holds the
+phase sequencer, the lane addresses, the register ring node, the
+configuration and status crossings, the root clock gates and the output
+register. Stepping B is a fourth configuration, ``brc_b``, built on the top's
+routed database with the top's limits.
+
+``TAPS``, the taps per band, sizes the design. It is 6 in this revision. The
+accepted range is 4 to 6, and the value is settled on the first placed cell
+counts, since the planned counts are counts as placed. ``TAPS`` sets the
+window width (8 x (TAPS + 1) bits per slice and band) and the multiplier
+count (4 x TAPS per slice), and nothing else. Throughput stays at eight
+samples per cycle whatever its value.
+
+Data path
+---------
+
+The fixed-point formats, the rounding and the saturation are given in
+*Jetty-BRC interface*, section "Data path", and the reference model follows
+them bit for bit. Here we follow a beat through the hardware.
+
+The front end registers both bands at its west edge and corrects each sample
+with its sub-ADC's offset and gain. The difference is kept at 9 bits and the
+multiplier is 9 x 10 bits, so that a full-scale sample minus an offset of the
+other sign cannot wrap before saturation. Each band is then delayed by 0 to 63
+beats in its own ``fakeregfile_64x64``, used as a circular buffer with both
+ports on the core clock. A delay of 0 takes a bypass register instead, so the
+SRAM never reads and writes one address in one cycle. The SRAM word holds only
+the 64 sample bits, so each beat's valid bit travels in a 64-entry register
+vector that is delayed exactly like the beat.
+
+After the delay the front end keeps the last TAPS - 1 samples of each band and
+forms one window per slice and band. A window holds TAPS + 1 samples, enough
+for the two adjacent outputs that a slice makes. At TAPS = 6 that is 56 bits
+per window, and the four slices take 448 bits between them, which is the
+widest bus of the block.
+
+Offsets, gains and delays are core-domain registers inside the front end.
+They are loaded from the top over a narrow configuration port (``cfg_*``, 17
+wires), one word per cycle, when a commit is copied. Sent in parallel, the 16
+offsets of 8 bits, 16 gains of 10 bits and two delays of 6 bits would take 300
+wires across the channel.
+
+Slice s makes output samples 2s and 2s + 1. Each of its four
+``fakeregfile_128x64`` serves one output position and one band, and holds TAPS
+coefficients of 10 bits per 64-bit word at address {bank, phase index}: two
+banks of 64 phases. Both SRAMs of an output position share a lane address, so
+a slice takes two 7-bit lane addresses per cycle. The read ports run on the
+core clock and the write ports on the ring clock, so coefficients are written
+straight from the ring without the core clock or its gates. The 256 read bits
+are registered beside the macros and feed 24 multipliers (two positions, two
+bands, TAPS taps), two adder trees of 12 products, rounding and saturation. The
+top registers the eight outputs at its east edge.
+
+Pipeline and latency
+--------------------
+
+Trigger alignment allows at most 17 cycles from band input to sample output
+with both band delays at 0. The implementation takes 15, one more than first
+planned, because the coefficient read now has a register of its own between
+the SRAM and the multipliers. The register stages are listed in *Partition
+interfaces*, section "Pipeline".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Cycles
+     - Work
+   * - front end
+     - 1 to 7
+     - 7
+     - input, offset, gain, rounding, delay line, delay output, windows
+   * - tap slice
+     - 8 to 14
+     - 7
+     - window input, coefficient register, multipliers, adder trees,
+       saturation
+   * - top
+     - 15
+     - 1
+     - output register
+   * - reserve
+     -
+     - 2
+     -
+
+The two reserve cycles are kept for closure. The first candidate for one of
+them is a register stage in the channel for the window bus, should placement
+show that the bus cannot cross in one cycle. A band delay d adds d cycles to
+that band's path from stage 5 on.
+
+Phase sequencer
+---------------
+
+The phase is a 28-bit accumulator. Each advancing cycle it adds eight times
+the 25-bit increment INC and subtracts the 28-bit MODULUS once the sum reaches
+it. A resync reloads INIT, and the accumulator holds while the core is not
+running. Every lane address derives from it, so its next value must be exact
+in every cycle, and the loop cannot be pipelined.
+
+Written as the model reads, the loop is an add, a compare and a subtract in
+series, which does not fit in 943 ps. We compute both
+outcomes at once instead::
+
+    s1 = acc + 8 * INC                     29 bits, the sum
+    s2 = acc + (8 * INC - MODULUS)         30 bits, two's complement
+    next = (s2 < 0) ? s1[27:0] : s2[27:0]
+
+The constant 8 x INC - MODULUS is a core-domain register, computed during the
+commit copy, so the loop is one adder and two muxes deep. The priority is
+resync (load INIT), then hold, then advance.
+
+The 30 bits follow from the ranges. The accumulator is below 2^28. INC has 25
+bits, so 8 x INC is below 2^28, and MODULUS is below 2^28. The sum s1 is then
+below 2^29, and s2 = acc + 8 x INC - MODULUS lies in (-2^28, 2^29). A
+two's-complement number needs 30 bits to hold that whole range, so the sign of
+s2 tells exactly whether the sum reached MODULUS. This holds for every
+programmed value, including INIT at or above MODULUS, 8 x INC at or above
+MODULUS, and MODULUS of 0, where s2 equals s1 and the phase wraps at 2^28.
+
+One bit fewer is not enough. With MODULUS = 8, INC = 2 and acc = 0xFFFFFF8,
+the sum is 0x10000008, and the model subtracts 8 and truncates to 0. In 29
+bits s2 = 0x10000000 reads as negative, so a 29-bit sign test would pick s1
+and give 8.
+
+The phase belongs to band B's sample time, because band B is the mixed band.
+``run`` and ``resync`` are therefore delayed exactly like band B. They are
+written into a 64-entry register vector at input time, read at DELAY_B, and
+pass a fixed number of registers before the accumulator. The accumulator then
+holds the phase of the beat whose lane addresses are registered in the next
+cycle. Any pair of band delays, and ``run`` falling with beats still in the
+delay line, keep phase and data in step.
+
+Lane addresses
+--------------
+
+Lane k (k = 0 to 7) needs the phase of sample k of the beat, acc + k x INC,
+with MODULUS subtracted once it is reached. It is formed by the same two-adder
+form and the same 30-bit width as the loop, since k x INC is below 2^28 too.
+The phase index is bits [27:22] of the result, and the bank bit is the active
+bank. The 7-bit address {bank, phase index} goes to the slices.
+
+All eight lane addresses, bank bits included, are registered in the stage
+right after the accumulator, and that register is the top's last stage before
+the slice pins. The reason is stepping B, which swaps banks at a phase wrap.
+A wrap can fall between any two samples of a beat, so each lane then needs its
+own bank bit, taken from that beat's per-sample wrap bits. Where the bank bit
+is joined in the same stage as the wrap bits, the change stays at one place.
+Had the bank bit been added later and carried as one signal down the pipeline,
+each of about five stages would have needed eight bank bits, some 40 new
+flops against the three that stepping B allows. The per-sample wrap bits and
+the loop's wrap select are named signals one register stage from the lane
+address register for the same reason.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Drives
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - data path, sequencer, SRAM read ports, delay line SRAMs
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - register ring node, coefficient SRAM write ports
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_en`` low) and
+``shift`` (``scan_en`` high, both clocks at 100 MHz). Only the synchronizers
+and the qualified words listed under `Clock-domain crossings`_ pass between
+the clocks.
+
+Resets
+------
+
+Each domain has an active-low reset, ``rst_n`` for the core and
+``ring_rst_n`` for the ring. Each is taken in through a reset synchronizer
+and used as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The clock gates are open during a core reset, so the
+reset reaches every gated register.
+
+A reset of one domain leaves the other domain's registers as they are. What
+each reset does on its own is specified in *Jetty-BRC interface*, section
+"Resets". The design points that make this work are that held configuration
+words have no reset at all, so a ring reset cannot change the configuration
+the core will copy, and that every request across the domains is a four-phase
+handshake whose two sides recover their view of each other after their own
+reset.
+
+Clock gating
+------------
+
+The thermal budget of the ASIC assumes that the recombiners sit idle between
+acquisitions most of the time, so the partition clocks are gated near the
+root. There are six root gates in the top, each an ASAP7 integrated clock gate
+behind the clock gate wrapper: one for each partition instance (five) and one
+for the top's gated logic. The sequencer, the ``run`` and ``resync`` input
+registers and the configuration handshake registers stay on the ungated clock.
+
+A gate is open while the core is in reset, while ``run`` is high, during the
+drain after ``run`` falls, while a configuration copy is in progress, and in
+shift (its test enable is ``scan_en``). Beats are accepted from the third
+cycle after ``run`` rises. ``run`` is sampled by its input register, sets the
+enable register on the next edge, and the gate passes the edge after that,
+which is the first edge at which the front end can capture a beat. The
+sequencer advances on the same running signal, so no beat is counted that the
+data path has dropped.
+
+Each enable register is placed beside its gate but clocked from a balanced
+leaf like every other register. An enable register on an early branch next to
+the gate would sit some 400 ps ahead of the leaves and break the skew limit.
+The enable is timed as a clock-gating check against the early clock at the
+gate. It leaves its leaf at about 550 ps and must reach a gate whose clock
+arrives at about 150 ps, so it has about 540 ps, and about 350 ps of slack is
+left once clock to output, the gate's setup and the uncertainty are counted
+(an estimate at SS).
+
+The drain is 96 cycles. A beat accepted in the last running cycle passes 4
+stages into the delay line, waits up to 63 cycles there and takes 11 more
+stages to the output, 78 cycles in all (the 15-stage pipeline plus the longest
+delay). The remaining 18 cycles cover the two reserve stages and the enable
+register with room to spare. The drain also flushes the delay lines. During
+it more than 64 invalid beats are written into each band, so every entry of
+both 64-entry valid vectors reads invalid afterwards. A band delay raised
+while idle then reads only invalid entries, and no old beat is replayed as
+valid. Once the drain is over the core is idle, and closing and opening the
+gates changes nothing that the ports show.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - ring
+     - core
+     - held words (INC, MODULUS, INIT, DELAY, offsets, gains) and the target
+       bank
+     - qualified, stable while a request is outstanding and copied by the
+       core after the synchronized request
+   * - ring
+     - core
+     - commit and bank swap requests
+     - synchronizer, four-phase request and acknowledge
+   * - core
+     - ring
+     - commit and swap acknowledges
+     - synchronizer
+   * - core
+     - ring
+     - BUSY, CORE_RESET and ACTIVE_BANK status levels
+     - synchronizer, one per bit
+   * - ring
+     - core
+     - coefficient words
+     - two-clock SRAM, written on ``ring_clk`` and read on ``clk``
+   * - pins
+     - core, ring
+     - ``rst_n``, ``ring_rst_n``
+     - reset synchronizer in each domain
+
+Held words are stable whenever the core copies them, because the ring refuses
+writes to them while a commit is outstanding. The core serves a commit only
+while it is idle, and the ring refuses COMMIT while the core is busy, so the
+configuration never changes under a running data path. If ``run`` rises during
+a copy, beats are dropped until the copy ends. A swap request carries its
+target bank in the held BANK word, so serving it twice is harmless. After
+a core reset the core's acknowledge is 0, and the core serves any synchronized
+request that it has not acknowledged, so no request is lost across a reset.
+Coefficient words cross through the SRAMs themselves. Software writes the bank
+that is not active and then swaps, and a write to the active bank gives the
+unspecified result that the interface page states.
+
+Scan
+----
+
+Every level has its scan ports in the RTL with outputs tied low. The flow
+swaps in scan flops after the floorplan and stitches the chains by location
+after a first global placement. There are twelve chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+   * - 0, 1
+     - ``clk``
+     - front end
+   * - 2 to 9
+     - ``clk``
+     - tap slice s on chains 2s + 2 and 2s + 3
+   * - 10
+     - ``clk``
+     - top core registers
+   * - 11
+     - ``ring_clk``
+     - top ring registers
+
+In shift, ``scan_en`` opens every root gate and both clocks run at 100 MHz.
+``scan_en`` is a high-fanout net and gets its own buffer tree.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized from the planned cell counts. We take about 0.124 um2
+per synthesized cell (an estimate for a netlist rich in multipliers, adders
+and flops), add 30% for scan, the clock tree, hold buffers and repair, add the
+macros, and divide by the 54% utilization target. The macros are
+8.36 x 33.6 um (``fakeregfile_128x64``) and 8.36 x 28 um
+(``fakeregfile_64x64``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells x 1.3 (um2)
+     - Macros (um2)
+     - Needed at 54% (um2)
+     - Planned (um)
+   * - each tap slice
+     - 3,869
+     - 1,124
+     - 9,245
+     - 165 x 56
+   * - front end
+     - 3,224
+     - 468
+     - 6,837
+     - 210 x 34
+   * - top logic
+     - 1,451
+     -
+     - 2,687
+     - 120 x 34
+
+Each slice is laid out as 165 x 56 um, the shape that makes the whole block
+about 2:1. The slices set the width, two of them side by side with a 12 um
+channel (342 um). The height is two slice rows, the middle row and two 10 um
+channels (166 um). The outline is therefore about 342 x 166 um, 2.06:1. The
+middle row is the front end and the top logic. The front end is made a little
+larger than it needs (7,140 um2) so that it reaches about 30 um under slices 1
+and 3. The top logic takes the rest of the row, well above its own need, and
+the spare area holds the repeaters of the buses that cross it and the room
+kept for stepping B. The regions (48,180 um2) and the channels (8,592 um2) add
+up to the outline.
+
+.. code-block:: text
+
+     166 +----------------------------------+---+----------------------------------+
+         | u_slice0 (R0)                    |   | u_slice1 (R0)                    |
+         | SRAMs along the north edge       |   | SRAMs along the north edge       |
+         | pins on the south edge           |   | pins on the south edge           |
+     110 +----------------------------------+---+----------------------------------+
+         |                        horizontal channel, 10 um                        |
+     100 +--------------------------------------------+---+------------------------+
+       W | u_fe 210 x 34                              |   | top logic 120 x 34     |  E
+      66 +--------------------------------------------+---+------------------------+
+         |                        horizontal channel, 10 um                        |
+      56 +----------------------------------+---+----------------------------------+
+         | u_slice2 (MX)                    |   | u_slice3 (MX)                    |
+         | pins on the north edge           |   | pins on the north edge           |
+         | SRAMs along the south edge       |   | SRAMs along the south edge       |
+       0 +----------------------------------+---+----------------------------------+
+         0                                  165 177                                342  x (um)
+                                              ^
+                                ring, control, clock and scan pins
+
+Partitions and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end is the middle row so that every slice takes its window straight
+across one channel. It drives the windows of slices 0 and 2 from its west end
+and those of slices 1 and 3 from its east end, which lies under the west end
+of slices 1 and 3. It takes the band inputs on its west edge, and the
+configuration port, clock, reset and scan from the top logic on its east
+edge.
+
+Every slice is one abstract, placed R0 in the north row and mirrored (MX) in
+the south row. All its pins are on the edge that faces the middle row, with
+the window pins at its west end, then the lane addresses and the ring write
+bus, and the outputs at its east end. Its four SRAMs lie along the far edge
+with their pin edges toward the logic, so the 256-bit coefficient read runs
+beside the macros into the multipliers.
+
+The top logic holds the sequencer, the lane address registers, the ring node,
+the configuration, the root clock gates and the output registers beside the
+east edge. Horizontal channels are 10 um and vertical ones 12 um, which is
+the limit. The channel between slices 2 and 3 carries the south pins up to
+the channel below the middle row, and from there they run east to the top
+logic.
+
+Each partition's core is set from its first synthesis as (macros + 1.3 x
+synthesized cell area) / 0.54 and corrected again from its first placement.
+The target is 54% utilization as placed, counting cells, taps and macros over
+the core.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``band_a_valid``, ``band_a_data``, ``band_b_valid``, ``band_b_data``
+     - 130
+   * - east
+     - ``sample_valid``, ``sample_data``
+     - 81
+   * - south
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``run``,
+       ``resync``, ``ring_in_*``, ``ring_out_*``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 129
+   * - north
+     - none
+     - 0
+
+A slice has 231 pins on its inner edge, 112 of them for its two windows. The
+front end has 604, of which 448 are window pins on its north and south edges
+and 130 are band inputs on its west edge.
+
+Power grid
+----------
+
+The partitions route M1 to M6. Their grid is on M1, M2, M5 and M6, with the
+power pins on M6. The top routes signals up to M7 and carries power on M7
+stubs, M8 and M9. The chip feeds each rail through 16 um bump pads, 50 um
+apart, on M9.
+
+The static IR drop limit of 3% per rail covers the whole path from a bump to
+a cell, and the drops of the levels add, so the limit is shared out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Share
+     - At 0.63 V
+   * - bumps to partition power pins and to the top's cells
+     - 2.2%
+     - 13.9 mV
+   * - inside each partition
+     - 0.8%
+     - 5.0 mV
+   * - whole rail
+     - 3.0%
+     - 18.9 mV
+
+Each SRAM is counted at 2.5 mW while reading (about 4.0 mA at 0.63 V) and
+0.2 mW while idle. A slice's four macros read every running cycle, so they
+draw about 10 mW together. The SRAM Liberty is typical only, so every power or
+IR figure that rests on it is an estimate.
+
+Timing budgets
+--------------
+
+Partition edges
+~~~~~~~~~~~~~~~
+
+A path between two partitions starts at a register in one, crosses the top's
+wire and ends at a register in the other. Every partition port has its
+register within 20% of the period, and the shares are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Of 943 ps
+     - Covers
+   * - 20%
+     - 188.6 ps
+     - clock to output and logic to the port, in the launching partition
+   * - 50%
+     - 471.5 ps
+     - top's wire and repeaters between the partitions
+   * - 20%
+     - 188.6 ps
+     - logic from the port to the register and its setup, in the capturing
+       partition
+   * - 10%
+     - 94.3 ps
+     - setup uncertainty and OCV
+
+The 10% holds the 28 ps setup uncertainty and the 5% OCV derate on the
+849 ps of data path (about 42 ps), and leaves about 24 ps for the derate on
+the clock branches the two registers do not share. The partitions' port
+budgets are set from these shares and kept in their own configurations, and
+flat timing across the hierarchy checks the whole path.
+
+Top ports
+~~~~~~~~~
+
+The top port budgets count from the mean clock arrival at the port registers,
+so insertion delay does not enter them. An output register at 550 ps of
+insertion does not miss the 510 ps output budget for that reason. Instead the
+port registers of each interface must lie within 30 ps of their mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left inside, after 28 ps uncertainty
+   * - band inputs
+     - 330 ps
+     - 585 ps
+   * - ``run``, ``resync``
+     - 470 ps
+     - 445 ps
+   * - ``sample_valid``, ``sample_data``
+     - 510 ps
+     - 405 ps
+   * - ring, and every port in shift
+     - 4 ns
+     - 5.97 ns
+
+The minimum input delay is 0, so the inputs need hold delay on their way to
+the port registers, the 130 band input bits above all. Drivers are
+``BUFx4_ASAP7_75t_L`` and loads 10 fF.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 595 ps and skew at most 100 ps over the registers
+of all levels at SS. We plan 250 ps from the root to a partition's clock pin
+and 300 ps inside a partition, 550 ps in all, with the top's own registers
+balanced to the same arrival. The SRAM clock pins hang on the register tree,
+not on a separate macro tree.
+
+Cells and power
+---------------
+
+SLVT cells may be at most 28% of the cells, counted at every level, and LVT
+is not restricted. Idle standard-cell power, with ``run`` low and the drain
+over, must be at most 15% of full load at SS. With the six root gates closed,
+what remains is the tree above the gates, the ungated sequencer, input and
+handshake registers, the ring node on its 10 ns clock, and leakage. The
+activity for full load comes from the testbench's sustained workload.
+
+Stepping B
+----------
+
+After netlist freeze we take one functional ECO for stepping B, and both
+revisions are delivered. Stepping B defers a bank swap to the next phase wrap
+instead of making it at the ring write that requests it, and sets SWAP_DONE
+(STATUS bit 5, reserved in the base) when the swap takes effect.
+
+The change is confined to the top. A served swap request sets swap pending
+instead of switching the bank at once. At the next wrap, each lane of that
+beat takes the new bank if the wrap falls at or before its sample, which is
+read off the beat's per-sample wrap bits. A wrap that lands on sample 0 shows
+only in the loop's wrap select, which is registered beside the accumulator to
+meet the lane stage. The three new flops are swap pending, swap done and that
+delayed wrap select. The logic is a prefix OR over eight wrap bits, eight
+bank-bit muxes and the set and clear terms of the two flags, about 40 to 80
+gates. It fits because the base already forms every lane address, bank bit
+included, in the stage right after the accumulator, from the wrap bits of the
+same beat, and keeps a spare status bit and a reserved register bit for the
+flag.
+
+Partitions, the clock tree and the rest of the top placement are frozen. The
+top placement leaves room beside the sequencer and the lane address
+registers, so the ECO adds or moves at most 200 top cells, and its flops join
+existing clock leaves and scan chain 10. The frozen RTL and scripts stay as
+they are. The RTL change is a patch applied to a copy, the ECO is a script on
+the top's routed database, and its netlist is proved equivalent to the
+patched RTL. It has its own sign-off configuration with the top's limits and
+its frozen items.
+
+Hazards
+-------
+
+The SRAM pins are all on the left edge, on M4, and need about 50 ps of hold
+at every corner. Their Liberty is typical only, so they carry a 10% derate
+and every timing figure that rests on them is an estimate.
+
+The window bus must cross a channel in one cycle. If placement shows that it
+cannot, a register stage goes into the channel from the reserve, which takes
+the latency to 16 cycles.
