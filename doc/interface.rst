@@ -369,7 +369,9 @@ A commit write raises a commit request. The core serves it only while it is
 idle (not running and drained, see `Clock gating`_): it copies every held word
 into the active configuration, then acknowledges. While the copy is in
 progress the core is not running, so no beat is accepted. Software keeps
-``run`` low from the commit write until COMMIT_PENDING reads 0.
+``run`` low from the commit write until COMMIT_PENDING reads 0. A resync
+presented during the copy, or less than DELAY_B cycles before it starts, is
+dropped, because the new DELAY_B would otherwise replay or skip it.
 
 Bank swap
 ~~~~~~~~~
@@ -432,14 +434,16 @@ Requests meeting one resource
 Resets
 ------
 
-Both resets are taken in through synchronizers and act synchronously. At power
-up both are asserted together for at least four ring_clk cycles with both
-clocks running.
+Both resets are taken in through two-stage synchronizers and act
+synchronously, so each takes effect at the second rising edge of its clock at
+which the pin is low, and registered outputs show it one edge later. A reset
+pulse must cover at least four edges of its clock. At power up both are
+asserted together for at least four ring_clk cycles with both clocks running.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, band beats are not accepted, ``run`` and ``resync`` are
+While the core is in reset, band beats are not accepted, ``run`` and ``resync`` are
 ignored, ``sample_valid`` is 0 and ``sample_data`` is 0. Every core register
 returns to its reset value: acc 0, active bank 0, active configuration INC 0,
 MODULUS 0, INIT 0, DELAY_A and DELAY_B 0, offsets 0 and gains 512. Beats
@@ -454,13 +458,13 @@ next edge on.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``ring_rst_n`` is low, flits arriving on ``ring_in`` are dropped,
+While the ring node is in reset, flits arriving on ``ring_in`` are dropped,
 ``ring_out_valid`` is 0 and ``ring_out_data`` is 0, and no coefficient word is
 written. COEF_HIGH returns to 0. Held words, the target bank and outstanding
 requests are kept, so the core's active configuration, active bank and data
 path carry on untouched, and a commit or swap in progress completes. The node
-executes flits from the second rising ring_clk edge at which ``ring_rst_n`` is
-high.
+leaves reset at the second rising ring_clk edge at which ``ring_rst_n`` is
+high, and flits are sampled from the next edge on.
 
 Both resets together clear the outstanding requests as well.
 

@@ -1,0 +1,62 @@
+// Four-phase request and acknowledge from the ring to the core.
+// The ring raises a request level that it keeps until it sees the acknowledge,
+// and the core raises the acknowledge once it has served the request and drops
+// it when the request falls. A reset of one side alone neither creates nor loses
+// a request: the ring clears its request only while both domains are in reset,
+// and the core, whose acknowledge returns to 0, serves a pending request again.
+module brc_handshake (
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  input  logic core_rst_n_ring,
+  input  logic request_set,
+  output logic outstanding,
+
+  input  logic clk,
+  input  logic rst_n,
+  input  logic served,
+  output logic pending
+);
+
+  logic request_q;
+  logic request_core;
+  logic acknowledge_q;
+  logic acknowledge_ring;
+
+  // ring side request
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n && !core_rst_n_ring) begin
+      request_q <= 1'b0;
+    end else if (acknowledge_ring) begin
+      request_q <= 1'b0;
+    end else if (request_set) begin
+      request_q <= 1'b1;
+    end
+  end
+
+  brc_sync u_request_sync (
+    .clk (clk),
+    .d   (request_q),
+    .q   (request_core)
+  );
+
+  // core side acknowledge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_q <= 1'b0;
+    end else if (!request_core) begin
+      acknowledge_q <= 1'b0;
+    end else if (served) begin
+      acknowledge_q <= 1'b1;
+    end
+  end
+
+  brc_sync u_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (acknowledge_q),
+    .q   (acknowledge_ring)
+  );
+
+  assign pending = request_core & ~acknowledge_q;
+  assign outstanding = request_q | acknowledge_ring;
+
+endmodule
