@@ -1,0 +1,49 @@
+# brc_fe, functional mode (ps, fF)
+
+# clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable
+# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees
+# the shift paths. It switches only in shift, so it gets the whole core period.
+if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
+  set_input_delay -clock clk 0 [get_ports scan_en]
+} else {
+  # functional mode holds scan_en low
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The band delay SRAMs have a typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Every port has a register within 20% of the period on this side, so the
+# other 80% (754 ps) stands outside.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# band inputs from the top ports
+set band_inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data*}]
+set_input_delay {*}$core -max 754 $band_inputs
+set_input_delay {*}$core -min 0 $band_inputs
+
+# control and configuration from the top logic
+set control_inputs [get_ports {rst_n accept cfg_valid cfg_addr* cfg_data* scan_in*}]
+set_input_delay {*}$core -max 754 $control_inputs
+set_input_delay {*}$core -min 0 $control_inputs
+
+# windows to the tap slices
+set window_outputs [get_ports {win_valid win_a* win_b* scan_out*}]
+set_output_delay {*}$core -max 754 $window_outputs
+set_output_delay {*}$core -min 0 $window_outputs

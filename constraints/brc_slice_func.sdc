@@ -1,0 +1,49 @@
+# brc_slice, functional mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable
+# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees
+# the shift paths. It switches only in shift, so it gets the whole core period.
+if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
+  set_input_delay -clock clk 0 [get_ports scan_en]
+} else {
+  # functional mode holds scan_en low
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The coefficient SRAMs have a typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Every port has a register within 20% of the period on this side, so the
+# other 80% (754 ps core, 8 ns ring) stands outside.
+source /opt/signoff/sdc.tcl
+
+# core clock ports: windows, lane addresses, outputs, reset and scan
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {rst_n win_valid win_a* win_b* lane_addr0* lane_addr1* scan_in*}]
+set core_outputs [get_ports {out_valid out_data* scan_out*}]
+set_input_delay {*}$core -max 754 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 754 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# ring clock ports: coefficient write bus
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {coef_wen* coef_waddr* coef_wdata*}]
+set_input_delay {*}$ring -max 8000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs

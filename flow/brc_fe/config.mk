@@ -1,0 +1,63 @@
+# Front end, placed once
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = brc_fe
+export DESIGN_NICKNAME = brc_fe
+export PLATFORM = asap7
+
+# netlist and constraints
+# Synthesis runs outside the stock flow; flow.mk hands its netlist over.
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_ROOT)/constraints/brc_fe_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# cells and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# floorplan
+# The growth is that of the first placement with setup repair: cells and
+# taps as placed over the synthesized cell area (1449.3 / 1195.5 um2).
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_GROWTH = 1.21
+# The delay SRAMs (28 um upright) stand as one pair near the band inputs,
+# east of the windows of slices 0 and 2.
+export FLOORPLAN_ASPECT = 3.0
+export MACRO_PAIR_CENTRES = 0.3
+export FLOORPLAN_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan
+export SCAN_CLOCK_PORT = clk
+export SCAN_CHAINS = 2
+export SCAN_SPLIT = y
+export SCAN_FAR_SIDE = left
+export SCAN_COLUMN = 4
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+# placement
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/brc_fe/pins.tcl
+export PLACE_DENSITY = 0.62
+# Hold is repaired with 15 ps in hand, since flat timing across the levels
+# reads hold inside a block some 5 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl

@@ -1,0 +1,101 @@
+# Synthesis of every level and the layout stages of the partitions
+# Each stage keeps a stamp with the hash of its inputs' content and settings,
+# and runs again only when that changes, so touching a file redoes nothing.
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/..)
+include $(ROOT)/tools/tools.mk
+
+BUILD := $(ROOT)/build/flow
+STAMP := python3 $(FLOW_DIR)/stamp.py
+RTL_DIR ?= $(ROOT)/rtl
+RTL = $(RTL_DIR)/brc_pkg.sv $(filter-out %/brc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis, every level
+# The top takes the partitions as black boxes; they are hardened on their own.
+WORK = $(BUILD)/$(1)
+SYNTH_DIR = $(BUILD)/$(1)/synth
+SYNTH_BOXES_brc = brc_fe brc_slice
+synth-%: FORCE
+	@mkdir -p $(call SYNTH_DIR,$*)
+	@$(STAMP) $(call WORK,$*)/synth.stamp \
+	  --inputs $(RTL) $(SYNTH_SCRIPT) $(ROOT)/constraints/$*_func.sdc \
+	  --outputs $(call SYNTH_DIR,$*)/netlist.v \
+	  --settings "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_BOXES_$*)" \
+	  '$(call synthesize,$*,$(RTL),$(ROOT)/constraints/$*_func.sdc,$(call SYNTH_DIR,$*),$(SYNTH_BOXES_$*))'
+	@$(call synthesis_summary,$(call SYNTH_DIR,$*))
+
+# equivalence of the synthesized netlist, and of the placed one with its scan chains
+CLOCKS_brc = clk ring_clk
+CLOCKS_brc_slice = clk ring_clk
+CLOCKS_brc_fe = clk
+equiv-synth-%: synth-% FORCE
+	$(call equivalence,$*,$(RTL),$(call SYNTH_DIR,$*)/netlist.v,$(CLOCKS_$*),$(BUILD)/$*/equiv_synth,--stages $(call SYNTH_DIR,$*)/stages)
+	@tail -n 1 $(BUILD)/$*/equiv_synth.log
+equiv-place-%: report-% FORCE
+	$(call equivalence,$*,$(RTL),$(call RESULTS,$*)/3_place.v,$(CLOCKS_$*),$(BUILD)/$*/equiv_place,--scan)
+	@tail -n 1 $(BUILD)/$*/equiv_place.log
+
+# layout of a partition, by stage of the stock flow
+# The flow's own make redoes a stage whenever asked (do-*); the stamps decide.
+# Flops without a scan twin and latches are barred here as in synthesis, on
+# the command line because the platform sets DONT_USE_CELLS itself.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call WORK,$(1)) \
+  SYNTH_NETLIST_FILES=$(call SYNTH_DIR,$(1))/netlist.v \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_ARGS)
+
+FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
+PLACE_HOOKS = $(PNR_SETTINGS) $(FLOW_DIR)/pin_rows.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/$(1)/pins.tcl
+CTS_HOOKS = $(FLOW_DIR)/post_cts.tcl
+
+floorplan-%: synth-% FORCE
+	@$(STAMP) $(call WORK,$*)/floorplan.stamp \
+	  --inputs $(call SYNTH_DIR,$*)/netlist.v $(ROOT)/constraints/$*_func.sdc $(FLOW_DIR)/$*/config.mk $(call FLOORPLAN_HOOKS,$*) \
+	  --outputs $(call RESULTS,$*)/2_floorplan.odb \
+	  --settings "$(FLOW_DONT_USE)" \
+	  'mkdir -p $(call RESULTS,$*) && \
+	   cp $(call SYNTH_DIR,$*)/netlist.v $(call RESULTS,$*)/1_2_yosys.v && \
+	   cp $(ROOT)/constraints/$*_func.sdc $(call RESULTS,$*)/1_2_yosys.sdc && \
+	   $(call FLOW_MAKE,$*) do-1_synth do-floorplan'
+
+place-%: floorplan-% FORCE
+	@$(STAMP) $(call WORK,$*)/place.stamp \
+	  --inputs $(call RESULTS,$*)/2_floorplan.odb $(call RESULTS,$*)/2_floorplan.sdc $(FLOW_DIR)/$*/config.mk $(call PLACE_HOOKS,$*) \
+	  --outputs $(call RESULTS,$*)/3_place.odb \
+	  --settings "$(FLOW_DONT_USE)" \
+	  '$(call FLOW_MAKE,$*) do-place'
+
+cts-%: place-% FORCE
+	@$(STAMP) $(call WORK,$*)/cts.stamp \
+	  --inputs $(call RESULTS,$*)/3_place.odb $(call RESULTS,$*)/3_place.sdc $(FLOW_DIR)/$*/config.mk $(call CTS_HOOKS,$*) \
+	  --outputs $(call RESULTS,$*)/4_cts.odb \
+	  --settings "$(FLOW_DONT_USE)" \
+	  '$(call FLOW_MAKE,$*) do-cts'
+
+route-%: cts-% FORCE
+	@$(STAMP) $(call WORK,$*)/route.stamp \
+	  --inputs $(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc $(FLOW_DIR)/$*/config.mk \
+	  --outputs $(call RESULTS,$*)/5_route.odb \
+	  --settings "$(FLOW_DONT_USE)" \
+	  '$(call FLOW_MAKE,$*) do-route'
+
+# floorplan and scan check of a placed partition
+check-%: FORCE
+	python3 $(FLOW_DIR)/check_floorplan.py $(FLOW_DIR)/$*/config.mk $(call RESULTS,$*)/3_place.def
+
+# figures of a placed partition, and its DEF
+report-%: place-% FORCE
+	$(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_place_figures
+	@cat $(call WORK,$*)/reports/asap7/$*/base/3_place_figures.rpt
+
+# picture of a placed partition, drawn by the open tools from its DEF
+picture-%: FORCE
+	mkdir -p $(ROOT)/doc/figures
+	env PICTURE_DEF=$(call RESULTS,$*)/3_place.def PICTURE_PNG=$(ROOT)/doc/figures/$*_placed.png \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/save_image.tcl
