@@ -473,8 +473,8 @@ Clock gating
 
 The front end, the four tap slices and part of the top run on gated clocks.
 The gates are open while the core is in reset, while ``run`` is high, for 96
-cycles after ``run`` falls (the *drain*, which empties the pipeline and both
-delay lines), while a configuration copy is in progress, and in scan shift.
+cycles after ``run`` falls or a core reset ends (the *drain*, which empties
+the pipeline and both delay lines), while a configuration copy is in progress, and in scan shift.
 The core is *idle* when ``run`` is low and the drain is over. Once idle, every
 internal sample, history and delay line entry is zero or marked invalid, so
 closing and opening the gates changes nothing that the ports show.

@@ -38,6 +38,7 @@ module brc_fe
 
   logic                    input_a_valid;
   logic [63:0]             input_a_data;
+  logic                    reset_n;
   logic                    input_b_valid;
   logic [63:0]             input_b_data;
   logic                    corrected_a_valid;
@@ -53,9 +54,16 @@ module brc_fe
   logic [HISTORY_BITS+63:0] stream_a;
   logic [HISTORY_BITS+63:0] stream_b;
 
+  // local reset
+  // The reset input is registered once at the pin, because it fans out to
+  // some 330 registers and a partition input may take a fifth of the period.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // configuration port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       config_valid <= 1'b0;
     end else begin
       config_valid <= cfg_valid;
@@ -69,7 +77,7 @@ module brc_fe
 
   // configuration registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int k = 0; k < 8; k++) begin
         offset_a[k] <= 8'd0;
         offset_b[k] <= 8'd0;
@@ -104,7 +112,7 @@ module brc_fe
 
   // stage 1: input registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       input_a_valid <= 1'b0;
       input_b_valid <= 1'b0;
     end else begin
@@ -121,7 +129,7 @@ module brc_fe
   // stages 2 to 4: correction
   brc_fe_correct u_correct_a (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_data   (input_a_data),
     .in_valid  (input_a_valid),
     .accept    (accept),
@@ -133,7 +141,7 @@ module brc_fe
 
   brc_fe_correct u_correct_b (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_data   (input_b_data),
     .in_valid  (input_b_valid),
     .accept    (accept),
@@ -146,7 +154,7 @@ module brc_fe
   // stages 5 and 6: band delay
   brc_fe_delay u_delay_a (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .delay     (delay_a),
     .in_data   (corrected_a_data),
     .in_valid  (corrected_a_valid),
@@ -157,7 +165,7 @@ module brc_fe
 
   brc_fe_delay u_delay_b (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .delay     (delay_b),
     .in_data   (corrected_b_data),
     .in_valid  (corrected_b_valid),
@@ -172,7 +180,7 @@ module brc_fe
   assign stream_b = {delayed_b_data, history_b};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       win_valid <= 1'b0;
     end else begin
       win_valid <= delayed_a_valid & delayed_b_valid;

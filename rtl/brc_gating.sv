@@ -1,6 +1,7 @@
 // Drain counter, gate enable registers and the six root clock gates.
 // The gates are open in reset, while run is high, for DRAIN_CYCLES after run
-// falls and during a configuration copy. Each gate has its own enable register
+// falls or a core reset ends, and during a configuration copy. The drain after
+// a reset lets every partition take its registered reset before the gates close. Each gate has its own enable register
 // on the ungated clock, so that the enable is timed against the gate's clock.
 module brc_gating
   import brc_pkg::*;
@@ -26,7 +27,7 @@ module brc_gating
   // drain counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_count <= '0;
+      drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
     end else if (run_q) begin
       drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
     end else if (draining) begin
