@@ -22,8 +22,8 @@ FORCE:
 # partition views
 # Each corner's Liberty is written in a session of its own, so that no view
 # takes another corner's clock-to-output. scan_en is left free, so that the
-# views keep the scan arcs for the shift mode too. The stage that they are
-# taken from follows the partitions' progress.
+# views keep its setup and hold checks for the shift mode. The stage that
+# they are taken from follows the partitions' progress.
 PARTITIONS := brc_fe brc_slice
 PARTITION_STAGE ?= place
 partition_db_place := 3_place
@@ -40,6 +40,7 @@ corner_libs = $(foreach vt,$(SYNTH_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(SYNTH_MACRO_LIBS)
 VIEW_LIBS_slow = $(call corner_libs,SS)
+VIEW_LIBS_typ = $(call corner_libs,TT)
 VIEW_LIBS_fast = $(call corner_libs,FF)
 
 view_session = env ABSTRACT_NAME=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(TOP_VIEWS) SCAN_EN_FREE=1 \
@@ -52,9 +53,9 @@ views-%: $(PARTITION_STAGE)-% FORCE
 	@mkdir -p $(TOP_VIEWS)
 	@$(TOP_STAMP) $(TOP_VIEWS)/$*.stamp \
 	  --inputs $(call PARTITION_DB,$*) $(TOP_ROOT)/constraints/$*_func.sdc $(TOP_FLOW_DIR)/abstract.tcl \
-	  --outputs $(TOP_VIEWS)/$*.lef $(TOP_VIEWS)/$*_slow.lib $(TOP_VIEWS)/$*_fast.lib \
-	  --settings "$(VIEW_LIBS_slow) $(VIEW_LIBS_fast) scan_en free" \
-	  '$(call view_session,$*,slow) && $(call view_session,$*,fast)'
+	  --outputs $(TOP_VIEWS)/$*.lef $(TOP_VIEWS)/$*_slow.lib $(TOP_VIEWS)/$*_typ.lib $(TOP_VIEWS)/$*_fast.lib \
+	  --settings "$(VIEW_LIBS_slow) $(VIEW_LIBS_typ) $(VIEW_LIBS_fast) scan_en free" \
+	  '$(call view_session,$*,slow) && $(call view_session,$*,typ) && $(call view_session,$*,fast)'
 
 views-brc: $(addprefix views-,$(PARTITIONS))
 	@true

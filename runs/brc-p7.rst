@@ -63,8 +63,8 @@ the front end's own clock to output. Both stay inside the 470 ps that the
 top's wire between two partitions may take.
 
 A trial global route of the placed top (not a flow stage) ended without
-overflow, with setup slack of +127.3 ps at SS and hold slack of -2.8 ps at FF
-on its wires::
+overflow, with setup slack of +127.3 ps at SS and hold slack of -2.8 ps at
+FF on its wires::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
     Total          2157868        167304            7.75%             0 /  0 /  0
@@ -82,10 +82,10 @@ straight across it. The timing above shows that they still fit in the cycle.
 
 Clocks are ideal and the views carry no clock tree, so hold, skew and the
 partitions' insertion delay are not judged. The top's own registers are not
-yet swapped for scan flops or stitched, and routing was not run. The check
-of the constraints finds the two reset synchronizers' first stages
-unconstrained, although both reset pins have a set_max_delay. The static
-drop was tried on brc-p5 from the bump pads (4.1% on VDD at the root gates),
-but the partitions' views carry no power and their clock pins load the gates
-with 0.75 to 0.98 pF before the partitions have trees, so that figure is not
-judged either.
+yet swapped for scan flops or stitched, and routing was not run. check_setup
+lists the two reset synchronizers' first stages as unconstrained, although
+both reset pins have a set_max_delay, and sign-off's own check accepts them
+(brc-p9). The static drop was tried on brc-p5 from the bump pads (4.1% on
+VDD at the root gates), but the partitions' views carry no power and their
+clock pins load the gates with 0.75 to 0.98 pF before the partitions have
+trees, so that figure is not judged either.

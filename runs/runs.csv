@@ -28,3 +28,4 @@ brc_slice,brc_slice-p6,placement,78.5,0.0,-29.8,0.10,,1404.6,8442,"upright SRAM 
 brc_slice,brc_slice-c2,clock tree,8.0,0.0,14.2,,,,,"on brc_slice-p6; 1127 hold buffers; hook check; uncommitted"
 brc_slice,brc_slice-r1,route,,,,0.0,616,,,"on brc_slice-c2; every violation at the SRAM pins, against the macro's own supply bars; outside the placement scope"
 brc,brc-p8,placement,96.2,0.0,6.5,0.10,,1179.2,7639,"partitions re-placed with upright SRAM pairs (slice 107.4 x 46.4 um, front end 104.9 x 36.7 um); outline 229.0 x 152.3 um (1.50:1); SLVT 8.2%; uncommitted"
+brc,brc-p9,placement,118.4,0.0,6.7,0.10,,1190.8,7731,"partition views with scan_en free, so scan_en has its checks; placement now redone when a view changes; new top netlist (5,767 cells); uncommitted"
