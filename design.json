@@ -58,17 +58,29 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=golden",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=run_edges",
+      "+test=resync",
+      "+test=delays",
+      "+test=programming",
+      "+test=banks",
+      "+test=idle_config",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/brc_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "brc_fe",
+    "brc_slice"
   ],
   "platform": "asap7",
   "flow": {

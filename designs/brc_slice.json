@@ -51,10 +51,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=golden",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=run_edges",
+      "+test=resync",
+      "+test=delays",
+      "+test=programming",
+      "+test=banks",
+      "+test=idle_config",
+      "+test=saturation"
     ],
     "instance": "dut.u_slice0"
   },
