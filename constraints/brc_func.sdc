@@ -8,9 +8,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan enable
 # The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees
-# the shift paths. It switches only in shift, so it gets the whole core period.
+# the shift paths. Its own paths are not timed there: it changes only between
+# shift and capture, with whole shift cycles to settle, and timed at the core
+# period it took a string of hold buffers ahead of every scan flop.
 if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
-  set_input_delay -clock clk 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 } else {
   # functional mode holds scan_en low, which also leaves the root gates to their enables
   set_case_analysis 0 [get_ports scan_en]

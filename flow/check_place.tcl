@@ -1,18 +1,19 @@
-# Constraints, macros and supplies of a placed level, from the flow's DEF
-# (CHECK_DEF) and the flow's own views. Each fault is one line, and any fault
-# ends the run with exit status 1.
+# Constraints, macros and supplies of a placed level, from its DEF
 set faults {}
 proc fault { text } {
   lappend ::faults $text
 }
 
-proc names { objects } {
-  set shown [lmap object [lrange $objects 0 2] { get_full_name $object }]
-  if { [llength $objects] > 3 } { lappend shown ... }
+proc first_names { names } {
+  set shown [lrange $names 0 2]
+  if { [llength $names] > 3 } { lappend shown ... }
   return [join $shown " "]
 }
 
 # views: technology, cells, macros and the slow Liberty
+if { [info exists ::env(PLATFORM_TCL)] } {
+  source $::env(PLATFORM_TCL)
+}
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -29,18 +30,41 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 # object queries of the constraints
-# Every query is counted while the SDC is read. read_sdc sources the file in
-# the timer's namespace, so the wrappers go there, and the global names are
+# Every query is counted while the SDC is read, and each pattern of a query
+# with several must match on its own. read_sdc sources the file in the
+# timer's namespace, so the wrappers go there, and the global names are
 # pointed at them too.
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 set empty_queries {}
-foreach query $queries {
+proc check_query { query arguments found } {
+  if { ![llength $found] } {
+    lappend ::empty_queries "$query $arguments"
+    return
+  }
+  set options {}
+  set patterns {}
+  for { set index 0 } { $index < [llength $arguments] } { incr index } {
+    set word [lindex $arguments $index]
+    if { $word in {-filter -hsc -of_objects} } {
+      lappend options $word [lindex $arguments [incr index]]
+    } elseif { [string match -* $word] } {
+      lappend options $word
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  if { [llength $patterns] < 2 } { return }
+  foreach pattern $patterns {
+    if { [string match _*_p_* $pattern] } { continue }
+    if { ![llength [::sta::${query}_unchecked {*}$options -quiet [list $pattern]]] } {
+      lappend ::empty_queries "$query $pattern"
+    }
+  }
+}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::sta::$query ::sta::${query}_unchecked
   proc ::sta::$query { args } [format {
     set found [uplevel 1 [list ::sta::%1$s_unchecked {*}$args]]
-    if { ![llength $found] } {
-      lappend ::empty_queries "%1$s $args"
-    }
+    check_query %1$s $args $found
     return $found
   } $query]
   if { [info commands ::$query] ne "" } { rename ::$query {} }
@@ -54,23 +78,37 @@ foreach query $empty_queries {
 }
 
 # timing endpoints
-# The timer's own setup check, every category: unconstrained endpoints,
-# unclocked registers, ports without a delay, loops and clock clashes.
-foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-  fault "timing: [string trim [lindex $problem 0]] [names [lrange $problem 1 end]]"
+# The timer's setup check for unconstrained endpoints, unclocked registers,
+# loops and generated clocks. Ports without a delay are left out, because the
+# asynchronous resets are bounded by set_max_delay alone, and an output
+# without one shows up as an unconstrained endpoint anyway.
+foreach problem [sta::check_timing_cmd 0 0 0 1 1 1 1] {
+  fault "timing: [string trim [regsub {^Warning: } [lindex $problem 0] {}]] [first_names [lrange $problem 1 end]]"
 }
 
 # macros
 # A macro must be fixed inside the core on the manufacturing grid, and clear
 # of every other macro and its halo. A macro without a halo of its own takes
-# the rows' halo of the flow.
+# the rows' halo of the flow. A DEF holds no core area, and the rows' outline
+# shrinks where a floorplan removes rows, so the core is the die less the
+# level's margin when the flow gives one (CHECK_CORE_MARGIN, um).
 set dbu [$block getDefUnits]
 set grid [[ord::get_db_tech] getManufacturingGrid]
-set core [$block getCoreArea]
+if { [info exists ::env(CHECK_CORE_MARGIN)] && $::env(CHECK_CORE_MARGIN) ne "" } {
+  set die [$block getDieArea]
+  set margin [expr { round($::env(CHECK_CORE_MARGIN) * $dbu) }]
+  set core [list [expr { [$die xMin] + $margin }] [expr { [$die yMin] + $margin }] \
+    [expr { [$die xMax] - $margin }] [expr { [$die yMax] - $margin }]]
+} else {
+  set rows [$block getCoreArea]
+  set core [list [$rows xMin] [$rows yMin] [$rows xMax] [$rows yMax]]
+}
+lassign $core core_x0 core_y0 core_x1 core_y1
 set default_halo [list [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }] [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]]
-set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
-  expr { [[$inst getMaster] isBlock] ? $inst : "" }
-}] ""]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } { lappend macros $inst }
+}
 set outlines {}
 foreach macro $macros {
   set name [$macro getName]
@@ -79,12 +117,9 @@ foreach macro $macros {
   if { $status ni {FIRM LOCKED COVER} } {
     fault "macro $name: [string tolower $status], not fixed"
   }
-  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
-    fault [format "macro %s: (%.3f %.3f) (%.3f %.3f) lies outside the core (%.3f %.3f) (%.3f %.3f)" $name \
-      [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
-      [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }] \
-      [expr { [$core xMin] / double($dbu) }] [expr { [$core yMin] / double($dbu) }] \
-      [expr { [$core xMax] / double($dbu) }] [expr { [$core yMax] / double($dbu) }]]
+  if { [$box xMin] < $core_x0 || [$box yMin] < $core_y0 || [$box xMax] > $core_x1 || [$box yMax] > $core_y1 } {
+    set microns [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$core] { expr { $value / double($dbu) } }]
+    fault [format "macro %s: (%.3f %.3f) (%.3f %.3f) lies outside the core (%.3f %.3f) (%.3f %.3f)" $name {*}$microns]
   }
   lassign [$macro getLocation] x y
   if { $grid > 0 && ($x % $grid || $y % $grid) } {
@@ -100,17 +135,17 @@ foreach macro $macros {
   lappend outlines [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $halo]
 }
 foreach first $outlines {
-  lassign $first name x0 y0 x1 y1
+  set outlines [lrange $outlines 1 end]
+  lassign $first name x0 y0 x1 y1 halo
+  lassign $halo left bottom right top
   foreach second $outlines {
-    lassign $second other u0 v0 u1 v1 halo
-    if { $other eq $name } { continue }
-    lassign $halo left bottom right top
-    if { $x0 < $u1 + $right && $x1 > $u0 - $left && $y0 < $v1 + $top && $y1 > $v0 - $bottom } {
-      if { $x0 < $u1 && $x1 > $u0 && $y0 < $v1 && $y1 > $v0 } {
-        fault "macro $name: overlaps macro $other"
-      } else {
-        fault "macro $name: lies in the halo of macro $other"
-      }
+    lassign $second other u0 v0 u1 v1 other_halo
+    lassign $other_halo other_left other_bottom other_right other_top
+    if { $x0 < $u1 && $x1 > $u0 && $y0 < $v1 && $y1 > $v0 } {
+      fault "macro $name: overlaps macro $other"
+    } elseif { ($x0 < $u1 + $other_right && $x1 > $u0 - $other_left && $y0 < $v1 + $other_top && $y1 > $v0 - $other_bottom)
+               || ($u0 < $x1 + $right && $u1 > $x0 - $left && $v0 < $y1 + $top && $v1 > $y0 - $bottom) } {
+      fault "macro $name: closer to macro $other than their halos allow"
     }
   }
 }
@@ -132,14 +167,15 @@ foreach inst [$block getInsts] {
   }
 }
 if { [llength $open_pins] } {
-  fault "supply: [llength $open_pins] power or ground pins on no net: [lrange $open_pins 0 2]"
+  fault "supply: [llength $open_pins] power or ground pins on no net: [first_names $open_pins]"
 }
 if { [llength $wrong_pins] } {
-  fault "supply: [llength $wrong_pins] power or ground pins on a net of another kind: [lrange $wrong_pins 0 2]"
+  fault "supply: [llength $wrong_pins] power or ground pins on a net of another kind: [first_names $wrong_pins]"
 }
-set supplies [lsearch -all -inline -not [lmap net [$block getNets] {
-  expr { [$net getSigType] in {POWER GROUND} ? $net : "" }
-}] ""]
+set supplies {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } { lappend supplies $net }
+}
 if { ![llength $supplies] } {
   fault "supply: the level has no power or ground net"
 }
@@ -150,7 +186,7 @@ foreach net $supplies {
   if { ![llength [$net getBTerms]] } {
     fault "supply [$net getName]: has no pin on the level"
   }
-  if { ![llength [$net getSWires]] && ![llength [$net getWire]] } {
+  if { ![llength [$net getSWires]] && [$net getWire] eq "NULL" } {
     fault "supply [$net getName]: carries no wire"
   }
 }

@@ -1,7 +1,7 @@
 # Die and core of a partition, from the synthesized netlist
 # The core holds the macros plus the synthesized cell area grown by
-# FLOORPLAN_GROWTH (scan, clock tree, hold and repair) at FLOORPLAN_UTILIZATION,
-# in the outline's width to height ratio FLOORPLAN_ASPECT.
+# FLOORPLAN_GROWTH (scan, clock tree, hold and repair) at FLOORPLAN_UTILIZATION.
+# Its height is the plan's FLOORPLAN_CORE_HEIGHT, and the width follows.
 
 # settings of the place and route program, if it has any
 if { [info exists ::env(TOOL_SETTINGS_TCL)] } { source $::env(TOOL_SETTINGS_TCL) }
@@ -26,15 +26,13 @@ foreach inst [$block getInsts] {
 
 set growth $::env(FLOORPLAN_GROWTH)
 set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
 set core_area [expr { ($macro_area + $growth * $cell_area) / $utilization }]
 
 # Snap the core to whole rows (0.270 um) and to the M5 and M6 pitch, which
 # keeps the pins and straps on track.
 set row_height 0.270
 set width_step 0.192
-set height [expr { sqrt($core_area / $aspect) }]
-set height [expr { ceil($height / $row_height) * $row_height }]
+set height [expr { round($::env(FLOORPLAN_CORE_HEIGHT) / $row_height) * $row_height }]
 set width [expr { ceil($core_area / $height / $width_step) * $width_step }]
 
 # The margin leaves room for the pins and the edge cells.

@@ -48,11 +48,12 @@ RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call WORK,$(1)) \
   SYNTH_NETLIST_FILES=$(call SYNTH_DIR,$(1))/netlist.v \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_ARGS)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)" $(PNR_FLOW_ARGS)
 
 FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
 PLACE_HOOKS = $(PNR_SETTINGS) $(FLOW_DIR)/pin_rows.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/$(1)/pins.tcl
-CTS_HOOKS = $(FLOW_DIR)/post_cts.tcl
+CTS_HOOKS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl
+ROUTE_HOOKS = $(FLOW_DIR)/pre_global_route.tcl
 
 floorplan-%: synth-% FORCE
 	@$(STAMP) $(call WORK,$*)/floorplan.stamp \
@@ -75,15 +76,35 @@ cts-%: place-% FORCE
 	@$(STAMP) $(call WORK,$*)/cts.stamp \
 	  --inputs $(call RESULTS,$*)/3_place.odb $(call RESULTS,$*)/3_place.sdc $(FLOW_DIR)/$*/config.mk $(call CTS_HOOKS,$*) \
 	  --outputs $(call RESULTS,$*)/4_cts.odb \
-	  --settings "$(FLOW_DONT_USE)" \
+	  --settings "$(FLOW_DONT_USE) $(PNR_CTS_ARGS)" \
 	  '$(call FLOW_MAKE,$*) do-cts'
 
-route-%: cts-% FORCE
+grt-%: cts-% FORCE
+	@$(STAMP) $(call WORK,$*)/grt.stamp \
+	  --inputs $(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc $(FLOW_DIR)/$*/config.mk $(ROUTE_HOOKS) \
+	  --outputs $(call RESULTS,$*)/5_1_grt.odb \
+	  --settings "$(FLOW_DONT_USE)" \
+	  '$(call FLOW_MAKE,$*) do-5_1_grt'
+
+route-%: grt-% FORCE
 	@$(STAMP) $(call WORK,$*)/route.stamp \
-	  --inputs $(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc $(FLOW_DIR)/$*/config.mk \
+	  --inputs $(call RESULTS,$*)/5_1_grt.odb $(call RESULTS,$*)/5_1_grt.sdc $(FLOW_DIR)/$*/config.mk \
 	  --outputs $(call RESULTS,$*)/5_route.odb \
 	  --settings "$(FLOW_DONT_USE)" \
-	  '$(call FLOW_MAKE,$*) do-route'
+	  '$(call FLOW_MAKE,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
+# final database, DEF, netlist, parasitics and GDS
+final-%: route-% FORCE
+	@$(STAMP) $(call WORK,$*)/final.stamp \
+	  --inputs $(call RESULTS,$*)/5_route.odb $(call RESULTS,$*)/5_route.sdc $(FLOW_DIR)/$*/config.mk \
+	  --outputs $(call RESULTS,$*)/6_final.odb $(call RESULTS,$*)/6_final.def $(call RESULTS,$*)/6_final.gds \
+	  --settings "$(FLOW_DONT_USE)" \
+	  '$(call FLOW_MAKE,$*) do-finish do-gds'
+
+# figures of a later stage: make figures-brc_slice STAGE=4_cts
+figures-%: FORCE
+	env REPORT_STAGE=$(STAGE) $(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl RUN_LOG_NAME_STEM=$(STAGE)_figures
+	@cat $(call WORK,$*)/reports/asap7/$*/base/$(STAGE)_figures.rpt
 
 # floorplan and scan check of a placed partition
 check-%: FORCE

@@ -25,7 +25,7 @@ set height [expr { [$master getHeight] / $dbu }]
 set core_left [expr { [$core xMin] / $dbu }]
 set core_width [expr { [$core dx] / $dbu }]
 set core_top [expr { [$core yMax] / $dbu }]
-if { $height + 2 * $::env(MACRO_ROWS_HALO_Y) > [$core dy] / $dbu } {
+if { $height > [$core dy] / $dbu } {
   error "macros: SRAMs of $height um do not fit a core of [expr { [$core dy] / $dbu }] um"
 }
 

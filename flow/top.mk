@@ -70,9 +70,11 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BRC_NETLIST=$(TOP_SYNTH)/netlist.v BRC_SDC=$(TOP_SDC) BRC_VIEWS=$(TOP_VIEWS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" $(PNR_FLOW_ARGS) NUM_CORES=$(TOP_THREADS)
 
-TOP_FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(addprefix $(TOP_FLOW_DIR)/brc/,outline.tcl floorplan.tcl pins.tcl pdn.tcl pdn_check.tcl)
-TOP_PLACE_HOOKS = $(PNR_SETTINGS) $(TOP_FLOW_DIR)/brc/gates.tcl $(TOP_FLOW_DIR)/place_repair.tcl
+TOP_FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(addprefix $(TOP_FLOW_DIR)/brc/,outline.tcl floorplan.tcl pins.tcl pdn.tcl pdn_check.tcl scan_swap.tcl)
+TOP_PLACE_HOOKS = $(PNR_SETTINGS) $(addprefix $(TOP_FLOW_DIR)/brc/,post_global_place.tcl gates.tcl scan_stitch.tcl) $(TOP_FLOW_DIR)/place_repair.tcl
 TOP_CTS_HOOKS = $(TOP_FLOW_DIR)/brc/cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
+TOP_ROUTE_HOOKS =
+TOP_FINAL_HOOKS = $(TOP_FLOW_DIR)/brc/final_ir.tcl
 
 floorplan-brc: synth-brc views-brc FORCE
 	@$(TOP_STAMP) $(TOP_WORK)/floorplan.stamp \
@@ -100,6 +102,25 @@ cts-brc: place-brc FORCE
 	  --settings "$(TOP_DONT_USE)" \
 	  '$(TOP_FLOW_MAKE) do-cts'
 
+# routing, filler and the final database with its DEF and GDS
+# The partitions' GDS come from their final stage, whatever stage the views
+# were taken from.
+TOP_PARTITION_GDS = $(foreach p,$(PARTITIONS),$(call PARTITION_RESULTS,$(p))/6_final.gds)
+
+route-brc: cts-brc FORCE
+	@$(TOP_STAMP) $(TOP_WORK)/route.stamp \
+	  --inputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/brc/config.mk $(TOP_ROUTE_HOOKS) \
+	  --outputs $(TOP_RESULTS)/5_route.odb \
+	  --settings "$(TOP_DONT_USE)" \
+	  '$(TOP_FLOW_MAKE) do-route'
+
+final-brc: route-brc FORCE
+	@$(TOP_STAMP) $(TOP_WORK)/final.stamp \
+	  --inputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_PARTITION_GDS) $(TOP_FLOW_DIR)/brc/config.mk $(TOP_FINAL_HOOKS) \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds \
+	  --settings "$(TOP_DONT_USE)" \
+	  '$(TOP_FLOW_MAKE) BRC_PARTITION_GDS="$(TOP_PARTITION_GDS)" do-finish do-gds'
+
 # figures, DEF and picture of the placed top
 report-brc: place-brc FORCE
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/brc/report.tcl RUN_LOG_NAME_STEM=3_place_figures
@@ -109,7 +130,27 @@ report-cts-brc: cts-brc FORCE
 	env BRC_STAGE=4_cts $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/brc/report.tcl RUN_LOG_NAME_STEM=4_cts_figures
 	@cat $(TOP_WORK)/reports/asap7/brc/base/4_cts_figures.rpt
 
+# core clock insertion and skew over all levels, from the tree stage on
+BRC_STAGE ?= 4_cts
+clocks-brc: FORCE
+	env BRC_CLOCK_LIBS="$(VIEW_LIBS_slow) $(TOP_VIEWS)/brc_fe_slow.lib $(TOP_VIEWS)/brc_slice_slow.lib" \
+	  BRC_CLOCK_DB=$(TOP_RESULTS)/$(BRC_STAGE).odb BRC_CLOCK_SDC=$(TOP_RESULTS)/$(BRC_STAGE).sdc \
+	  BRC_CLOCK_SPEF=$(TOP_RESULTS)/$(BRC_STAGE).spef BRC_VIEWS=$(TOP_VIEWS) \
+	  BRC_CLOCK_REPORT=$(TOP_WORK)/reports/asap7/brc/base/$(BRC_STAGE)_clocks.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_FLOW_DIR)/brc/clock_figures.tcl > $(TOP_WORK)/logs/asap7/brc/base/$(BRC_STAGE)_clocks.log 2>&1
+	@cat $(TOP_WORK)/reports/asap7/brc/base/$(BRC_STAGE)_clocks.rpt
+
+# feed points of the static drop, from the final DEF
+power-sources-brc: final-brc FORCE
+	cd $(TOP_ROOT) && python3 flow/brc/power_sources.py $(patsubst $(TOP_ROOT)/%,%,$(TOP_RESULTS))/6_final.def signoff/brc_power.toml
+
 picture-brc: report-brc FORCE
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BRC_PARTITION_LEFS="$(filter %.lef,$(TOP_VIEW_FILES))" \
 	  BRC_PICTURE_DEF=$(TOP_RESULTS)/3_place.def BRC_PICTURE_PNG=$(TOP_WORK)/brc_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -exit $(TOP_FLOW_DIR)/brc/picture.tcl
+
+picture-routed-brc: final-brc FORCE
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BRC_PARTITION_LEFS="$(filter %.lef,$(TOP_VIEW_FILES))" \
+	  BRC_PICTURE_DEF=$(TOP_RESULTS)/6_final.def BRC_PICTURE_PNG=$(TOP_WORK)/brc_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -exit $(TOP_FLOW_DIR)/brc/picture.tcl

@@ -29,3 +29,25 @@ brc_slice,brc_slice-c2,clock tree,8.0,0.0,14.2,,,,,"on brc_slice-p6; 1127 hold b
 brc_slice,brc_slice-r1,route,,,,0.0,616,,,"on brc_slice-c2; every violation at the SRAM pins, against the macro's own supply bars; outside the placement scope"
 brc,brc-p8,placement,96.2,0.0,6.5,0.10,,1179.2,7639,"partitions re-placed with upright SRAM pairs (slice 107.4 x 46.4 um, front end 104.9 x 36.7 um); outline 229.0 x 152.3 um (1.50:1); SLVT 8.2%; uncommitted"
 brc,brc-p9,placement,118.4,0.0,6.7,0.10,,1190.8,7731,"partition views with scan_en free, so scan_en has its checks; placement now redone when a view changes; new top netlist (5,767 cells); uncommitted"
+brc,brc-p10,placement,114.6,0.0,8.1,,,1262.8,8024,"top scan flops, chains 10 (831) and 11 (566) stitched by location; partitions re-shaped (slice 125.2 x 40.0, front end 125.2 x 31.1 um); outline 264.7 x 133.7 um (1.98:1); SLVT 6.4%; uncommitted"
+brc,brc-c2,clock tree,7.8,0.0,15.0,,,,8400,"on the partitions' tree views; scan_en timed in the flow, worst path scan_en into u_fe; 417 hold buffers; insertion 293.0 ps, skew 72.9 ps over all levels; uncommitted"
+brc,brc-c3,clock tree,44.6,0.0,15.0,,,1246.8,8319,"scan_en a false path in the flow; 297 hold buffers; insertion 271.7 ps, skew 49.1 ps over all levels; uncommitted"
+brc,brc-r1,route,,,,0,0,,,"route of brc-c3: no overflow, no router violation; 2340 hold buffers at global route, most on the window bus; timing run on overwritten placed views, not judged; uncommitted"
+brc_slice,brc_slice-p7,placement,72.7,0.0,-31.5,,,1410.6,8478,"core height 37.8 um for the top's 2:1 outline; die 125.2 x 40.0 um; utilization 54.5%, SLVT 5.5%; superseded by brc_slice-p8"
+brc_fe,brc_fe-p8,placement,26.0,0.0,-12.3,,,1458.9,9331,"reset registered at the pin; core height 28.9 um, SRAMs full height; die 125.2 x 31.1 um; utilization 54.2%, SLVT 23.9%"
+brc_slice,brc_slice-c3,clock tree,22.9,0.0,15.0,,,1500.3,9722,"on brc_slice-p7; SRAM clock pins off the tree, then on a buffer of their own (BUFx12f); on a leaf net they came 156 ps late against 120 and setup fell to +11.3 ps; 1117 hold buffers"
+brc_fe,brc_fe-c1,clock tree,4.9,0.0,15.0,,,1562.5,10727,"on brc_fe-p8; SRAM clock pins on a leaf net gave -24.2 ps, on their own BUFx6f +1.9 ps, on a BUFx12f +4.9 ps; 1261 hold buffers"
+brc_fe,brc_fe-g1,global route,,,,2945,,,,"on brc_fe-c1, 28.9 um core: 2395 tracks of overflow on M6 across the full-height SRAMs"
+brc_fe,brc_fe-g2,global route,1.2,0.0,15.0,394,,1596.4,10860,"core 33.2 um, thirteen rows under the SRAMs; stock 25% on every layer"
+brc_fe,brc_fe-g3,global route,,,,0,0,,,"as brc_fe-g2 with 10% held back on M4 to M6; trial detailed route 0 violations"
+brc_fe,brc_fe-g4,global route,,,,278,,,,"28.9 um core with 10% on M4 to M6: still 11% of the die over capacity; rejected"
+brc_slice,brc_slice-r2,route,17.2,0.0,4.8,0,0,1509.7,9868,"on brc_slice-c3 with M5 kept off the SRAM pin edges; 616 violations of brc_slice-r1 gone; extracted"
+brc_slice,brc_slice-p8,placement,68.3,0.0,-31.8,,,1411.6,8518,"core height 37.0 um (seven rows under the SRAMs); die 127.9 x 39.2 um; utilization 54.5%, SLVT 3.6%; floorplan check passes"
+brc_fe,brc_fe-p9,placement,31.3,0.0,-13.2,,,1458.9,9307,"core height 33.2 um; die 109.3 x 35.4 um; utilization 54.2%, SLVT 24.8%; floorplan check passes"
+brc_slice,brc_slice-c4,clock tree,16.0,0.0,15.0,,,1498.8,9735,"latency 110.9 to 117.9 ps, skew 7.0 ps at SS; 1096 hold buffers; both corners"
+brc_fe,brc_fe-c2,clock tree,3.3,0.0,15.0,,,1558.9,10697,"latency 134.6 to 137.8 ps, skew 3.2 ps at SS; 1266 hold buffers; both corners"
+brc_slice,brc_slice-g1,global route,10.5,0.0,15.0,0,,1507.1,9855,"120 hold buffers in repair"
+brc_fe,brc_fe-g5,global route,1.6,0.0,15.0,0,,1574.2,10851,"10% held back on M4 to M6; 150 hold buffers in repair"
+brc_slice,brc_slice-r3,route,17.2,0.0,8.9,0,0,1507.1,9855,"final database and GDS; 11573 fill cells; extracted, both corners"
+brc_fe,brc_fe-r1,route,10.1,0.0,11.3,0,0,1574.2,10851,"final database and GDS; 11282 fill cells; extracted, both corners"
+brc,brc-f1,final,138.9,0.0,13.3,0,0,1342.1,9587,"on the partitions' final views (slice 127.9 x 39.2, front end 109.3 x 35.4 um); outline 270.1 x 136.4 um (1.98:1); insertion 246.4 ps, skew 40.2 ps over all levels at SS; 476 hold buffers; sign-off timing and layout checks pass; uncommitted"

@@ -1,8 +1,18 @@
-include = "signoff/brc.limits.toml"
+include = ["signoff/brc.limits.toml", "signoff/brc_power.toml"]
 design = "design.json"
+
+# The top is large, and its timing and drop runs read both partitions' views.
+patience = 3
+
+# The partitions' views for the top, as the flow writes them; a run on the
+# views of another stage names their folder with -D views=FOLDER.
+[vars]
+views = "build/flow/brc/views"
 
 [files]
 synth = "build/flow/brc/synth/netlist.v"
+def = "build/flow/brc/results/asap7/brc/base/6_final.def"
+gds = "build/flow/brc/results/asap7/brc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,10 +44,49 @@ output_ns = [0.0, 0.510]
 # hardened partitions, from their own layouts
 [[macro]]
 name = "brc_fe"
-lef = "build/flow/brc/views/brc_fe.lef"
-lib = { slow = "build/flow/brc/views/brc_fe_slow.lib", typical = "build/flow/brc/views/brc_fe_typ.lib", fast = "build/flow/brc/views/brc_fe_fast.lib" }
+lef = "$views/brc_fe.lef"
+gds = "build/flow/brc_fe/results/asap7/brc_fe/base/6_final.gds"
+lib = { slow = "$views/brc_fe_slow.lib", typical = "$views/brc_fe_typ.lib", fast = "$views/brc_fe_fast.lib" }
 
 [[macro]]
 name = "brc_slice"
-lef = "build/flow/brc/views/brc_slice.lef"
-lib = { slow = "build/flow/brc/views/brc_slice_slow.lib", typical = "build/flow/brc/views/brc_slice_typ.lib", fast = "build/flow/brc/views/brc_slice_fast.lib" }
+lef = "$views/brc_slice.lef"
+gds = "build/flow/brc_slice/results/asap7/brc_slice/base/6_final.gds"
+lib = { slow = "$views/brc_slice_slow.lib", typical = "$views/brc_slice_typ.lib", fast = "$views/brc_slice_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and chains 10 and 11 are stitched after global placement; chains 0 to 9 come with the partitions' layouts"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin is asynchronous and enters its own domain through a two-stage reset synchronizer; in shift the synchronizers' scan muxes take the chain instead"
+
+# requests, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_commit_handshake.request_q*", "u_config.u_swap_handshake.request_q*"]
+reason = "four-phase commit and bank swap requests, levels held until acknowledged"
+
+# acknowledges, status and core reset, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_commit_handshake.acknowledge_q*", "u_config.u_swap_handshake.acknowledge_q*"]
+reason = "four-phase acknowledges, levels held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.busy_q*", "u_config.active_bank*", "u_config.swap_done_q*", "u_core_reset_sync.rst_n*"]
+reason = "status levels BUSY, ACTIVE_BANK and SWAP_DONE, and the core's reset as CORE_RESET, one synchronizer a bit"
+
+# held configuration words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.inc_word*", "u_ring_node.modulus_word*", "u_ring_node.init_word*", "u_ring_node.delay_a_word*", "u_ring_node.delay_b_word*", "u_ring_node.offset_a_word*", "u_ring_node.offset_b_word*", "u_ring_node.gain_a_word*", "u_ring_node.gain_b_word*", "u_ring_node.bank_word*"]
+reason = "held words, which the ring refuses to write while a request is outstanding; the core copies them during a commit or a swap that the synchronized request starts"

@@ -3,6 +3,8 @@ design = "designs/brc_fe.json"
 
 [files]
 synth = "build/flow/brc_fe/synth/netlist.v"
+def = "build/flow/brc_fe/results/asap7/brc_fe/base/6_final.def"
+gds = "build/flow/brc_fe/results/asap7/brc_fe/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +17,11 @@ sdc = ["constraints/brc_fe_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/sram/fakeregfile_64x64.sv"]
+
+# the other partition's SRAMs, which the top's testbench simulates
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/sram/fakeregfile_128x64.sv"]
 
 # Port budgets of a partition: every port has its register within a fifth
 # of the period, and the top's wires and the other partition take the rest.
@@ -36,3 +43,18 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and both chains are stitched after global placement"
+
+# Power comes from the top's workload run, taken at this instance. The
+# SRAMs' Liberty gives each about 2.9 mW with its read clock running at
+# 1.06 GHz (1.345 pJ a clock edge) and 0.13 mW of leakage, which is above the
+# 2.5 mW that the specification counts for a reading SRAM, so no power is
+# added for them.
+[power]
+workload = "test=workload"

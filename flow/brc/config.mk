@@ -36,6 +36,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(BRC_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(BRC_FLOW_DIR)/pdn_check.tcl
 
+# scan: flops swapped after the floorplan, chains 10 and 11 stitched after
+# global placement
+export POST_FLOORPLAN_TCL = $(BRC_FLOW_DIR)/scan_swap.tcl
+export SCAN_COLUMN        = 4
+
 # drop analysis from the bump pads, in place of the flow's own
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
@@ -45,20 +50,24 @@ export PRE_FINAL_REPORT_TCL = $(BRC_FLOW_DIR)/final_ir.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# final GDS with the partitions' own; their SRAMs have no layout
+export ADDITIONAL_GDS  = $(BRC_PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
 # placement
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SKIP_LAST_GASP         = 1
-export POST_GLOBAL_PLACE_TCL  = $(BRC_FLOW_DIR)/gates.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BRC_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(BRC_FLOW_DIR)/../place_repair.tcl
 
 # clock tree
 # Port budgets count from the built tree, so setup and hold are repaired
 # after the constraints are read again with the tree in place.
 export PRE_CTS_TCL            = $(BRC_FLOW_DIR)/cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BRC_FLOW_DIR)/../post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15

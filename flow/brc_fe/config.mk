@@ -28,8 +28,10 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_GROWTH = 1.21
 # The delay SRAMs (28 um upright) stand as one pair near the band inputs,
-# east of the windows of slices 0 and 2.
-export FLOORPLAN_ASPECT = 3.0
+# east of the windows of slices 0 and 2. Thirteen rows run under them, so
+# that the wires between the two ends of the core can cross: with none (a
+# 28.9 um core) global routing overflowed by 2,945 tracks.
+export FLOORPLAN_CORE_HEIGHT = 33.21
 export MACRO_PAIR_CENTRES = 0.3
 export FLOORPLAN_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
@@ -59,5 +61,10 @@ export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl
+export GLOBAL_ROUTE_ADJUSTMENTS = M2-M3 0.25 M4-M6 0.10

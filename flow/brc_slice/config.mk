@@ -24,12 +24,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan
 # The growth is that of the first placement: cells and taps as placed over
-# the synthesized cell area (1382.6 / 1196.7 um2). The outline leaves rows
-# under the upright SRAMs (33.6 um), which stand in two pairs, one for each
-# output position.
+# the synthesized cell area (1382.6 / 1196.7 um2). The core height gives
+# the top its 2:1 outline: the upright SRAMs (33.6 um), which stand in two
+# pairs, one for each output position, with seven rows under them.
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_GROWTH = 1.16
-export FLOORPLAN_ASPECT = 2.4
+export FLOORPLAN_CORE_HEIGHT = 36.99
 export MACRO_PAIR_CENTRES = 0.3 0.7
 export FLOORPLAN_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
@@ -59,5 +59,9 @@ export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl

@@ -1,0 +1,4 @@
+# After the first global placement: the root gates to the centre, then the scan chains
+set hook_dir [file dirname [info script]]
+source $hook_dir/gates.tcl
+source $hook_dir/scan_stitch.tcl

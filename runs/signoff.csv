@@ -1,0 +1,20 @@
+name,figure,value
+brc_fe,bench_cycles,3995
+brc_fe,bench_idle_end_ns,3764
+brc_fe,bench_idle_start_ns,3386.8
+brc_fe,bench_latency_cycles,15
+brc_fe,bench_load_end_ns,3244.4
+brc_fe,bench_load_start_ns,1333.9
+brc_fe,bench_samples_per_cycle,8
+brc_fe,cell_area_um2,1574.2
+brc_fe,core_area_um2,3557.99
+brc_fe,die_area_um2,3865.8
+brc_fe,excepted_endpoints,0
+brc_fe,exceptions,2
+brc_fe,hold_slack_ns,0.012264
+brc_fe,period_ns,0.943
+brc_fe,power_mw,11.6698
+brc_fe,setup_slack_ns,0.010273
+brc_fe,synth_cells,8388
+brc_fe,timed_endpoints,8598
+brc_fe,wire_length_um,70920.7

@@ -1,0 +1,146 @@
+# The project's own sign-off checks, for the targets that the sign-off command
+# does not measure. Include after tools/tools.mk:
+#   make checks                        on sign-off's final views (CHECK_SO_DIR)
+#   make checks CHECK_STAGE=placed     on the placed databases, without parasitics
+
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_ROOT := $(abspath $(CHECKS_DIR)/../..)
+CHECK_STAGE ?= final
+CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(CHECK_STAGE)
+CHECK_THREADS ?= 4
+CHECK_PY := python3 -B
+
+# kit views
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_VTS ?= LVT SLVT RVT
+check_libs = $(foreach vt,$(CHECK_VTS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(SYNTH_MACRO_LIBS)
+CHECK_CORNERS ?= SS FF
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL SRAM,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
+CHECK_SRAM_MODELS = $(CHECKS_ROOT)/tb/sram/fakeregfile_64x64.sv $(CHECKS_ROOT)/tb/sram/fakeregfile_128x64.sv
+CHECK_CELL_MODELS = $(CHECKS_OUT)/cells/cells.v
+CHECK_KIT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(CHECK_PLATFORM)/verilog/stdcell/empty.v
+
+# the simulator's command, its arguments filled in by each script
+CHECK_SIMULATE = $(call simulate,@FILES@,@TOP@,@SEED@)
+
+# levels and their views
+CHECK_LEVELS := brc brc_fe brc_slice
+CHECK_PARTITIONS := brc_fe brc_slice
+CHECK_BLOCKS := u_fe u_slice0 u_slice1 u_slice2 u_slice3
+check_block_level = $(if $(filter u_fe,$(1)),brc_fe,brc_slice)
+
+# The utilization target holds as placed, before the tree and repair add cells.
+CHECK_PLACED_DIR = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+CHECK_PLACED_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
+
+ifeq ($(CHECK_STAGE),placed)
+# The top's placed netlist is written from its database; the partitions' flow writes theirs.
+CHECK_NETLIST_brc = $(CHECKS_OUT)/netlists/brc.v
+CHECK_BUILT = $(CHECK_NETLIST_brc)
+CHECK_NETLIST_brc_fe = $(call CHECK_PLACED_DIR,brc_fe)/3_place.v
+CHECK_NETLIST_brc_slice = $(call CHECK_PLACED_DIR,brc_slice)/3_place.v
+CHECK_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
+CHECK_TIMING_FLAGS = --no-parasitics --ideal-clocks
+CHECK_SPEF_ARGS =
+CHECK_POWER_SPEF_ARGS =
+$(CHECK_NETLIST_brc): $(call CHECK_PLACED_DIR,brc)/3_place.odb
+	@mkdir -p $(dir $@)
+	env CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/write_netlist.tcl > $@.log 2>&1
+else
+CHECK_SO_DIR ?= $(CHECKS_ROOT)/build/so
+CHECK_NETLIST_brc = $(CHECK_SO_DIR)/brc/layout/final.v
+CHECK_BUILT =
+CHECK_NETLIST_brc_fe = $(CHECK_SO_DIR)/brc_fe/layout/final.v
+CHECK_NETLIST_brc_slice = $(CHECK_SO_DIR)/brc_slice/layout/final.v
+CHECK_DEF = $(CHECK_SO_DIR)/$(1)/layout/final.def
+CHECK_SPEF = $(CHECK_SO_DIR)/$(1)/parasitics/$(2).spef
+CHECK_TIMING_FLAGS =
+CHECK_SPEF_ARGS = $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=.:$(call CHECK_SPEF,brc,$(corner)) \
+  $(foreach block,$(CHECK_BLOCKS),--spef $(corner)=$(block):$(call CHECK_SPEF,$(call check_block_level,$(block)),$(corner))))
+CHECK_POWER_SPEF_ARGS = --spef .:$(call CHECK_SPEF,brc,SS) \
+  $(foreach block,$(CHECK_BLOCKS),--spef $(block):$(call CHECK_SPEF,$(call check_block_level,$(block)),SS))
+endif
+CHECK_NETLISTS = $(CHECK_NETLIST_brc) $(CHECK_NETLIST_brc_fe) $(CHECK_NETLIST_brc_slice)
+
+CHECK_RESULTS = flat/flat_timing flat/clock_tree floorplan/utilization_brc_fe floorplan/utilization_brc_slice \
+  floorplan/channels_brc slvt/slvt_share power/idle_power xcheck/xcheck_rtl xcheck/xcheck_synth \
+  xcheck/xcheck_$(CHECK_STAGE) scan/scan_brc scan/scan_brc_fe scan/scan_brc_slice
+CHECK_TARGETS = checks-flat-timing checks-clock-tree $(addprefix checks-utilization-,$(CHECK_PARTITIONS)) \
+  checks-channels checks-slvt checks-power checks-xcheck-rtl checks-xcheck-synth checks-xcheck-$(CHECK_STAGE) \
+  $(addprefix checks-scan-,$(CHECK_LEVELS))
+
+.PHONY: checks $(CHECK_TARGETS)
+
+# Under this target every check runs, whatever the others give, and the
+# summary then fails on any miss or missing result.
+checks: CHECK_IGNORE := -
+checks: $(CHECK_TARGETS)
+	$(CHECK_PY) $(CHECKS_DIR)/summary.py $(foreach result,$(CHECK_RESULTS),$(CHECKS_OUT)/$(result).json)
+
+$(CHECK_CELL_MODELS): $(CHECK_KIT_MODELS) $(CHECKS_DIR)/sim_cells.py
+	$(CHECK_PY) $(CHECKS_DIR)/sim_cells.py $(CHECK_KIT_MODELS) --out $@
+
+# flat timing at every mode and corner, and the clock tree over every level from its slow session
+checks-flat-timing: $(CHECK_BUILT)
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/flat_timing.py --pnr $(PNR_EXE) --threads $(CHECK_THREADS) --top brc \
+	  $(foreach level,brc_fe brc_slice brc,--netlist $(CHECK_NETLIST_$(level))) \
+	  $(foreach corner,$(CHECK_CORNERS),$(foreach lib,$(call check_libs,$(corner)),--libs $(corner)=$(lib))) \
+	  --sdc func=$(CHECKS_ROOT)/constraints/brc_func.sdc --sdc shift=$(CHECKS_ROOT)/constraints/brc_shift.sdc \
+	  $(CHECK_SPEF_ARGS) $(CHECK_TIMING_FLAGS) --out $(CHECKS_OUT)/flat
+
+checks-clock-tree: checks-flat-timing
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/clock_tree.py $(CHECKS_OUT)/flat/clock_pins.tsv \
+	  --max-insertion-ns 0.595 --max-skew-ns 0.100 --out $(CHECKS_OUT)/flat
+
+# partition utilization as placed, and the top's channels
+$(addprefix checks-utilization-,$(CHECK_PARTITIONS)): checks-utilization-%:
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/floorplan.py utilization $(call CHECK_PLACED_DEF,$*) --lef $(CHECK_LEFS) \
+	  --target 54 --tolerance 2 --out $(CHECKS_OUT)/floorplan
+
+checks-channels:
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/floorplan.py channels $(call CHECK_DEF,brc) \
+	  --block-def $(foreach level,$(CHECK_PARTITIONS),$(level)=$(call CHECK_DEF,$(level))) \
+	  --logic-beside u_fe --blocks 5 --max-um 12 --out $(CHECKS_OUT)/floorplan
+
+checks-slvt: $(CHECK_BUILT)
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/slvt_share.py --netlist $(CHECK_NETLISTS) --top brc --max-pct 28 --out $(CHECKS_OUT)/slvt
+
+# idle against full load, from the workload on the netlists
+checks-power: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/idle_power.py --simulate '$(CHECK_SIMULATE)' --pnr $(PNR_EXE) --threads 2 \
+	  --netlist $(CHECK_NETLISTS) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	  --bench $(addprefix $(CHECKS_ROOT)/,tb/brc_tb_pkg.sv tb/brc_tb_ring.sv tb/brc_tb.sv) \
+	  --libs $(call check_libs,SS) --sdc $(CHECKS_ROOT)/constraints/brc_func.sdc \
+	  $(CHECK_POWER_SPEF_ARGS) $(CHECK_TIMING_FLAGS) --max-pct 15 --out $(CHECKS_OUT)/power
+
+# no unknown one-bit output after reset: RTL, synthesized and this stage's netlists
+CHECK_RTL = $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECK_PY) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
+CHECK_SYNTH = $(foreach level,$(CHECK_LEVELS),$(CHECKS_ROOT)/build/flow/$(level)/synth/netlist.v)
+CHECK_SOURCES_rtl = $(CHECK_RTL)
+CHECK_SOURCES_synth = $(CHECK_SYNTH)
+CHECK_SOURCES_$(CHECK_STAGE) = $(CHECK_NETLISTS)
+CHECK_TOP_FILE_rtl = $(CHECKS_ROOT)/rtl/brc.sv
+CHECK_TOP_FILE_synth = $(firstword $(CHECK_SYNTH))
+CHECK_TOP_FILE_$(CHECK_STAGE) = $(CHECK_NETLIST_brc)
+$(addprefix checks-xcheck-,rtl synth $(CHECK_STAGE)): checks-xcheck-%: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/xcheck.py --simulate '$(CHECK_SIMULATE)' --name xcheck_$* \
+	  --sources $(CHECK_SOURCES_$*) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) --top-file $(CHECK_TOP_FILE_$*) \
+	  --out $(CHECKS_OUT)/xcheck
+
+# every scan chain shifts: twelve at the top, two in each partition alone
+CHECK_CHAINS_brc = 12
+CHECK_CHAINS_brc_fe = 2
+CHECK_CHAINS_brc_slice = 2
+CHECK_SCAN_NETLISTS_brc = $(CHECK_NETLISTS)
+CHECK_SCAN_NETLISTS_brc_fe = $(CHECK_NETLIST_brc_fe)
+CHECK_SCAN_NETLISTS_brc_slice = $(CHECK_NETLIST_brc_slice)
+$(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
+	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/scan_shift.py --simulate '$(CHECK_SIMULATE)' --top $* --chains $(CHECK_CHAINS_$*) \
+	  --netlist $(CHECK_SCAN_NETLISTS_$*) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --out $(CHECKS_OUT)/scan
