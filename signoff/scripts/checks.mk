@@ -36,7 +36,7 @@ CHECK_PARTITIONS := brc_fe brc_slice
 CHECK_BLOCKS := u_fe u_slice0 u_slice1 u_slice2 u_slice3
 check_block_level = $(if $(filter u_fe,$(1)),brc_fe,brc_slice)
 
-# The utilization target holds as placed, before the tree and repair add cells.
+# the flow's results; the utilization target holds as placed, before the tree and repair add cells
 CHECK_PLACED_DIR = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 CHECK_PLACED_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
 
@@ -61,10 +61,15 @@ CHECK_NETLIST_brc_fe = $(CHECK_SO_DIR)/brc_fe/layout/final.v
 CHECK_NETLIST_brc_slice = $(CHECK_SO_DIR)/brc_slice/layout/final.v
 CHECK_DEF = $(CHECK_SO_DIR)/$(1)/layout/final.def
 CHECK_SPEF = $(CHECK_SO_DIR)/$(1)/parasitics/$(2).spef
+# Sign-off's SPEF of the top leaves the partitions' pins out of each net's
+# connections, so a net into a partition loses its parasitics in a flat read.
+# The flow's own final SPEF of the top keeps them, and serves every corner,
+# since the kit has one set of RC rules.
+CHECK_TOP_SPEF ?= $(call CHECK_PLACED_DIR,brc)/6_final.spef
 CHECK_TIMING_FLAGS =
-CHECK_SPEF_ARGS = $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=.:$(call CHECK_SPEF,brc,$(corner)) \
+CHECK_SPEF_ARGS = $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=.:$(CHECK_TOP_SPEF) \
   $(foreach block,$(CHECK_BLOCKS),--spef $(corner)=$(block):$(call CHECK_SPEF,$(call check_block_level,$(block)),$(corner))))
-CHECK_POWER_SPEF_ARGS = --spef .:$(call CHECK_SPEF,brc,SS) \
+CHECK_POWER_SPEF_ARGS = --spef .:$(CHECK_TOP_SPEF) \
   $(foreach block,$(CHECK_BLOCKS),--spef $(block):$(call CHECK_SPEF,$(call check_block_level,$(block)),SS))
 endif
 CHECK_NETLISTS = $(CHECK_NETLIST_brc) $(CHECK_NETLIST_brc_fe) $(CHECK_NETLIST_brc_slice)

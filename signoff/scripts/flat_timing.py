@@ -90,8 +90,10 @@ def main():
                          "setup_failing_endpoints", "hold_failing_endpoints"):
                 if name not in figures:
                     result.fail_to_run(f"session {mode}/{corner} gave no {name}")
-                base, unit = (name[:-3], "_ns") if name.endswith("_ns") else (name, "")
-                result.figure(f"{base}_{mode}_{corner}{unit}", float(figures[name]))
+                if name.endswith("_ns"):
+                    result.figure(f"{name[:-3]}_{mode}_{corner}_ns", float(figures[name]))
+                else:
+                    result.figure(f"{name}_{mode}_{corner}", int(figures[name]))
             for check in ("setup", "hold"):
                 if f"port_{check}_wns_ns" in figures:
                     result.figure(f"port_{check}_{mode}_{corner}_ns", float(figures[f"port_{check}_wns_ns"]))
