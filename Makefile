@@ -1,0 +1,128 @@
+# Jetty-BRC: tests, layout, sign-off and hand-off views
+
+include flow/flow.mk
+include flow/top.mk
+
+# Every sign-off run writes under build/so: a whole run in the level's own
+# folder, where the top's configuration and the project's checks read it.
+SIGNOFF_OUT := $(ROOT)/build/so
+CHECK_SO_DIR := $(SIGNOFF_OUT)
+include signoff/scripts/checks.mk
+
+.DEFAULT_GOAL := views
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PARTITION_LEVELS := brc_slice brc_fe
+LEVELS := $(PARTITION_LEVELS) brc
+SIGNOFF_THREADS ?= $(PNR_THREADS)
+OPEN_ROAD ?= openroad
+
+# The verdict is the last line of a sign-off run that starts with SIGNOFF.
+# PASS, OPEN and PARTIAL are accepted, since --only and --early give no better.
+signoff_run = signoff run $(ROOT)/signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) 2>&1 | tee $(3)
+signoff_verdict = verdict="$$(grep '^SIGNOFF ' $(1) | tail -n 1)"; \
+  [[ "$$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL)\  ]] || { echo "$(1): $${verdict:-no verdict}"; exit 1; }
+
+.PHONY: test signoff views layout model-test
+.NOTPARALLEL: test signoff
+.SECONDARY:
+
+# continuous integration
+# One step after another, in this order: the model, the testbench and its
+# mutants at every level, the main partition through placement with its
+# checks and equivalence, then the early sign-off of every level.
+test: model-test $(addprefix function-,$(LEVELS)) \
+  place-brc_slice check-place-brc_slice check-brc_slice equiv-place-brc_slice \
+  $(addprefix early-,$(LEVELS))
+
+model-test:
+	cd $(ROOT)/model && python3 -m unittest -q test_model
+
+FUNCTION_CHECKS := lock,design,bench,mutants
+$(addprefix function-,$(LEVELS)): function-%: FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_run,$*,--only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-$*,$(SIGNOFF_OUT)/ci-$*.log)
+	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-$*.log)
+
+# early sign-off: the partitions on their placed DEF, the top on its
+# synthesized netlist, which needs the partitions' views
+EARLY_INPUT_brc_slice = $(call RESULTS,brc_slice)/3_place.def
+EARLY_INPUT_brc_fe = $(call RESULTS,brc_fe)/3_place.def
+EARLY_INPUT_brc = $(TOP_SYNTH)/netlist.v
+EARLY_STEPS_brc_slice = report-brc_slice
+EARLY_STEPS_brc_fe = report-brc_fe
+EARLY_STEPS_brc = synth-brc views-brc
+.SECONDEXPANSION:
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_STEPS_$$*) FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_run,$*,--early $(EARLY_INPUT_$*) --out $(SIGNOFF_OUT)/early-$*,$(SIGNOFF_OUT)/early-$*.log)
+	@$(call signoff_verdict,$(SIGNOFF_OUT)/early-$*.log)
+
+# placement check, after global and after detailed placement
+# OpenROAD can't read the placer's database, so global placement is written
+# out as DEF first. A DEF holds no core area, so the check takes the level's
+# margin from the flow's settings, which the flow's make expands.
+PLACE_CHECK := $(FLOW_DIR)/check_place.tcl
+CORE_MARGIN_SETTING = $(if $(filter brc,$(1)),BRC_DIE_MARGIN,FLOORPLAN_MARGIN)
+place_check = $(1) run OPENROAD_EXE=$(OPEN_ROAD) RUN_SCRIPT=$(PLACE_CHECK) \
+  RUN_LOG_NAME_STEM=$(firstword $(subst ., ,$(3)))_check CHECK_DEF=$(call RESULTS,$(2))/$(3) \
+  CHECK_CORE_MARGIN='$$($(call CORE_MARGIN_SETTING,$(2)))'
+place_def = $(STAMP) $(call WORK,$(2))/place_def.stamp \
+  --inputs $(call RESULTS,$(2))/3_3_place_gp.odb \
+  --outputs $(call RESULTS,$(2))/3_3_place_gp.odb.def \
+  --settings "global placement DEF" \
+  '$(1) 3_3_place_gp.odb.def'
+
+$(addprefix check-place-,$(PARTITION_LEVELS)): check-place-%: report-% FORCE
+	@$(call place_def,$(call FLOW_MAKE,$*),$*)
+	$(call place_check,$(call FLOW_MAKE,$*),$*,3_3_place_gp.odb.def)
+	$(call place_check,$(call FLOW_MAKE,$*),$*,3_place.def)
+
+check-place-brc: report-brc FORCE
+	@$(call place_def,$(TOP_FLOW_MAKE),brc)
+	$(call place_check,$(TOP_FLOW_MAKE),brc,3_3_place_gp.odb.def)
+	$(call place_check,$(TOP_FLOW_MAKE),brc,3_place.def)
+
+# layout of every level
+# The partitions are built to the last stage of their flow first, and the
+# top's views of them are taken from there.
+PARTITION_LAST_STAGE := final
+TOP_LAST_STAGE := final
+layout:
+	$(MAKE) --no-print-directory $(addprefix $(PARTITION_LAST_STAGE)-,$(PARTITION_LEVELS))
+	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(TOP_LAST_STAGE)-brc
+
+# sign-off
+# A whole run of each level, one at a time, then the project's own checks.
+# Only PASS counts here. A failure is listed and the rest still runs. The
+# line that calls make holds nothing else, so that make -n runs no sign-off.
+OWN_CHECKS := checks $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS))
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
+signoff_passed = [[ "$$(grep '^SIGNOFF ' $(1) | tail -n 1)" == "SIGNOFF PASS "* ]]
+signoff: layout
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(foreach level,$(LEVELS),\
+	  $(call signoff_run,$(level),--out $(SIGNOFF_OUT)/$(level),$(SIGNOFF_OUT)/$(level).log); \
+	  $(call signoff_passed,$(SIGNOFF_OUT)/$(level).log) || echo $(level) >> $(SIGNOFF_FAILED);)
+	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || echo $(check) >> $(SIGNOFF_FAILED);)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
+	echo "signed off: $(LEVELS) $(OWN_CHECKS)"
+
+# hand-off views of the top, from its last stage
+# Each file is named after its level. No stage writes the top's own LEF and
+# Liberty yet, so those kinds stay empty.
+VIEWS_DIR := $(ROOT)/build/views
+VIEW_STAGE := 6_final
+VIEW_GDS = $(TOP_RESULTS)/$(VIEW_STAGE).gds
+VIEW_NETLISTS = $(foreach level,$(LEVELS),$(call RESULTS,$(level))/$(VIEW_STAGE).v)
+VIEW_SPEF = $(foreach level,$(LEVELS),$(call RESULTS,$(level))/$(VIEW_STAGE).spef)
+VIEW_SDC = $(ROOT)/constraints/brc_func.sdc $(ROOT)/constraints/brc_shift.sdc
+VIEW_LEF =
+VIEW_LIB =
+view_name = $(notdir $(patsubst %/base/,%,$(dir $(1))))$(suffix $(1))
+views: layout
+	@mkdir -p $(VIEWS_DIR)
+	$(foreach file,$(VIEW_GDS) $(VIEW_NETLISTS) $(VIEW_SPEF),cp $(file) $(VIEWS_DIR)/$(call view_name,$(file)) &&) true
+	cp $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIB) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
