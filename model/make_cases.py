@@ -4,7 +4,8 @@ import random
 from pathlib import Path
 
 from brc_model import (
-    LANES, PHASES, TAPS, BrcModel, Config, empty_coefficients, pack_beat, pack_coef_word, ring_writes, signed,
+    BANK, COEF_HIGH, COMMIT, LANES, LATENCY, PHASES, BrcModel, Config, coef_address, empty_coefficients,
+    pack_beat, pack_coef_word, phase_index, signed,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -17,20 +18,61 @@ def random_tap(generator):
     return generator.randint(-32, 31)
 
 
-def random_coefficients(generator):
-    # both banks of one position, band and phase share the upper half of the word, so one COEF_HIGH write serves both
+def random_coefficients(generator, uppers=8):
+    # Taps 3 to 5 and the unused bits come from a few shared upper halves, so that one COEF_HIGH write serves
+    # many words. Each word draws its own taps 0 to 2 and the low two bits of tap 3.
+    pool = []
+    for _ in range(uppers):
+        high = [random_tap(generator) for _ in range(3)]
+        pool.append((high, generator.getrandbits(4)))
     coef = empty_coefficients()
     for position in range(LANES):
         for band in range(2):
-            for phase in range(PHASES):
-                taps = [random_tap(generator) for _ in range(TAPS)]
-                unused = generator.getrandbits(4)
-                other = [random_tap(generator) for _ in range(3)]
-                other.append(signed((taps[3] & 0x3FC) | generator.getrandbits(2), 10))
-                other += taps[4:]
-                coef[position][band][0][phase] = pack_coef_word(taps, unused)
-                coef[position][band][1][phase] = pack_coef_word(other, unused)
+            for bank in range(2):
+                for phase in range(PHASES):
+                    high, unused = generator.choice(pool)
+                    taps = [random_tap(generator) for _ in range(3)] + list(high)
+                    taps[3] = signed((high[0] & 0x3FC) | generator.getrandbits(2), 10)
+                    coef[position][band][bank][phase] = pack_coef_word(taps, unused)
     return coef
+
+
+class ReadTracker(BrcModel):
+    """The model, noting the coefficient words that its valid outputs read."""
+
+    def __init__(self, config, coef):
+        super().__init__(config, coef)
+        self.words_read = set()
+
+    def output(self):
+        valid, data = super().output()
+        if valid:
+            current_b = self.beats_b[-(LATENCY + 1 + self.config.delay_b)]
+            for k in range(LANES):
+                q = phase_index(current_b.acc, k, self.inc, self.modulus)
+                for band in range(2):
+                    self.words_read.add((k, band, q))
+        return valid, data
+
+
+def case_writes(config, coef, words_read):
+    """Ring writes that load the words the case reads, grouped by upper half, then the held words and the commit."""
+    bank = config.bank & 1
+    groups = {}
+    for position, band, phase in sorted(words_read):
+        word = coef[position][band][bank][phase]
+        groups.setdefault(word >> 32, []).append((coef_address(position, band, bank, phase), word & 0xFFFFFFFF))
+
+    writes = []
+    for high in sorted(groups):
+        writes.append((COEF_HIGH, high))
+        writes += groups[high]
+
+    writes += config.held_words()
+    if bank:
+        writes.append((BANK, 1))
+    writes.append((COMMIT, 0))
+    return writes
 
 
 class Stimulus:
@@ -66,11 +108,11 @@ def random_samples(generator, full_scale):
 def write_case(name, config, coef, stimulus):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
-    model = BrcModel(config, coef)
+    model = ReadTracker(config, coef)
     rows = list(stimulus.rows())
     outputs = model.run_cycles(rows)
 
-    writes = ring_writes(config, coef)
+    writes = case_writes(config, coef, model.words_read)
     with open(folder / "ring.hex", "w") as ring:
         ring.write(HEADER)
         for address, data in writes:
