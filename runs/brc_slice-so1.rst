@@ -1,5 +1,5 @@
-brc_slice-so1: first whole sign-off of the tap slice
-====================================================
+brc_slice-so1 to -so3: whole sign-off of the tap slice
+======================================================
 
 The routed slice (brc_slice-r3) went through a whole sign-off run. Layout,
 timing, equivalence, decks and power pass; the gate-level workload, the
@@ -49,25 +49,39 @@ control mutants and the record of figures do not::
      - 12.28 mW, 8.26 mW of it in the SRAMs
      -
 
-The workload fails in gate-level simulation on the synthesized and the
-routed netlist alike, with the same figures from every start. The RTL bench
-gives them too when it starts from random state::
+In this first run the workload failed in gate-level simulation on the
+synthesized and the routed netlist alike, with the same figures from every
+start. The RTL bench gave them too when started from random state::
 
     bench +verilator+seed+1 +test=workload +period_ns=0.943 +verilator+rand+reset+2
     FIGURE samples_per_cycle 4.685
     [3763984] ERROR sustained traffic gave fewer than 8 samples a cycle
     [3763984] ERROR latency -1418 cycles
 
-so some state that reset does not set, in the bench or the RTL, decides
-these figures, and the netlists are not at fault. The control mutants are
-the bench's too: the draw gave three, and rst_n stuck at 1 on the slice's
-valid register survives. Both stand in signoff/pending. The record is made
-by a run with --record.
+so state that reset does not set decided these figures, and the netlists
+were not at fault. The control mutants failed as well (2 of 3 caught, with
+rst_n stuck at 1 on the valid pipeline surviving). Both went into
+signoff/pending. The bench has since counted the workload's figures from
+the start of its traffic, and the second run (brc_slice-so2, with --record)
+passes both on the same layout::
+
+    gatesim synth/test=workload pass passes from seed1, seed2, seed3, ones
+    gatesim final/test=workload pass passes from seed1, seed2, seed3, ones
+    mutants control pass 100 % (at least 70), 3 of 3 caught
+    FAIL  gatesim      22 of 23 items passed, 489 s
+            fail pending/*/test=workload: nothing fails under the pending row brc_slice:gatesim:*/test=workload: remove the row
+
+The pending rows were then removed, and a third run on the same layout
+(brc_slice-so3) passes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS brc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The SRAMs drew 2.06 mW each over the workload by their Liberty, against
 2.9 mW with the read clock running every cycle, since the workload's clocks
-stop while it idles. The configuration now adds 0.5 mW to each, so that
-every SRAM counts at no less than 2.5 mW; this run was made before that and
-its drop (0.41%) leaves room for it. The SRAM timing and power rest on a
-typical-only model and are estimates. DRC ran on 36 of the 52 windows of
-10 um, and its 13,049 markers all lie in rules that stock blocks break too.
+stop while it idles. From the second run on the configuration adds 0.5 mW
+to each, so that every SRAM counts at no less than 2.5 mW: power rose from
+12.28 to 14.28 mW, and the drop stayed at 0.41%. The SRAM timing and power
+rest on a typical-only model and are estimates. DRC ran on 36 of the 52
+windows of 10 um, and its 13,049 markers all lie in rules that stock blocks
+break too.

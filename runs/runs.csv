@@ -51,3 +51,8 @@ brc_fe,brc_fe-g5,global route,1.6,0.0,15.0,0,,1574.2,10851,"10% held back on M4 
 brc_slice,brc_slice-r3,route,17.2,0.0,8.9,0,0,1507.1,9855,"final database and GDS; 11573 fill cells; extracted, both corners"
 brc_fe,brc_fe-r1,route,10.1,0.0,11.3,0,0,1574.2,10851,"final database and GDS; 11282 fill cells; extracted, both corners"
 brc,brc-f1,final,138.9,0.0,13.3,0,0,1342.1,9587,"on the partitions' final views (slice 127.9 x 39.2, front end 109.3 x 35.4 um); outline 270.1 x 136.4 um (1.98:1); insertion 246.4 ps, skew 40.2 ps over all levels at SS; 476 hold buffers; sign-off timing and layout checks pass; uncommitted"
+brc_slice,brc_slice-so1,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"whole run on brc_slice-r3: FAIL on the workload in gate-level simulation (the RTL too from random state) and the control mutants; placement 57.2% routed, drop 0.41%, 12.28 mW"
+brc_fe,brc_fe-so1,sign-off,10.3,0.0,12.3,0,0,1574.2,10851,"whole run on brc_fe-r1 with --record: FAIL on the workload in gate-level simulation alone; drop 0.52%, 11.67 mW"
+brc_slice,brc_slice-so2,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"with --record and 0.5 mW added to each SRAM (14.28 mW); the new bench passes gatesim and mutants, and only the pending rows fail"
+brc_fe,brc_fe-so2,sign-off,10.3,0.0,12.3,0,0,1574.2,10851,"SIGNOFF PASS, on the same layout with the new bench"
+brc_slice,brc_slice-so3,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"SIGNOFF PASS, on the same layout, pending rows removed"

@@ -18,3 +18,22 @@ brc_fe,setup_slack_ns,0.010273
 brc_fe,synth_cells,8388
 brc_fe,timed_endpoints,8598
 brc_fe,wire_length_um,70920.7
+brc_slice,bench_cycles,3995
+brc_slice,bench_idle_end_ns,3764
+brc_slice,bench_idle_start_ns,3386.8
+brc_slice,bench_latency_cycles,15
+brc_slice,bench_load_end_ns,3244.4
+brc_slice,bench_load_start_ns,1333.9
+brc_slice,bench_samples_per_cycle,8
+brc_slice,cell_area_um2,1507.09
+brc_slice,core_area_um2,4650.09
+brc_slice,die_area_um2,5008.07
+brc_slice,excepted_endpoints,0
+brc_slice,exceptions,2
+brc_slice,hold_slack_ns,0.007837
+brc_slice,period_ns,0.943
+brc_slice,power_mw,14.2794
+brc_slice,setup_slack_ns,0.016712
+brc_slice,synth_cells,7760
+brc_slice,timed_endpoints,7362
+brc_slice,wire_length_um,51724.5

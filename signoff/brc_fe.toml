@@ -51,10 +51,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and both chains are stitched after global placement"
 
-# Power comes from the top's workload run, taken at this instance. The
-# SRAMs' Liberty gives each about 2.9 mW with its read clock running at
-# 1.06 GHz (1.345 pJ a clock edge) and 0.13 mW of leakage, which is above the
-# 2.5 mW that the specification counts for a reading SRAM, so no power is
-# added for them.
+# Power comes from the top's workload run, taken at this instance. Both
+# ports of each SRAM run on the core clock, and its Liberty (1.345 pJ a clock
+# edge on each) gives it 3.45 mW over the workload, above the 2.5 mW of a
+# reading SRAM, so no power is added for them.
 [power]
 workload = "test=workload"
