@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding came with
 a concrete case that fails. The plan was fixed as shown, and the last column
-names the testbench runs (each chosen with the ``+test`` plusarg) or the flow
-runs and checks that cover it.
+names the testbench runs (each chosen with the ``+test`` plusarg), the
+project's checks (``make checks``) and the run records that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ runs and checks that cover it.
      - high
      - The phase follows band B's time. ``run`` and ``resync`` pass through
        band B's delay vector and a fixed delay before the sequencer.
-     - ``delays``, ``resync``
+     - ``delays``, ``resync``, the model's self-test
    * - DR-3
      - Gate enable registers clocked beside the gates, about 400 ps ahead of
        the leaves, break the 100 ps skew, and the ``run`` and ``resync`` port
@@ -39,8 +39,9 @@ runs and checks that cover it.
      - high
      - Every register is on a balanced leaf. The enable is timed as a
        clock-gating check against the early clock at the gate.
-     - sign-off's clock and port-register skew checks, the project's skew
-       script
+     - sign-off's clocks check (port register skew) in brc-f1,
+       brc_slice-so3 and brc_fe-so2, the gating check in brc-f1's timing,
+       and the project's ``clock_tree`` check
    * - DR-4
      - Toggle crossings misfire when one domain is reset. A ring reset after
        an odd number of swaps swaps the core to the bank being rewritten or
@@ -64,7 +65,7 @@ runs and checks that cover it.
      - medium
      - The difference is kept at 9 bits, the multiplier is 9 x 10, and
        saturation follows it.
-     - ``saturation``
+     - ``saturation``, the model's self-test
    * - DR-7
      - With MODULUS = 8, INC = 2 and acc = 0xFFFFFF8, the model gives 0 and a
        29-bit sign test gives 8. An increment wider than 25 bits overflows
@@ -80,21 +81,25 @@ runs and checks that cover it.
      - medium
      - Lane addresses are formed in the stage right after the accumulator,
        each lane's bank bit from that beat's wrap bits.
-     - the stepping B ECO's frozen check and cell count, after netlist freeze
+     - pending the sign-off run of the stepping B ECO (its frozen check and
+       cell count), after netlist freeze
    * - DR-9
      - A slice core of 7,600 um2 sized at 54% from synthesized cells reaches
        62 to 69% once scan, the clock tree and repair add 20 to 35%.
      - medium
      - Cores are sized as (macros + 1.3 x synthesized cell area) / 0.54 and
        corrected at the first placement. TAPS is chosen on placed counts.
-     - the first placement's utilization record
+     - brc_slice-p1 and brc_fe-p4 (growth measured at 1.16 and 1.21), the
+       TAPS trial record, the project's ``utilization_brc_slice`` and
+       ``utilization_brc_fe`` checks
    * - DR-10
      - A split of 25%, 50% and 25% of the period across a partition edge
        left nothing for the 28 ps uncertainty and 5% OCV.
      - low
      - 20% in each partition, 50% on the top's wire and 10% for uncertainty
        and OCV.
-     - the partitions' port budgets, flat timing
+     - the partitions' port budgets in brc_slice-so3 and brc_fe-so2, the
+       project's ``flat_timing`` check
    * - DR-11
      - Output registers at 550 ps insertion appeared to miss the 510 ps
        output budget by 130 ps.
@@ -102,13 +107,14 @@ runs and checks that cover it.
      - No change. Port budgets count from the mean clock arrival at the port
        registers, which must lie within 30 ps of their mean, and the band
        inputs need hold delay.
-     - sign-off's port budget and clock checks
+     - the top's port budgets and clocks check in sign-off (brc-f1)
 
 Second reading
 --------------
 
-A second reading of the fixed plan worked four more cases through it. Each is
-now handled as below.
+A second reading of the fixed plan worked four more cases through it, and a
+fifth, the resync that meets a configuration copy, was decided during the
+design. Each is now handled as below.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +131,7 @@ now handled as below.
    * - Held configuration words change while the core copies them.
      - Held words have no reset and are kept through a ring reset, and writes
        to them are refused while a commit is outstanding.
-     - ``reset_ring``, ``banks``
+     - ``reset_ring``, ``banks``, ``idle_config``
    * - A request pending across a core reset is never served.
      - The core's acknowledge resets to 0, and the core serves any
        synchronized request that it has not acknowledged. A swap carries its
@@ -136,3 +142,10 @@ now handled as below.
        the core serves a commit only while idle. Beats are dropped during a
        copy.
      - ``banks``, ``delays``
+   * - A resync is presented during a configuration copy, or less than
+       DELAY_B cycles before the copy starts.
+     - The resync is dropped. The run vector that delays ``run`` and
+       ``resync`` like band B is cleared during the copy, so a new DELAY_B
+       can neither replay nor skip it. The accumulator keeps its value, and
+       the new INIT waits for the next resync.
+     - ``resync``

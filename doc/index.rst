@@ -9,6 +9,5 @@ acquisition ASIC. Its documents are:
 - *Jetty-BRC interface*, the ports, registers and behaviour
 - *Partition interfaces*, the partition ports and the pipeline
 - *Design review*, the review's findings and the tests that cover them
-
-The integration notes, with the pin order, the hand-off views and the macro
-power figures, join this list with the hand-off.
+- *Jetty-BRC integration*, the hand-off views, the pin order, the supplies,
+  the power figures and the constraints that the chip must honour

@@ -28,36 +28,48 @@ configuration and limits.
    * - Level
      - Module
      - Instances
-     - Planned cells
      - Macros
+     - Planned cells
+     - Cells as built
    * - top
      - ``brc``
      - 1
-     - 9,000 of its own
      - none
+     - 9,000 of its own
+     - 9,587 (brc-f1)
    * - front end
      - ``brc_fe``
      - ``u_fe``
-     - 20,000
      - 2 x ``fakeregfile_64x64``
+     - 20,000
+     - 10,851 (brc_fe-r1)
    * - tap slice
      - ``brc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 24,000 each
      - 4 x ``fakeregfile_128x64`` each
+     - 24,000 each
+     - 9,855 each (brc_slice-r3)
 
-That makes about 125,000 cells and 18 SRAMs as placed. The top holds the
-phase sequencer, the lane addresses, the register ring node, the
-configuration and status crossings, the root clock gates and the output
-register. Stepping B is a fourth configuration, ``brc_b``, built on the top's
-routed database with the top's limits.
+The plan came to about 125,000 cells and 18 SRAMs. As built the block has
+59,858 cells over all levels, counted in the final layouts with the tree and
+hold buffers but without taps and fill. The top is at its plan, while the
+partitions are well under theirs: a slice holds 41% of its planned cells and
+the front end 54%. The top holds the phase sequencer, the lane addresses, the
+register ring node, the configuration and status crossings, the root clock
+gates and the output register. Stepping B is a fourth configuration,
+``brc_b``, built on the top's routed database with the top's limits.
 
-``TAPS``, the taps per band, sizes the design. It is 6 in this revision. The
-accepted range is 4 to 6, and the value is settled on the first placed cell
-counts, since the planned counts are counts as placed. ``TAPS`` sets the
-window width (8 x (TAPS + 1) bits per slice and band) and the multiplier
-count (4 x TAPS per slice), and nothing else. Throughput stays at eight
-samples per cycle whatever its value.
+``TAPS``, the taps per band, sizes the design. The accepted range is 4 to 6,
+and the value was to be settled on the first placed cell counts, since the
+planned counts are counts as placed. ``TAPS`` sets the window width
+(8 x (TAPS + 1) bits per slice and band) and the multiplier count
+(4 x TAPS per slice), and nothing else. Throughput stays at eight samples per
+cycle whatever its value.
+
+Every value falls far short of the plan, so ``TAPS`` is 6, the largest
+allowed and the one that comes nearest. At 6 the first placements held 8,532
+slice cells and 9,600 front end cells (taps aside), against some 5,840 and
+9,270 estimated at 4 taps (the TAPS trial record).
 
 Data path
 ---------
@@ -268,7 +280,9 @@ The enable is timed as a clock-gating check against the early clock at the
 gate. It leaves its leaf at about 550 ps and must reach a gate whose clock
 arrives at about 150 ps, so it has about 540 ps, and about 350 ps of slack is
 left once clock to output, the gate's setup and the uncertainty are counted
-(an estimate at SS).
+(an estimate at SS). With the shorter trees that were built, the enable
+registers are clocked at about 258 ps and the gates at about 52 ps in the
+tree stage of brc-f1, so the check has some 740 ps and passes in sign-off.
 
 The drain is 96 cycles. A beat accepted in the last running cycle passes 4
 stages into the delay line, waits up to 63 cycles there and takes 11 more
@@ -365,12 +379,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is sized from the planned cell counts. We take about 0.124 um2
-per synthesized cell (an estimate for a netlist rich in multipliers, adders
-and flops), add 30% for scan, the clock tree, hold buffers and repair, add the
-macros, and divide by the 54% utilization target. The macros are
-8.36 x 33.6 um (``fakeregfile_128x64``) and 8.36 x 28 um
-(``fakeregfile_64x64``).
+The outline was first sized from the planned cell counts. We took about
+0.124 um2 per synthesized cell (an estimate for a netlist rich in
+multipliers, adders and flops), added 30% for scan, the clock tree, hold
+buffers and repair, added the macros, and divided by the 54% utilization
+target. The macros are 8.36 x 33.6 um (``fakeregfile_128x64``) and
+8.36 x 28 um (``fakeregfile_64x64``).
 
 .. list-table::
    :header-rows: 1
@@ -396,66 +410,130 @@ macros, and divide by the 54% utilization target. The macros are
      - 2,687
      - 120 x 34
 
-Each slice is laid out as 165 x 56 um, the shape that makes the whole block
-about 2:1. The slices set the width, two of them side by side with a 12 um
-channel (342 um). The height is two slice rows, the middle row and two 10 um
-channels (166 um). The outline is therefore about 342 x 166 um, 2.06:1. The
-middle row is the front end and the top logic. The front end is made a little
-larger than it needs (7,140 um2) so that it reaches about 30 um under slices 1
-and 3. The top logic takes the rest of the row, well above its own need, and
-the spare area holds the repeaters of the buses that cross it and the room
-kept for stepping B. The regions (48,180 um2) and the channels (8,592 um2) add
-up to the outline.
+With slices of 165 x 56 um, two side by side with a 12 um channel and two
+rows of them around the middle row and two 10 um channels, the plan came to
+about 342 x 166 um (2.06:1).
+
+The partitions came out far smaller, because they hold well under their
+planned cells, so each one is now sized from its own figures. A core is
+(macros + g x synthesized cell area) / 0.54, where g is the growth from
+synthesis to placement measured on the first placements: 1.16 for the slice
+(brc_slice-p1) and 1.21 for the front end (brc_fe-p4), against the 1.3 of
+the plan. For the slice that is (1,123.6 + 1.16 x 1,196.7) / 0.54, about
+4,651 um2, and its core is 125.71 x 36.99 um, 4,650 um2. The core height is set in whole rows from the SRAMs, the width
+follows from the area, and the die adds 1.08 um around the core. The
+utilization as placed counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization as placed
+     - Run
+   * - tap slice
+     - 127.92 x 39.15
+     - 125.71 x 36.99
+     - 54.5%
+     - brc_slice-p8
+   * - front end
+     - 109.30 x 35.37
+     - 107.14 x 33.21
+     - 54.2%
+     - brc_fe-p9
+   * - top
+     - 270.05 x 136.35
+     - 267.89 x 134.19
+     -
+     - brc-f1
+
+The SRAMs stand upright in back-to-back pairs along the far edge of each
+partition. The first of a pair is unturned, with its pins to the west, and the
+second is mirrored, with its pins to the east, so every pin edge faces the
+logic beside it. The SRAMs were first turned by 90 degrees so that one pin
+edge faced the logic, but then a third of their pins had no access point
+(brc_slice-p6). Every pin is an M4 square on the macro's edge, and the pins
+without access are those that lie end to end with the macro's own M4 supply
+bars. Turned, M4 runs along the row of pins, so the router can only come in by
+a via, whose M4 enclosure meets the bar. Upright, each pin is reached along
+M4, and the router is kept off M5 within 0.1 um of each pin edge so that no
+via lands on a pin (brc_slice-r2).
+
+The slice's core is 36.99 um high, which leaves seven rows under its 33.6 um
+SRAMs. The front end's core is 33.21 um high, with thirteen rows under its
+28 um SRAMs. A 28.9 um core, in which the SRAM pair stands the full height,
+overflowed global routing by 2,945 tracks, 2,395 of them on M6
+(brc_fe-g1). Every wire between the band inputs in the west and the windows
+of slices 1 and 3 in the east must cross the pair, and over the SRAMs only M6
+runs that way. At 33.2 um, with 10% of M4 to M6 held back in place of the
+stock 25%, the route has no overflow (brc_fe-g3). Heights in between were
+not tried. The slices gave up three rows to pay for that height and keep the
+top at 2:1 (brc_slice-p8).
+
+The top's core is two slices and the vertical channel across,
+2 x 127.92 + 12 = 267.8 um, and two slice rows, the middle row and two
+horizontal channels up, 2 x 39.15 + 35.37 + 2 x 10 = 133.7 um, which is
+2.00:1. The die adds 1.08 um on every side, so that the rails and straps at
+the core's edge stay inside it. The channels are whole sites and rows, and
+may be 12 um and 10 um at most. In brc-f1, the newest routed top, they were
+rounded up to 12.05 and 10.25 um, and the project's channel check fails the
+vertical one. Its die is 270.1 x 136.4 um (1.98:1). Rounded down, the channels stay
+within their limits and the die loses about half a micron of height.
 
 .. code-block:: text
 
-     166 +----------------------------------+---+----------------------------------+
-         | u_slice0 (R0)                    |   | u_slice1 (R0)                    |
-         | SRAMs along the north edge       |   | SRAMs along the north edge       |
-         | pins on the south edge           |   | pins on the south edge           |
-     110 +----------------------------------+---+----------------------------------+
-         |                        horizontal channel, 10 um                        |
-     100 +--------------------------------------------+---+------------------------+
-       W | u_fe 210 x 34                              |   | top logic 120 x 34     |  E
-      66 +--------------------------------------------+---+------------------------+
-         |                        horizontal channel, 10 um                        |
-      56 +----------------------------------+---+----------------------------------+
-         | u_slice2 (MX)                    |   | u_slice3 (MX)                    |
-         | pins on the north edge           |   | pins on the north edge           |
-         | SRAMs along the south edge       |   | SRAMs along the south edge       |
-       0 +----------------------------------+---+----------------------------------+
-         0                                  165 177                                342  x (um)
-                                              ^
-                                ring, control, clock and scan pins
+     136 +--------------------------------------+---+--------------------------------------+
+         | u_slice0 (R0)                        |   | u_slice1 (R0)                        |
+         | SRAM pairs along the north edge      |   | SRAM pairs along the north edge      |
+         |                                      |   |                                      |
+         | pins on the south edge               |   | pins on the south edge               |
+         |                                      |   |                                      |
+      96 +--------------------------------------+---+--------------------------------------+
+         |                            horizontal channel, 10 um                            |
+      86 +----------------------------------+--+-------------------------------------------+
+         | u_fe 109.3 x 35.4                |  | top logic                                 |
+       W |                                  |  |                                           |  E
+         | band pins to the west            |  | sample pins to the east                   |
+         |                                  |  |                                           |
+      50 +----------------------------------+--+-------------------------------------------+
+         |                            horizontal channel, 10 um                            |
+      40 +--------------------------------------+---+--------------------------------------+
+         | u_slice2 (MX)                        |   | u_slice3 (MX)                        |
+         | pins on the north edge               |   | pins on the north edge               |
+         |                                      |   |                                      |
+         | SRAM pairs along the south edge      |   | SRAM pairs along the south edge      |
+         |                                      |   |                                      |
+       0 +--------------------------------------+---+--------------------------------------+
+         0                                    129   141                                  270  x (um)
+                                                  ^
+                                 ring, control, clock and scan pins
 
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The front end is the middle row so that every slice takes its window straight
-across one channel. It drives the windows of slices 0 and 2 from its west end
-and those of slices 1 and 3 from its east end, which lies under the west end
-of slices 1 and 3. It takes the band inputs on its west edge, and the
-configuration port, clock, reset and scan from the top logic on its east
-edge.
+The front end sits at the west end of the middle row, 4.32 um from the die's
+edge, so that slices 0 and 2 take their windows straight across one channel.
+It drives the windows of slices 0 and 2 from its west end and those of slices
+1 and 3 from its east end. At 109.3 um it no longer reaches under slices 1
+and 3, so their windows run east along the horizontal channels before they
+cross. They still make the cycle, and no reserve stage was spent. The front
+end takes the band inputs on its west edge, and the configuration port,
+clock, reset and scan from the top logic on its east edge.
 
 Every slice is one abstract, placed R0 in the north row and mirrored (MX) in
 the south row. All its pins are on the edge that faces the middle row, with
 the window pins at its west end, then the lane addresses and the ring write
-bus, and the outputs at its east end. Its four SRAMs lie along the far edge
-with their pin edges toward the logic, so the 256-bit coefficient read runs
-beside the macros into the multipliers.
+bus, and the outputs at its east end. The 256-bit coefficient read runs from
+the SRAM pairs at the far edge into the multipliers beside them.
 
-The top logic holds the sequencer, the lane address registers, the ring node,
-the configuration, the root clock gates and the output registers beside the
-east edge. Horizontal channels are 10 um and vertical ones 12 um, which is
-the limit. The channel between slices 2 and 3 carries the south pins up to
-the channel below the middle row, and from there they run east to the top
-logic.
-
-Each partition's core is set from its first synthesis as (macros + 1.3 x
-synthesized cell area) / 0.54 and corrected again from its first placement.
-The target is 54% utilization as placed, counting cells, taps and macros over
-the core.
+The top logic takes the rest of the middle row east of the front end, about
+143 um, well above its own need. The spare area holds the repeaters of the
+buses that cross it and the room kept for stepping B. It holds the
+sequencer, the lane address registers, the ring node, the configuration, the
+root clock gates, and the output registers beside the east edge. The channel
+between slices 2 and 3 carries the south pins up to the channel below the
+middle row, which opens there into the top logic.
 
 Pins
 ~~~~
@@ -481,17 +559,22 @@ Pins
      - none
      - 0
 
-A slice has 231 pins on its inner edge, 112 of them for its two windows. The
-front end has 604, of which 448 are window pins on its north and south edges
-and 130 are band inputs on its west edge.
+The order and position of every pin are listed in *Jetty-BRC integration*,
+section "Pins". A slice has 231 pins on its inner edge, 112 of them for its
+two windows. The front end has 604, of which 448 are window pins on its
+north and south edges and 130 are band inputs on its west edge.
 
 Power grid
 ----------
 
 The partitions route M1 to M6. Their grid is on M1, M2, M5 and M6, with the
-power pins on M6. The top routes signals up to M7 and carries power on M7
-stubs, M8 and M9. The chip feeds each rail through 16 um bump pads, 50 um
-apart, on M9.
+power pins on M6, and M5 straps across each SRAM's M4 supply bars join them
+to the M6 straps. The top routes signals on M2 to M7. Its grid has rails and
+M5 and M6 straps in its own rows, M7 and M8 meshes over the whole die, and
+M9 straps under the bump pads, and the partitions' M6 power pins join the M7
+straps. The chip feeds each rail through 16 um bump pads, 50 um apart, on
+M9. The pad columns alternate between the rails every 25 um and are centred
+on the die, which gives 18 VDD and 15 VSS pads in brc-f1.
 
 The static IR drop limit of 3% per rail covers the whole path from a bump to
 a cell, and the drops of the levels add, so the limit is shared out.
@@ -514,8 +597,37 @@ a cell, and the drops of the levels add, so the limit is shared out.
 
 Each SRAM is counted at 2.5 mW while reading (about 4.0 mA at 0.63 V) and
 0.2 mW while idle. A slice's four macros read every running cycle, so they
-draw about 10 mW together. The SRAM Liberty is typical only, so every power or
-IR figure that rests on it is an estimate.
+draw about 10 mW together.
+
+Sign-off takes the SRAM power from the Liberty over the testbench's workload,
+and the slice's SRAMs come out lower than that. A ``fakeregfile_128x64``
+draws 2.9 mW with its read clock running every cycle, but 2.06 mW averaged
+over the workload, whose clocks stop while it idles. Sign-off therefore adds
+0.5 mW to each, so that every one counts at no less than 2.5 mW. The front
+end's ``fakeregfile_64x64`` runs both ports on the core clock and draws
+3.45 mW, so nothing is added for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - In its SRAMs (mW)
+     - Static drop
+     - Run
+   * - tap slice
+     - 14.28
+     - 10.26
+     - 0.41%
+     - brc_slice-so3
+   * - front end
+     - 11.67
+     - 6.89
+     - 0.52%
+     - brc_fe-so2
+
+Both partitions stay inside their 0.8%. The SRAM Liberty is typical only, so
+these figures, and every power or IR figure that rests on it, are estimates.
 
 Timing budgets
 --------------
@@ -593,6 +705,19 @@ and 300 ps inside a partition, 550 ps in all, with the top's own registers
 balanced to the same arrival. The SRAM clock pins hang on the register tree,
 not on a separate macro tree.
 
+The trees came out much shorter. Inside a partition the core clock takes
+about 110 to 140 ps at SS, 110.9 to 117.9 ps in the slice and 134.6 to
+137.8 ps in the front end on their final placements (brc_slice-c4,
+brc_fe-c2). Left to itself, the tree builder put the SRAM clock pins on a
+macro tree of their own, 47 ps ahead of the flops (brc_slice-c2). They are
+now taken off the net before the tree is built and hung back on it
+afterwards, each SRAM on a BUFx12f buffer of its own at the leaves'
+depth. The top's tree balances its own registers against the partitions'
+insertion, which their views carry, and reaches the partition clock pins at
+107 to 119 ps (brc-f1). Over every register and SRAM clock pin of all
+levels, the insertion is 228 ps and the skew 26 ps (the project's clock tree
+check on the final views of brc-f1, 9,382 sinks).
+
 Cells and power
 ---------------
 
@@ -602,6 +727,11 @@ over, must be at most 15% of full load at SS. With the six root gates closed,
 what remains is the tree above the gates, the ungated sequencer, input and
 handshake registers, the ring node on its 10 ns clock, and leakage. The
 activity for full load comes from the testbench's sustained workload.
+
+As built, SLVT cells are 6.8% of the 59,858 cells of all levels, and the
+front end has the largest share with 18.8%. Idle standard-cell power is
+2.4 mW against 40.1 mW under full load, 6.0%. Both figures come from the
+project's checks on the final views of brc-f1.
 
 Stepping B
 ----------
@@ -638,8 +768,11 @@ Hazards
 
 The SRAM pins are all on the left edge, on M4, and need about 50 ps of hold
 at every corner. Their Liberty is typical only, so they carry a 10% derate
-and every timing figure that rests on them is an estimate.
+and every timing figure that rests on them is an estimate. The pins lie
+against the macro's own M4 supply bars, which is why the SRAMs stand upright
+and the router keeps M5 clear of their pin edges (see `Outline`_).
 
 The window bus must cross a channel in one cycle. If placement shows that it
 cannot, a register stage goes into the channel from the reserve, which takes
-the latency to 16 cycles.
+the latency to 16 cycles. As built it crosses in one cycle, and the latency
+is 15 cycles in every sign-off run.
