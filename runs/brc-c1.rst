@@ -3,9 +3,10 @@ brc-c1: the top's tree needs treed partition views
 
 We built the top's clock tree once on brc-p3 to try the clock scripts, with
 the partitions' views still taken from their placed databases. The tree from
-clk through the six root gates came out balanced (skew 10.6 ps) but useless::
+clk through the six root gates came out balanced (skew 10.6 ps, latency 548.6
+to 559.2 ps) but useless, with a slew of 1144.7 ps at the partition pins (the
+tree builder's line is in tools/logs/brc-c1.txt). The slew report read::
 
-    [INFO CTS-0901]  Latency 548.6 - 559.2 ps, skew 10.6 ps, largest slew at a register 1144.7 ps, wire 2635 um
     u_fe/clk                              320.00 1144.69 -824.69 (VIOLATED)
     u_slice0/clk                          320.00 1018.93 -698.93 (VIOLATED)
 

@@ -5,10 +5,10 @@ The partitions' views were written from their clock tree databases, so each
 partition clock pin now carries its insertion delay (max_clock_tree_path in
 the view). The tree builder balances the top's registers against it: the
 partition pins are reached early and the top's own registers late. With
--max_skew 30 and a slew aim of 60 ps::
-
-    [INFO CTS-0901]  Latency 108.2 - 256.6 ps, skew 148.4 ps, largest slew at a register 59.9 ps, wire 2316 um
-    [INFO CTS-0901]  Latency 128.2 - 138.0 ps, skew 9.8 ps, largest slew at a register 60.0 ps, wire 1397 um
+-max_skew 30 and a slew aim of 60 ps, the tree builder reported a latency of
+108.2 to 256.6 ps (skew 148.4 ps) on clk and 128.2 to 138.0 ps (skew 9.8 ps)
+on ring_clk, with clock slew at the registers of 60 ps at most (the log lines
+are in tools/logs/brc-c2.txt).
 
 The first line is clk, whose 148 ps count the partition pins as registers.
 Over the registers of all levels, with each partition's leaves taken as its

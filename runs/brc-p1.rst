@@ -6,11 +6,8 @@ one rail cut off. The ring, control, clock and scan pins sit on the south
 edge in the 12 um mouth of the channel between u_slice2 and u_slice3, on M5
 and M7. The lowest row there has its VSS rail on the die edge, and the power
 grid generator dropped the rail's via stack to the nearest M5 strap because
-it came too close to the pins::
-
-    [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (158.2200 um, 0.0000 um) for VSS
-    [WARNING PDN-0242] Every via above the rail VSS (153.1980, -0.0090) - (163.0800, 0.0090) on M2 failed ...
-    [WARNING PSM-9098] Cut off from the main part of net VSS: 1 part(s) with 2 cell and 0 block pins.
+it came too close to the pins, which left a part of VSS with two end caps
+cut off from the rest (the log lines are in tools/logs/brc-p1.txt).
 
 Only the two end caps of that row hung on the rail, but any cell placed there
 would have had no ground. We now remove the rows below 1.08 um before the

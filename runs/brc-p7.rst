@@ -25,7 +25,7 @@ an inverter (the flops have QN only), so in brc-p5 the script found no
 register at ENA and left both where global placement had put them, 7 um
 away. It now follows the inverter back to the register and moves both.
 Second, with the core equal to the die, the M9 straps and the rails at the
-edges reached 9 nm outside the die (52 shapes, GRT-0041 in global routing).
+edges reached 9 nm outside the die (52 shapes, which global routing refused).
 The core now sits 1.08 um inside the die, and no supply shape lies outside.
 
 .. list-table::
@@ -64,11 +64,10 @@ top's wire between two partitions may take.
 
 A trial global route of the placed top (not a flow stage) ended without
 overflow, with setup slack of +127.3 ps at SS and hold slack of -2.8 ps at
-FF on its wires::
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Total          2157868        167304            7.75%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (83.2, 45.6) (85.5, 47.9) um: 108% of what detailed routing can fill; 0.1% of the die is above 100%.
+FF on its wires. Demand was 7.75% of the routing resource with no overflow
+in either direction, and the tightest spot, at (83.2, 45.6) um, needed 108%
+of what detailed routing can fill over 0.1% of the die (the log lines are in
+tools/logs/brc-p7.txt).
 
 The tightest spot lies at the front end's south edge, where its windows for
 the south slices leave it.

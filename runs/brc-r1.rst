@@ -4,11 +4,9 @@ brc-r1: first route of the top, and hold on the window bus
 brc-c3 was routed through the flow's global and detailed routing to try the
 stages before the partitions were final. Global routing ended without
 overflow, with the tightest spot in the south channel at the front end's
-corner, and the router left no violation::
-
-    Total          1975434        184946            9.36%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (57.0, 51.3) (59.3, 53.6) um: 92% of what detailed routing can fill; 0.0% of the die is above 100%.
-    [INFO DRT-0199]   Number of violations = 0.
+corner, and the router left no violation. Demand was 9.36% of the resource,
+with no overflow, and the tightest spot needed 92% of what detailed routing
+can fill (the log lines are in tools/logs/brc-r1.txt).
 
 The whole stage took 86 s on 4 threads. Repair on the global routes added
 980 buffers for long wires and edges into the partitions, then found 446

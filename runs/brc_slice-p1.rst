@@ -1,5 +1,5 @@
 brc_slice-p1: core sized from the first placement
-================================================
+=================================================
 
 The first placement of the tap slice sized its core as (macros + 1.3 x
 synthesized cell area) / 0.54, which gave 149.5 x 33.2 um. The four
