@@ -56,3 +56,4 @@ brc_fe,brc_fe-so1,sign-off,10.3,0.0,12.3,0,0,1574.2,10851,"whole run on brc_fe-r
 brc_slice,brc_slice-so2,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"with --record and 0.5 mW added to each SRAM (14.28 mW); the new bench passes gatesim and mutants, and only the pending rows fail"
 brc_fe,brc_fe-so2,sign-off,10.3,0.0,12.3,0,0,1574.2,10851,"SIGNOFF PASS, on the same layout with the new bench"
 brc_slice,brc_slice-so3,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"SIGNOFF PASS, on the same layout, pending rows removed"
+brc,brc-f2,sign-off,147.8,0.0,13.7,0,0,1333.1,9508,"twice the M7 and M8 straps; die 270.000 x 135.810 um (1.99:1); IR drop VDD 1.44%, VSS 2.11% from the bump pads; insertion 247.2 ps, skew 39.7 ps over all levels at SS; whole sign-off SIGNOFF PASS; uncommitted"

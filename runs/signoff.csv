@@ -1,4 +1,24 @@
 name,figure,value
+brc,bench_cycles,3995
+brc,bench_idle_end_ns,3764
+brc,bench_idle_start_ns,3386.8
+brc,bench_latency_cycles,15
+brc,bench_load_end_ns,3244.4
+brc,bench_load_start_ns,1333.9
+brc,bench_samples_per_cycle,8
+brc,cell_area_um2,1333.06
+brc,core_area_um2,35507.5
+brc,die_area_um2,36668.7
+brc,excepted_endpoints,432
+brc,exceptions,14
+brc,hold_slack_ns,0.013678
+brc,max_delays_ns,14.943
+brc,period_ns,0.943
+brc,power_mw,71.1401
+brc,setup_slack_ns,0.147777
+brc,synth_cells,5762
+brc,timed_endpoints,7820
+brc,wire_length_um,100357
 brc_fe,bench_cycles,3995
 brc_fe,bench_idle_end_ns,3764
 brc_fe,bench_idle_start_ns,3386.8

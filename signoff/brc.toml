@@ -41,17 +41,19 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.510]
 
-# hardened partitions, from their own layouts
+# hardened partitions, from their own layouts and whole sign-off runs
 [[macro]]
 name = "brc_fe"
 lef = "$views/brc_fe.lef"
 gds = "build/flow/brc_fe/results/asap7/brc_fe/base/6_final.gds"
+report = "build/so/brc_fe/report.json"
 lib = { slow = "$views/brc_fe_slow.lib", typical = "$views/brc_fe_typ.lib", fast = "$views/brc_fe_fast.lib" }
 
 [[macro]]
 name = "brc_slice"
 lef = "$views/brc_slice.lef"
 gds = "build/flow/brc_slice/results/asap7/brc_slice/base/6_final.gds"
+report = "build/so/brc_slice/report.json"
 lib = { slow = "$views/brc_slice_slow.lib", typical = "$views/brc_slice_typ.lib", fast = "$views/brc_slice_fast.lib" }
 
 # scan

@@ -17,7 +17,7 @@ set fe_height [expr {[$fe getHeight] / double($dbu)}]
 # Two slices side by side with the vertical channel between them, and two
 # slice rows with the middle row and two horizontal channels between them.
 # The channels are whole sites and rows, so that the partitions stay on the
-# row grid.
+# row grid, rounded down because their widths are upper limits.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -26,8 +26,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set channel_x [expr {ceil($::env(BRC_CHANNEL_X) / $site_width) * $site_width}]
-set channel_y [expr {ceil($::env(BRC_CHANNEL_Y) / $row_height) * $row_height}]
+set channel_x [expr {floor($::env(BRC_CHANNEL_X) / $site_width) * $site_width}]
+set channel_y [expr {floor($::env(BRC_CHANNEL_Y) / $row_height) * $row_height}]
 set core_width [expr {ceil((2 * $slice_width + $channel_x) / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil((2 * $slice_height + $fe_height + 2 * $channel_y) / $row_height - 1e-6) * $row_height}]
 

@@ -20,8 +20,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 
 # M7 and M8 mesh over the whole die, VDD and VSS evenly interleaved
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
+# M7 and M8 read 0.4 ohm a square at sign-off, and each partition's current
+# comes up through the M7 straps that cross its M6 pins, so both layers have
+# twice the straps of the first grid. M7 takes no strap wider than 0.544 um,
+# and an M8 strap of 1 um or more needs 1 um to the next.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.7
 
 # The bump pads are 16 um wide, 50 um apart on each rail, in columns that
 # alternate between VDD and VSS every 25 um and are centred on the die. Each
