@@ -733,6 +733,17 @@ front end has the largest share with 18.8%. Idle standard-cell power is
 2.4 mW against 40.1 mW under full load, 6.0%. Both figures come from the
 project's checks on the final views of brc-f1.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2493196, whose front-end reset register and
+drain after a core reset came from the front end's first placement (418 ends
+failing from the reset fan-out). The benches then reach 100% of lines and
+branches at every level, and the mutants pass both bars at every level. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. The outline frozen with it is given in
+`Outline`_ and the levels' sizes in the table there.
+
 Stepping B
 ----------
 

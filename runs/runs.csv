@@ -1,18 +1,18 @@
 level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-brc_slice,brc_slice-s1,synthesis,-35,,,,,1196.7,7764,"TAPS 6, estimate of the layout; uncommitted"
-brc_fe,brc_fe-s1,synthesis,-37,,,,,1195.5,8271,"TAPS 6, estimate of the layout; uncommitted"
+brc_slice,brc_slice-s1,synthesis,-35,,,,,1196.7,7764,"TAPS 6, estimate of the layout"
+brc_fe,brc_fe-s1,synthesis,-37,,,,,1195.5,8271,"TAPS 6, estimate of the layout"
 brc_slice,brc_slice-taps4,synthesis,-28,,,,,816.8,5314,"scratch copy at TAPS 4; brc_fe 7983 cells"
 brc_slice,brc_slice-taps5,synthesis,-31,,,,,1002.7,6460,"scratch copy at TAPS 5; brc_fe 8125 cells"
 brc_slice,brc_slice-p1,placement,27.4,0.0,-40.4,,,1382.6,8416,"growth 1.3: utilization 50.5%"
 brc_slice,brc_slice-p2,placement,26.3,0.0,-40.9,,,1383.0,8430,"growth 1.16: utilization 53.9%"
 brc_slice,brc_slice-p3,placement,71.3,0.0,-36.1,,,1365.3,8463,"setup repair at placement; utilization 53.5%"
 brc_slice,brc_slice-p4,placement,72.1,0.0,-36.6,,,1396.0,8497,"barred cells kept out of repair; utilization 54.1%, SLVT 2.9%"
-brc_slice,brc_slice-p5,placement,47.6,0.0,-36.6,0.10,,1391.9,8532,"window pins at an even pitch; utilization 54.0%, SLVT 5.4%; uncommitted"
+brc_slice,brc_slice-p5,placement,47.6,0.0,-36.6,0.10,,1391.9,8532,"window pins at an even pitch; utilization 54.0%, SLVT 5.4%"
 brc_fe,brc_fe-p1,placement,-80.4,-19326.1,-13.6,,,1428.8,9418,"growth 1.3, no repair after placement; rst_n fan-out; utilization 50.6%"
 brc_fe,brc_fe-p2,placement,-41.8,-14192.0,-13.6,,,1410.0,9437,"setup repair at placement"
 brc_fe,brc_fe-p3,placement,-36.1,-8730.9,0.0,,,1449.3,9794,"repair spends area on every reachable end; utilization 51.2%"
 brc_fe,brc_fe-p4,placement,-41.1,-10226.6,-0.1,,,1474.0,9697,"growth 1.21, barred cells kept out of repair; utilization 54.7%, SLVT 24.3%"
-brc_fe,brc_fe-p5,placement,-44.7,-10941.4,-0.1,0.10,,1470.2,9600,"band and window pins at an even pitch; 400 of 402 failing ends start at rst_n; utilization 54.6%, SLVT 27.2%; uncommitted"
+brc_fe,brc_fe-p5,placement,-44.7,-10941.4,-0.1,0.10,,1470.2,9600,"band and window pins at an even pitch; 400 of 402 failing ends start at rst_n; utilization 54.6%, SLVT 27.2%"
 brc,brc-p1,placement,119.9,0.0,-3.7,0.10,,1145.5,8675,"first top placement on the partitions' placed views; rail in the south channel mouth cut off from the grid"
 brc,brc-p2,placement,106.2,0.0,-1.5,0.10,,1129.7,8358,"rows under the south pins removed, grid whole; newer partition views"
 brc,brc-p3,placement,89.4,0.0,-1.5,0.10,,1117.2,8316,"root clock gates fixed at the die centre before global placement; gates left to the placer gave +176.2 ps"
@@ -20,19 +20,19 @@ brc,brc-c1,cts,,,,,,,,"trial tree on placed partition views: partition clock pin
 brc,brc-p4,placement,122.4,0.0,-2.2,0.10,,1244.1,7987,"root gates moved to the die centre after global placement"
 brc,brc-p5,placement,73.6,0.0,-4.5,0.10,,1130.2,8343,"as brc-p4 on a new top netlist; enable registers not found behind their inverters, left in place"
 brc,brc-p6,placement,72.1,0.0,-4.5,0.10,,1130.2,8343,"enable register and its inverter beside each root gate"
-brc_slice,brc_slice-c1,clock tree,2.7,0.0,12.6,,,,,"tree and repair after it with port budgets re-read against the built tree; 1100 hold buffers; hook check, not a result; uncommitted"
-brc,brc-p7,placement,126.3,0.0,-2.7,0.10,,1187.6,8274,"core 1.08 um inside the die, grid inside it; outline 318.4 x 115.3 um (2.76:1); SLVT 9.2%; trial global route 0 overflow, +127.3 ps; uncommitted"
+brc_slice,brc_slice-c1,clock tree,2.7,0.0,12.6,,,,,"tree and repair after it with port budgets re-read against the built tree; 1100 hold buffers; hook check, not a result"
+brc,brc-p7,placement,126.3,0.0,-2.7,0.10,,1187.6,8274,"core 1.08 um inside the die, grid inside it; outline 318.4 x 115.3 um (2.76:1); SLVT 9.2%; trial global route 0 overflow, +127.3 ps"
 brc_fe,brc_fe-p6,placement,-20.3,-2904.4,-11.9,,,1454.1,9496,"upright SRAM pair; core 102.7 x 34.6 um; utilization 54.2%, SLVT 26.3%"
-brc_fe,brc_fe-p7,placement,-18.6,-5227.9,-12.4,0.10,,1442.6,9386,"pair kept inside the core; 418 of 424 failing ends start at rst_n; utilization 53.8%, SLVT 25.6%; uncommitted"
-brc_slice,brc_slice-p6,placement,78.5,0.0,-29.8,0.10,,1404.6,8442,"upright SRAM pairs; core 105.2 x 44.3 um; utilization 54.3%, SLVT 2.8%; uncommitted"
-brc_slice,brc_slice-c2,clock tree,8.0,0.0,14.2,,,,,"on brc_slice-p6; 1127 hold buffers; hook check; uncommitted"
+brc_fe,brc_fe-p7,placement,-18.6,-5227.9,-12.4,0.10,,1442.6,9386,"pair kept inside the core; 418 of 424 failing ends start at rst_n; utilization 53.8%, SLVT 25.6%"
+brc_slice,brc_slice-p6,placement,78.5,0.0,-29.8,0.10,,1404.6,8442,"upright SRAM pairs; core 105.2 x 44.3 um; utilization 54.3%, SLVT 2.8%"
+brc_slice,brc_slice-c2,clock tree,8.0,0.0,14.2,,,,,"on brc_slice-p6; 1127 hold buffers; hook check"
 brc_slice,brc_slice-r1,route,,,,0.0,616,,,"on brc_slice-c2; every violation at the SRAM pins, against the macro's own supply bars; outside the placement scope"
-brc,brc-p8,placement,96.2,0.0,6.5,0.10,,1179.2,7639,"partitions re-placed with upright SRAM pairs (slice 107.4 x 46.4 um, front end 104.9 x 36.7 um); outline 229.0 x 152.3 um (1.50:1); SLVT 8.2%; uncommitted"
-brc,brc-p9,placement,118.4,0.0,6.7,0.10,,1190.8,7731,"partition views with scan_en free, so scan_en has its checks; placement now redone when a view changes; new top netlist (5,767 cells); uncommitted"
-brc,brc-p10,placement,114.6,0.0,8.1,,,1262.8,8024,"top scan flops, chains 10 (831) and 11 (566) stitched by location; partitions re-shaped (slice 125.2 x 40.0, front end 125.2 x 31.1 um); outline 264.7 x 133.7 um (1.98:1); SLVT 6.4%; uncommitted"
-brc,brc-c2,clock tree,7.8,0.0,15.0,,,,8400,"on the partitions' tree views; scan_en timed in the flow, worst path scan_en into u_fe; 417 hold buffers; insertion 293.0 ps, skew 72.9 ps over all levels; uncommitted"
-brc,brc-c3,clock tree,44.6,0.0,15.0,,,1246.8,8319,"scan_en a false path in the flow; 297 hold buffers; insertion 271.7 ps, skew 49.1 ps over all levels; uncommitted"
-brc,brc-r1,route,,,,0,0,,,"route of brc-c3: no overflow, no router violation; 2340 hold buffers at global route, most on the window bus; timing run on overwritten placed views, not judged; uncommitted"
+brc,brc-p8,placement,96.2,0.0,6.5,0.10,,1179.2,7639,"partitions re-placed with upright SRAM pairs (slice 107.4 x 46.4 um, front end 104.9 x 36.7 um); outline 229.0 x 152.3 um (1.50:1); SLVT 8.2%"
+brc,brc-p9,placement,118.4,0.0,6.7,0.10,,1190.8,7731,"partition views with scan_en free, so scan_en has its checks; placement now redone when a view changes; new top netlist (5,767 cells)"
+brc,brc-p10,placement,114.6,0.0,8.1,,,1262.8,8024,"top scan flops, chains 10 (831) and 11 (566) stitched by location; partitions re-shaped (slice 125.2 x 40.0, front end 125.2 x 31.1 um); outline 264.7 x 133.7 um (1.98:1); SLVT 6.4%"
+brc,brc-c2,clock tree,7.8,0.0,15.0,,,,8400,"on the partitions' tree views; scan_en timed in the flow, worst path scan_en into u_fe; 417 hold buffers; insertion 293.0 ps, skew 72.9 ps over all levels"
+brc,brc-c3,clock tree,44.6,0.0,15.0,,,1246.8,8319,"scan_en a false path in the flow; 297 hold buffers; insertion 271.7 ps, skew 49.1 ps over all levels"
+brc,brc-r1,route,,,,0,0,,,"route of brc-c3: no overflow, no router violation; 2340 hold buffers at global route, most on the window bus; timing run on overwritten placed views, not judged"
 brc_slice,brc_slice-p7,placement,72.7,0.0,-31.5,,,1410.6,8478,"core height 37.8 um for the top's 2:1 outline; die 125.2 x 40.0 um; utilization 54.5%, SLVT 5.5%; superseded by brc_slice-p8"
 brc_fe,brc_fe-p8,placement,26.0,0.0,-12.3,,,1458.9,9331,"reset registered at the pin; core height 28.9 um, SRAMs full height; die 125.2 x 31.1 um; utilization 54.2%, SLVT 23.9%"
 brc_slice,brc_slice-c3,clock tree,22.9,0.0,15.0,,,1500.3,9722,"on brc_slice-p7; SRAM clock pins off the tree, then on a buffer of their own (BUFx12f); on a leaf net they came 156 ps late against 120 and setup fell to +11.3 ps; 1117 hold buffers"
@@ -50,10 +50,12 @@ brc_slice,brc_slice-g1,global route,10.5,0.0,15.0,0,,1507.1,9855,"120 hold buffe
 brc_fe,brc_fe-g5,global route,1.6,0.0,15.0,0,,1574.2,10851,"10% held back on M4 to M6; 150 hold buffers in repair"
 brc_slice,brc_slice-r3,route,17.2,0.0,8.9,0,0,1507.1,9855,"final database and GDS; 11573 fill cells; extracted, both corners"
 brc_fe,brc_fe-r1,route,10.1,0.0,11.3,0,0,1574.2,10851,"final database and GDS; 11282 fill cells; extracted, both corners"
-brc,brc-f1,final,138.9,0.0,13.3,0,0,1342.1,9587,"on the partitions' final views (slice 127.9 x 39.2, front end 109.3 x 35.4 um); outline 270.1 x 136.4 um (1.98:1); insertion 246.4 ps, skew 40.2 ps over all levels at SS; 476 hold buffers; sign-off timing and layout checks pass; uncommitted"
+brc,brc-f1,final,138.9,0.0,13.3,0,0,1342.1,9587,"on the partitions' final views (slice 127.9 x 39.2, front end 109.3 x 35.4 um); outline 270.1 x 136.4 um (1.98:1); insertion 246.4 ps, skew 40.2 ps over all levels at SS; 476 hold buffers; sign-off timing and layout checks pass"
 brc_slice,brc_slice-so1,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"whole run on brc_slice-r3: FAIL on the workload in gate-level simulation (the RTL too from random state) and the control mutants; placement 57.2% routed, drop 0.41%, 12.28 mW"
 brc_fe,brc_fe-so1,sign-off,10.3,0.0,12.3,0,0,1574.2,10851,"whole run on brc_fe-r1 with --record: FAIL on the workload in gate-level simulation alone; drop 0.52%, 11.67 mW"
 brc_slice,brc_slice-so2,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"with --record and 0.5 mW added to each SRAM (14.28 mW); the new bench passes gatesim and mutants, and only the pending rows fail"
 brc_fe,brc_fe-so2,sign-off,10.3,0.0,12.3,0,0,1574.2,10851,"SIGNOFF PASS, on the same layout with the new bench"
 brc_slice,brc_slice-so3,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"SIGNOFF PASS, on the same layout, pending rows removed"
-brc,brc-f2,sign-off,147.8,0.0,13.7,0,0,1333.1,9508,"twice the M7 and M8 straps; die 270.000 x 135.810 um (1.99:1); IR drop VDD 1.44%, VSS 2.11% from the bump pads; insertion 247.2 ps, skew 39.7 ps over all levels at SS; whole sign-off SIGNOFF PASS; uncommitted"
+brc,brc-f2,sign-off,147.8,0.0,13.7,0,0,1333.1,9508,"twice the M7 and M8 straps; die 270.000 x 135.810 um (1.99:1); IR drop VDD 1.44%, VSS 2.11% from the bump pads; insertion 247.2 ps, skew 39.7 ps over all levels at SS; whole sign-off SIGNOFF PASS"
+all,signoff-1,sign-off,,,,,,,,"whole runs: SIGNOFF PASS at brc_slice, brc_fe and brc"
+all,checks-1,checks,24,0.0,13,,,,59779,"project checks on the final views: 13 of 13 pass; flat timing across the hierarchy"
