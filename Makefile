@@ -110,18 +110,19 @@ signoff: layout
 	echo "signed off: $(LEVELS) $(OWN_CHECKS)"
 
 # hand-off views of the top, from its last stage
-# Each file is named after its level. No stage writes the top's own LEF and
-# Liberty yet, so those kinds stay empty.
+# Each file is named after its level. The top's own LEF and Liberty are
+# abstracts of its final database, one session a corner.
 VIEWS_DIR := $(ROOT)/build/views
 VIEW_STAGE := 6_final
 VIEW_GDS = $(TOP_RESULTS)/$(VIEW_STAGE).gds
 VIEW_NETLISTS = $(foreach level,$(LEVELS),$(call RESULTS,$(level))/$(VIEW_STAGE).v)
 VIEW_SPEF = $(foreach level,$(LEVELS),$(call RESULTS,$(level))/$(VIEW_STAGE).spef)
 VIEW_SDC = $(ROOT)/constraints/brc_func.sdc $(ROOT)/constraints/brc_shift.sdc
-VIEW_LEF =
-VIEW_LIB =
+VIEW_LEF = $(TOP_HANDOFF)/brc.lef
+VIEW_LIB = $(foreach corner,slow typ fast,$(TOP_HANDOFF)/brc_$(corner).lib)
 view_name = $(notdir $(patsubst %/base/,%,$(dir $(1))))$(suffix $(1))
 views: layout
+	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) handoff-brc
 	@mkdir -p $(VIEWS_DIR)
 	$(foreach file,$(VIEW_GDS) $(VIEW_NETLISTS) $(VIEW_SPEF),cp $(file) $(VIEWS_DIR)/$(call view_name,$(file)) &&) true
 	cp $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIB) $(VIEWS_DIR)/

@@ -42,16 +42,17 @@ file is named after its level.
      - ``brc_func.sdc``, ``brc_shift.sdc``
      - one file per mode, see `Constraints`_
    * - abstract
-     - none yet
-     - LEF of the top
+     - ``brc.lef``
+     - LEF of the top, written from its final database
    * - timing models
-     - none yet
-     - Liberty of the top at SS, TT and FF
+     - ``brc_slow.lib``, ``brc_typ.lib``, ``brc_fast.lib``
+     - Liberty of the top at SS, TT and FF, each written in a session with
+       that corner alone and from the functional SDC without its driving
+       cells and derates
 
-No stage writes the top's LEF and Liberty yet, so ``make views`` leaves
-those kinds empty. Until they come, the block is timed flat from the three
-netlists and their SPEF, and the floorplan takes the outline and pins from
-the top's final DEF (``build/flow/brc/results/asap7/brc/base/6_final.def``).
+The timing models leave out path exceptions with ``-through`` or ``-to``,
+so they can be tighter than the flat timing of the three netlists with
+their SPEF, which is the reference.
 
 The SRAMs are the kit's ``fakeregfile_128x64`` (16, four in each slice) and
 ``fakeregfile_64x64`` (two, in the front end). The kit has no drawn layout

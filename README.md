@@ -71,7 +71,6 @@ Open and known weaknesses:
 - The top's SPEF written by sign-off leaves the partition pins out of each
   net, so the flat timing check reads the flow's own final SPEF of the top.
 - The DRC deck runs on a sample of each die's 10 um windows.
-- The top's own LEF and Liberty are not yet among the hand-off views.
 - The top's partition views live in one folder for every partition stage,
   so `make test` in a build folder that also holds final layouts rewrites
   them from the placed partitions.
