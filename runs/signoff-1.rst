@@ -1,14 +1,16 @@
 signoff-1: whole sign-off of every level
 ========================================
 
-Each level had one whole sign-off run on its final layout, the partitions
-first, since the top's levels check reads their reports. The partitions ran
-on brc_slice-r3 and brc_fe-r1 with the testbench of commit 022bc27 and later,
-and the top on brc-f2 (commit 2e17756 holds that layout's scripts). All three
-end in SIGNOFF PASS, with no pending row::
+Each level had a whole sign-off run on its final layout, the partitions
+first, since the top's levels check reads their reports. The top ran on
+brc-f2 (commit 2e17756 holds that layout's scripts). The partitions first ran
+on brc_slice-r3 and brc_fe-r1 with a working copy of the testbench, and were
+run again on the same layouts from commit 5bd969c, with the committed
+testbench, which gave the same verdicts and figures (runs/signoff.csv did
+not change). All three end in SIGNOFF PASS, with no pending row::
 
-    SIGNOFF PASS brc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS brc_fe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS brc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS brc_fe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS brc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
