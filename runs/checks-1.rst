@@ -2,7 +2,7 @@ checks-1: the project's own checks on the final layouts
 =======================================================
 
 ``make checks`` ran on the final views that the whole sign-off runs of
-signoff-1 left in build/so (commit 2e17756). All thirteen checks pass::
+signoff-1 left in build/so (commit ae49c53). All thirteen checks pass::
 
     flat_timing              PASS  setup WNS 0.024 ns (func/SS, TNS 0.000), hold WNS 0.013 ns (func/FF, TNS 0.000)
     clock_tree               PASS  clk insertion 232 ps (limit 595), skew 28 ps (limit 100) over 9382 sinks

@@ -3,9 +3,9 @@ signoff-1: whole sign-off of every level
 
 Each level had a whole sign-off run on its final layout, the partitions
 first, since the top's levels check reads their reports. The top ran on
-brc-f2 (commit 2e17756 holds that layout's scripts). The partitions first ran
+brc-f2 (commit ae49c53 holds that layout's scripts). The partitions first ran
 on brc_slice-r3 and brc_fe-r1 with a working copy of the testbench, and were
-run again on the same layouts from commit 5bd969c, with the committed
+run again on the same layouts from commit da90793, with the committed
 testbench, which gave the same verdicts and figures (runs/signoff.csv did
 not change). All three end in SIGNOFF PASS, with no pending row::
 

@@ -41,10 +41,10 @@ SS, 0.63 V, 100 C unless the row says otherwise.
 | Coverage | 90% of lines and branches | 100% at every level | signoff-1 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 28/30 and 19/20, front end 30/30 and 19/20, slice 30/30 and 3/3 | signoff-1 |
 
-All figures come from the layouts of commit 2e17756 and the testbench of
-commit 3f17075. The layout runs were made on their scripts before those were
+All figures come from the layouts of commit ae49c53 and the testbench of
+commit 87f9982. The layout runs were made on their scripts before those were
 committed, and the partitions' whole sign-off runs were repeated from commit
-5bd969c with the same results. SRAM timing and power rest on a typical-only model, so the
+da90793 with the same results. SRAM timing and power rest on a typical-only model, so the
 figures that depend on them are estimates.
 
 ## Status
