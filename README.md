@@ -11,7 +11,7 @@ tap slice `brc_slice`, which is placed four times. It holds 18 SRAMs.
 
 <img src="doc/figures/brc_routed.png" width="560" alt="routed top level">
 
-The routed top level (run brc-f1): four tap slices in the outer rows, the
+The routed top level (run brc-f2): four tap slices in the outer rows, the
 front end and the top's own logic in the middle row, band pins west, sample
 pins east, ring, control and clock pins in the south channel.
 
@@ -32,7 +32,7 @@ SS, 0.63 V, 100 C unless the row says otherwise.
 | Partition utilization | 54% | 54.5% slice, 54.2% front end as placed; 57.2% and 57.9% in the final layout | checks-1, signoff-1 |
 | Channels | at most 12 um | 12.00 um vertical, 9.95 um horizontal | checks-1 |
 | Top outline | about 2:1 | 270.000 x 135.810 um (1.99:1) | brc-f2 |
-| Pin sides | bands west, samples east, ring and control south | as placed | brc-f2, floorplan check |
+| Pin sides | bands west, samples east, ring and control south | as placed at the top; each partition's pin sides held by the floorplan check in CI | brc-f2, make test |
 | Routing layers | partitions M1 to M6, top to M7, power on M8 and M9 | as routed | signoff-1 |
 | Static drop, 3% per rail shared | top 2.2%, each partition 0.8% | top 2.11% (VSS), 1.44% (VDD); slice 0.41%; front end 0.52% | signoff-1 |
 | Throughput | 8 samples per cycle | 8.000 | signoff-1 (workload run) |
@@ -44,8 +44,8 @@ SS, 0.63 V, 100 C unless the row says otherwise.
 All figures come from the layouts of commit ae49c53 and the testbench of
 commit 87f9982. The layout runs were made on their scripts before those were
 committed, and the partitions' whole sign-off runs were repeated from commit
-da90793 with the same results. SRAM timing and power rest on a typical-only model, so the
-figures that depend on them are estimates.
+da90793 with the same results. SRAM timing and power rest on a typical-only
+model, so the figures that depend on them are estimates.
 
 ## Status
 
