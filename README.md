@@ -72,6 +72,10 @@ Open and known weaknesses:
 - The top's SPEF written by sign-off leaves the partition pins out of each
   net, so the flat timing check reads the flow's own final SPEF of the top.
 - The DRC deck runs on a sample of each die's 10 um windows.
+- The switching of `scan_en` itself is timed in no mode: both sign-off modes
+  hold it constant, and the flow leaves its paths untimed while it repairs
+  hold with it free. The scan protocol gives it whole shift cycles to settle,
+  and no proof or test of that is kept.
 - The top's partition views live in one folder for every partition stage,
   so `make test` in a build folder that also holds final layouts rewrites
   them from the placed partitions.
