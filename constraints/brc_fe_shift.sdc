@@ -5,9 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode holds scan_en high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -25,7 +22,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data* rst_n accept cfg_valid cfg_addr* cfg_data* scan_in*}]
+set inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data* rst_n accept cfg_valid cfg_addr* cfg_data* scan_en scan_in*}]
 set_input_delay {*}$core -max 8000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 

@@ -7,14 +7,10 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan enable
-# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees
-# the shift paths. Its own paths are not timed there: it changes only between
-# shift and capture, with whole shift cycles to settle, and timed at the core
-# period it took a string of hold buffers ahead of every scan flop.
-if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
-  set_false_path -from [get_ports scan_en]
-} else {
-  # functional mode holds scan_en low, which also leaves the root gates to their enables
+# Functional mode holds scan_en low, which also leaves the root gates to their
+# enables. The flow leaves it free instead (SCAN_EN_FREE=1), so that repair
+# sees the shift paths, and times it as an input further down.
+if { ![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE) } {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -70,6 +66,18 @@ set_input_delay {*}$ring -max 4000 [get_ports {scan_in[11]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
+
+# scan enable in the flow
+# It is timed at the functional period with no delay outside, counted from the
+# mean clock arrival of each clock whose scan flops it reaches, so that setup
+# and hold repair see its tree. That leaves the tree and the partitions 915 ps,
+# against about 6 ns in shift (4 ns outside of 10 ns).
+if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$ring -max 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+}
 
 # resets
 # Both resets are asynchronous at the pins and enter through synchronizers.

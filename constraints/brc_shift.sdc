@@ -6,9 +6,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode holds scan_en high, which also opens every root gate
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -39,6 +36,15 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan enable
+# It switches between shift and capture and reaches the scan flops of both
+# clocks and the test enable of every root gate, so it is timed against each
+# clock with the 4 ns of every other pin.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # resets
 # Both resets are asynchronous at the pins and enter through synchronizers,

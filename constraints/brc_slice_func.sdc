@@ -7,12 +7,10 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan enable
-# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees
-# the shift paths. It switches only in shift, so it gets the whole core period.
-if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
-  set_input_delay -clock clk 0 [get_ports scan_en]
-} else {
-  # functional mode holds scan_en low
+# Functional mode holds scan_en low. The flow leaves it free instead
+# (SCAN_EN_FREE=1), so that repair sees the shift paths, and times it as an
+# input further down.
+if { ![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE) } {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -47,3 +45,12 @@ set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {coef_wen* coef_waddr* coef_wdata*}]
 set_input_delay {*}$ring -max 8000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
+
+# scan enable in the flow
+# It is timed at the functional period with no delay outside, counted from the
+# mean clock arrival, so that setup and hold repair see its tree. That leaves
+# the tree 915 ps, against about 2 ns in shift (8 ns outside of 10 ns).
+if { [info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) } {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}

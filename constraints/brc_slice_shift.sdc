@@ -6,9 +6,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode holds scan_en high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -26,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n win_valid win_a* win_b* lane_addr0* lane_addr1* scan_in*}]
+set core_inputs [get_ports {rst_n win_valid win_a* win_b* lane_addr0* lane_addr1* scan_en scan_in*}]
 set core_outputs [get_ports {out_valid out_data* scan_out*}]
 set_input_delay {*}$core -max 8000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
