@@ -46,17 +46,21 @@ $(addprefix function-,$(LEVELS)): function-%: FORCE
 	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-$*.log)
 
 # early sign-off: the partitions on their placed DEF, the top on its
-# synthesized netlist, which needs the partitions' views
+# synthesized netlist, which needs the partitions' views. The top takes the
+# views of the placed partitions, which stand in a folder of their own.
 EARLY_INPUT_brc_slice = $(call RESULTS,brc_slice)/3_place.def
 EARLY_INPUT_brc_fe = $(call RESULTS,brc_fe)/3_place.def
 EARLY_INPUT_brc = $(TOP_SYNTH)/netlist.v
 EARLY_STEPS_brc_slice = report-brc_slice
 EARLY_STEPS_brc_fe = report-brc_fe
-EARLY_STEPS_brc = synth-brc views-brc
+EARLY_STEPS_brc = synth-brc
+EARLY_VIEWS_brc = $(MAKE) --no-print-directory PARTITION_STAGE=place views-brc
+EARLY_OPTIONS_brc = -D views=build/flow/brc/views/place
 .SECONDEXPANSION:
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_STEPS_$$*) FORCE
 	@mkdir -p $(SIGNOFF_OUT)
-	$(call signoff_run,$*,--early $(EARLY_INPUT_$*) --out $(SIGNOFF_OUT)/early-$*,$(SIGNOFF_OUT)/early-$*.log)
+	$(EARLY_VIEWS_$*)
+	$(call signoff_run,$*,--early $(EARLY_INPUT_$*) $(EARLY_OPTIONS_$*) --out $(SIGNOFF_OUT)/early-$*,$(SIGNOFF_OUT)/early-$*.log)
 	@$(call signoff_verdict,$(SIGNOFF_OUT)/early-$*.log)
 
 # placement check, after global and after detailed placement

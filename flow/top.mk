@@ -10,7 +10,9 @@ include $(TOP_ROOT)/tools/tools.mk
 TOP_BUILD := $(TOP_ROOT)/build/flow
 TOP_WORK := $(TOP_BUILD)/brc
 TOP_RESULTS := $(TOP_WORK)/results/asap7/brc/base
-TOP_VIEWS := $(TOP_WORK)/views
+# partition views, a folder for each stage that they are taken from
+PARTITION_STAGE ?= final
+TOP_VIEWS = $(TOP_WORK)/views/$(PARTITION_STAGE)
 TOP_SYNTH := $(TOP_WORK)/synth
 TOP_SDC := $(TOP_ROOT)/constraints/brc_func.sdc
 TOP_STAMP := python3 $(TOP_FLOW_DIR)/stamp.py
@@ -22,10 +24,10 @@ FORCE:
 # partition views
 # Each corner's Liberty is written in a session of its own, so that no view
 # takes another corner's clock-to-output. scan_en is left free, so that the
-# views keep its setup and hold checks for the shift mode. The stage that
-# they are taken from follows the partitions' progress.
+# views keep its setup and hold checks for the shift mode. The top's layout
+# takes them from the partitions' final stage; early checks take them from
+# placement, into a folder of their own, so that neither overwrites the other.
 PARTITIONS := brc_fe brc_slice
-PARTITION_STAGE ?= place
 partition_db_place := 3_place
 partition_db_cts := 4_cts
 partition_db_route := 5_route

@@ -7,7 +7,7 @@ patience = 3
 # The partitions' views for the top, as the flow writes them; a run on the
 # views of another stage names their folder with -D views=FOLDER.
 [vars]
-views = "build/flow/brc/views"
+views = "build/flow/brc/views/final"
 
 [files]
 synth = "build/flow/brc/synth/netlist.v"
