@@ -29,35 +29,44 @@ configuration and limits.
      - Module
      - Instances
      - Macros
-     - Planned cells
-     - Cells as built
+     - Requirements' estimate
+     - Planned cells, placed at TAPS = 6
+     - Cell ceiling in the limits
    * - top
      - ``brc``
      - 1
      - none
      - 9,000 of its own
-     - 9,587 (brc-f1)
+     - 9,508 of its own
+     - 19,000
    * - front end
      - ``brc_fe``
      - ``u_fe``
      - 2 x ``fakeregfile_64x64``
      - 20,000
-     - 10,851 (brc_fe-r1)
+     - 10,851
+     - 22,000
    * - tap slice
      - ``brc_slice``
      - ``u_slice0`` to ``u_slice3``
      - 4 x ``fakeregfile_128x64`` each
      - 24,000 each
-     - 9,855 each (brc_slice-r3)
+     - 9,855 each
+     - 20,000
 
-The plan came to about 125,000 cells and 18 SRAMs. As built the block has
-59,858 cells over all levels, counted in the final layouts with the tree and
-hold buffers but without taps and fill. The top is at its plan, while the
-partitions are well under theirs: a slice holds 41% of its planned cells and
-the front end 54%. The top holds the phase sequencer, the lane addresses, the
-register ring node, the configuration and status crossings, the root clock
-gates and the output register. Stepping B is a fourth configuration,
-``brc_b``, built on the top's routed database with the top's limits.
+The requirements estimated about 125,000 cells and 18 SRAMs. With ``TAPS`` at
+6, the largest value allowed, and every unit at its full function, the block
+places 59,779 cells over all levels (the base layouts of runs brc-f2,
+brc_fe-r1 and brc_slice-r3, counted with the tree and hold buffers but without
+taps and fill). The top is at its estimate, while a slice holds 41% and the
+front end 54% of theirs. These placed counts are the planned sizes from the
+RTL freeze on, and each level's locked cell ceiling is twice its planned size.
+Nothing was added to reach the estimate and nothing was cut to fit it.
+
+The top holds the phase sequencer, the lane addresses, the register ring
+node, the configuration and status crossings, the root clock gates and the
+output register. Stepping B is a fourth configuration, ``brc_b``, built on
+the top's routed database with the top's limits.
 
 ``TAPS``, the taps per band, sizes the design. The accepted range is 4 to 6,
 and the value was to be settled on the first placed cell counts, since the
@@ -742,7 +751,10 @@ failing from the reset fan-out). The benches then reach 100% of lines and
 branches at every level, and the mutants pass both bars at every level. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The outline frozen with it is given in
-`Outline`_ and the levels' sizes in the table there.
+`Outline`_ and the levels' sizes in the table there. Each level's limits hold
+its die to that outline as a goal on ``die_area_um2``: 36,700 um2 for the top
+(270.000 x 135.810 um), 3,870 um2 for the front end (109.296 x 35.370 um) and
+5,010 um2 for a slice (127.920 x 39.150 um).
 
 Stepping B
 ----------
