@@ -764,18 +764,22 @@ revisions are delivered. Stepping B defers a bank swap to the next phase wrap
 instead of making it at the ring write that requests it, and sets SWAP_DONE
 (STATUS bit 5, reserved in the base) when the swap takes effect.
 
-The change is confined to the top. A served swap request sets swap pending
-instead of switching the bank at once. At the next wrap, each lane of that
-beat takes the new bank if the wrap falls at or before its sample, which is
-read off the beat's per-sample wrap bits. A wrap that lands on sample 0 shows
-only in the loop's wrap select, which is registered beside the accumulator to
-meet the lane stage. The three new flops are swap pending, swap done and that
-delayed wrap select. The logic is a prefix OR over eight wrap bits, eight
-bank-bit muxes and the set and clear terms of the two flags, about 40 to 80
-gates. It fits because the base already forms every lane address, bank bit
-included, in the stage right after the accumulator, from the wrap bits of the
-same beat, and keeps a spare status bit and a reserved register bit for the
-flag.
+The change is confined to the top. The core leaves a swap request
+outstanding, and the ring keeps refusing BANK and COMMIT, until the swap is
+made at the next wrap, or at once while the core is idle. In the swap's beat
+each lane takes the new bank if the wrap falls at or before its sample, which
+is read off the beat's per-sample wrap bits. These rise with the lane, so one
+AND per lane does it. A wrap that lands on sample 0 shows only in the loop's
+wrap select, which is registered beside the accumulator to meet the lane
+stage. The new flops are that delayed wrap select (``wrap_boundary``), a
+flag that a swap waits for the beat in the lane stage (``swap_armed``), and
+swap done, which the base keeps as a flop held at 0. The logic is eight
+bank-bit muxes, the serve term and the set and clear terms of the flag, about
+40 to 80 gates. It fits because the base already forms every lane address,
+bank bit included, in the stage right after the accumulator, from the wrap
+bits of the same beat, and keeps a spare status bit and a reserved register
+bit for the flag. The outcome of every case is in *Jetty-BRC interface*,
+section "Stepping B".
 
 Partitions, the clock tree and the rest of the top placement are frozen. The
 top placement leaves room beside the sequencer and the lane address
