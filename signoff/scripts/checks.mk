@@ -2,11 +2,16 @@
 # does not measure. Include after tools/tools.mk:
 #   make checks                        on sign-off's final views (CHECK_SO_DIR)
 #   make checks CHECK_STAGE=placed     on the placed databases, without parasitics
+#   make checks-b                      on stepping B's final views (CHECK_REVISION=b)
 
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/../..)
 CHECK_STAGE ?= final
-CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(CHECK_STAGE)
+CHECK_REVISION ?= base
+ifeq ($(filter base b,$(CHECK_REVISION)),)
+$(error CHECK_REVISION is base or b, not '$(CHECK_REVISION)')
+endif
+CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(if $(filter b,$(CHECK_REVISION)),b/)$(CHECK_STAGE)
 CHECK_THREADS ?= 4
 CHECK_PY := python3 -B
 
@@ -23,12 +28,22 @@ CHECK_CORNERS ?= SS FF
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL SRAM,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
-CHECK_SRAM_MODELS = $(CHECKS_ROOT)/tb/sram/fakeregfile_64x64.sv $(CHECKS_ROOT)/tb/sram/fakeregfile_128x64.sv
+CHECK_SRAM_MODELS = $(CHECK_SOURCE)/tb/sram/fakeregfile_64x64.sv $(CHECK_SOURCE)/tb/sram/fakeregfile_128x64.sv
 CHECK_CELL_MODELS = $(CHECKS_OUT)/cells/cells.v
 CHECK_KIT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(CHECK_PLATFORM)/verilog/stdcell/empty.v
 
 # the simulator's command, its arguments filled in by each script
 CHECK_SIMULATE = $(call simulate,@FILES@,@TOP@,@SEED@)
+
+# RTL and testbench files, as the revision's design file lists them from the
+# project's root. Where that file can't be read, its own name is given
+# instead, so that each check which needs the list fails on it.
+CHECK_DESIGN = $(CHECK_SOURCE)/design.json
+check_design_files = $(or $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECK_PY) -c \
+  "import functools, json, sys; print(' '.join(functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1])))))" \
+  $(CHECK_DESIGN) $(1) 2> /dev/null)),$(CHECK_DESIGN))
+CHECK_RTL = $(call check_design_files,files)
+CHECK_BENCH = $(call check_design_files,bench files)
 
 # levels and their views
 CHECK_LEVELS := brc brc_fe brc_slice
@@ -36,9 +51,28 @@ CHECK_PARTITIONS := brc_fe brc_slice
 CHECK_BLOCKS := u_fe u_slice0 u_slice1 u_slice2 u_slice3
 check_block_level = $(if $(filter u_fe,$(1)),brc_fe,brc_slice)
 
+# revisions
+# Stepping B changes the top alone. Its sources are the patched copy, its
+# layout is the ECO stage's and its sign-off run has a configuration of its
+# own. The partitions are the base's own in both revisions.
+ifeq ($(CHECK_REVISION),b)
+CHECK_SOURCE = $(CHECKS_ROOT)/build/eco/src
+CHECK_TOP_CONFIG = brc_b
+else
+CHECK_SOURCE = $(CHECKS_ROOT)
+CHECK_TOP_CONFIG = brc
+endif
+CHECK_TOP_WORK = $(CHECKS_ROOT)/build/flow/$(CHECK_TOP_CONFIG)
+check_config = $(if $(filter brc,$(1)),$(CHECK_TOP_CONFIG),$(1))
+
 # the flow's results; the utilization target holds as placed, before the tree and repair add cells
 CHECK_PLACED_DIR = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 CHECK_PLACED_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
+CHECK_TOP_RESULTS = $(CHECK_TOP_WORK)/results/asap7/brc/base
+
+ifeq ($(CHECK_REVISION)-$(CHECK_STAGE),b-placed)
+$(error stepping B has no placed stage: its ECO starts from the base's routed database)
+endif
 
 ifeq ($(CHECK_STAGE),placed)
 # The top's placed netlist is written from its database; the partitions' flow writes theirs.
@@ -55,17 +89,17 @@ $(CHECK_NETLIST_brc): $(call CHECK_PLACED_DIR,brc)/3_place.odb
 	env CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/write_netlist.tcl > $@.log 2>&1
 else
 CHECK_SO_DIR ?= $(CHECKS_ROOT)/build/so
-CHECK_NETLIST_brc = $(CHECK_SO_DIR)/brc/layout/final.v
+CHECK_NETLIST_brc = $(CHECK_SO_DIR)/$(CHECK_TOP_CONFIG)/layout/final.v
 CHECK_BUILT =
 CHECK_NETLIST_brc_fe = $(CHECK_SO_DIR)/brc_fe/layout/final.v
 CHECK_NETLIST_brc_slice = $(CHECK_SO_DIR)/brc_slice/layout/final.v
-CHECK_DEF = $(CHECK_SO_DIR)/$(1)/layout/final.def
+CHECK_DEF = $(CHECK_SO_DIR)/$(call check_config,$(1))/layout/final.def
 CHECK_SPEF = $(CHECK_SO_DIR)/$(1)/parasitics/$(2).spef
 # Sign-off's SPEF of the top leaves the partitions' pins out of each net's
 # connections, so a net into a partition loses its parasitics in a flat read.
 # The flow's own final SPEF of the top keeps them, and serves every corner,
 # since the kit has one set of RC rules.
-CHECK_TOP_SPEF ?= $(call CHECK_PLACED_DIR,brc)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
 CHECK_TIMING_FLAGS =
 CHECK_SPEF_ARGS = $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=.:$(CHECK_TOP_SPEF) \
   $(foreach block,$(CHECK_BLOCKS),--spef $(corner)=$(block):$(call CHECK_SPEF,$(call check_block_level,$(block)),$(corner))))
@@ -83,6 +117,10 @@ CHECK_TARGETS = checks-flat-timing checks-clock-tree $(addprefix checks-utilizat
 
 .PHONY: checks $(CHECK_TARGETS)
 
+# Each check first removes its earlier result, so that a check which stops
+# before writing its own can't pass on an old one.
+check_run = rm -f $(CHECKS_OUT)/$(1).json && $(CHECK_PY) $(CHECKS_DIR)/$(2)
+
 # Under this target every check runs, whatever the others give, and the
 # summary then fails on any miss or missing result.
 checks: CHECK_IGNORE := -
@@ -94,48 +132,47 @@ $(CHECK_CELL_MODELS): $(CHECK_KIT_MODELS) $(CHECKS_DIR)/sim_cells.py
 
 # flat timing at every mode and corner, and the clock tree over every level from its slow session
 checks-flat-timing: $(CHECK_BUILT)
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/flat_timing.py --pnr $(PNR_EXE) --threads $(CHECK_THREADS) --top brc \
+	$(CHECK_IGNORE)$(call check_run,flat/flat_timing,flat_timing.py) --pnr $(PNR_EXE) --threads $(CHECK_THREADS) --top brc \
 	  $(foreach level,brc_fe brc_slice brc,--netlist $(CHECK_NETLIST_$(level))) \
 	  $(foreach corner,$(CHECK_CORNERS),$(foreach lib,$(call check_libs,$(corner)),--libs $(corner)=$(lib))) \
 	  --sdc func=$(CHECKS_ROOT)/constraints/brc_func.sdc --sdc shift=$(CHECKS_ROOT)/constraints/brc_shift.sdc \
 	  $(CHECK_SPEF_ARGS) $(CHECK_TIMING_FLAGS) --out $(CHECKS_OUT)/flat
 
 checks-clock-tree: checks-flat-timing
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/clock_tree.py $(CHECKS_OUT)/flat/clock_pins.tsv \
+	$(CHECK_IGNORE)$(call check_run,flat/clock_tree,clock_tree.py) $(CHECKS_OUT)/flat/clock_pins.tsv \
 	  --max-insertion-ns 0.595 --max-skew-ns 0.100 --out $(CHECKS_OUT)/flat
 
 # partition utilization as placed, and the top's channels
 $(addprefix checks-utilization-,$(CHECK_PARTITIONS)): checks-utilization-%:
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/floorplan.py utilization $(call CHECK_PLACED_DEF,$*) --lef $(CHECK_LEFS) \
-	  --target 54 --tolerance 2 --out $(CHECKS_OUT)/floorplan
+	$(CHECK_IGNORE)$(call check_run,floorplan/utilization_$*,floorplan.py) utilization $(call CHECK_PLACED_DEF,$*) --lef $(CHECK_LEFS) \
+	  --name utilization_$* --target 54 --tolerance 2 --out $(CHECKS_OUT)/floorplan
 
 checks-channels:
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/floorplan.py channels $(call CHECK_DEF,brc) \
+	$(CHECK_IGNORE)$(call check_run,floorplan/channels_brc,floorplan.py) channels $(call CHECK_DEF,brc) --name channels_brc \
 	  --block-def $(foreach level,$(CHECK_PARTITIONS),$(level)=$(call CHECK_DEF,$(level))) \
 	  --logic-beside u_fe --blocks 5 --max-um 12 --out $(CHECKS_OUT)/floorplan
 
 checks-slvt: $(CHECK_BUILT)
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/slvt_share.py --netlist $(CHECK_NETLISTS) --top brc --max-pct 28 --out $(CHECKS_OUT)/slvt
+	$(CHECK_IGNORE)$(call check_run,slvt/slvt_share,slvt_share.py) --netlist $(CHECK_NETLISTS) --top brc --max-pct 28 --out $(CHECKS_OUT)/slvt
 
 # idle against full load, from the workload on the netlists
 checks-power: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/idle_power.py --simulate '$(CHECK_SIMULATE)' --pnr $(PNR_EXE) --threads 2 \
+	$(CHECK_IGNORE)$(call check_run,power/idle_power,idle_power.py) --simulate '$(CHECK_SIMULATE)' --pnr $(PNR_EXE) --threads 2 \
 	  --netlist $(CHECK_NETLISTS) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
-	  --bench $(addprefix $(CHECKS_ROOT)/,tb/brc_tb_pkg.sv tb/brc_tb_ring.sv tb/brc_tb.sv) \
+	  --bench $(CHECK_BENCH) \
 	  --libs $(call check_libs,SS) --sdc $(CHECKS_ROOT)/constraints/brc_func.sdc \
 	  $(CHECK_POWER_SPEF_ARGS) $(CHECK_TIMING_FLAGS) --max-pct 15 --out $(CHECKS_OUT)/power
 
 # no unknown one-bit output after reset: RTL, synthesized and this stage's netlists
-CHECK_RTL = $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECK_PY) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
-CHECK_SYNTH = $(foreach level,$(CHECK_LEVELS),$(CHECKS_ROOT)/build/flow/$(level)/synth/netlist.v)
+CHECK_SYNTH = $(CHECK_TOP_WORK)/synth/netlist.v $(foreach level,$(CHECK_PARTITIONS),$(CHECKS_ROOT)/build/flow/$(level)/synth/netlist.v)
 CHECK_SOURCES_rtl = $(CHECK_RTL)
 CHECK_SOURCES_synth = $(CHECK_SYNTH)
 CHECK_SOURCES_$(CHECK_STAGE) = $(CHECK_NETLISTS)
-CHECK_TOP_FILE_rtl = $(CHECKS_ROOT)/rtl/brc.sv
+CHECK_TOP_FILE_rtl = $(CHECK_SOURCE)/rtl/brc.sv
 CHECK_TOP_FILE_synth = $(firstword $(CHECK_SYNTH))
 CHECK_TOP_FILE_$(CHECK_STAGE) = $(CHECK_NETLIST_brc)
 $(addprefix checks-xcheck-,rtl synth $(CHECK_STAGE)): checks-xcheck-%: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/xcheck.py --simulate '$(CHECK_SIMULATE)' --name xcheck_$* \
+	$(CHECK_IGNORE)$(call check_run,xcheck/xcheck_$*,xcheck.py) --simulate '$(CHECK_SIMULATE)' --name xcheck_$* \
 	  --sources $(CHECK_SOURCES_$*) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) --top-file $(CHECK_TOP_FILE_$*) \
 	  --out $(CHECKS_OUT)/xcheck
 
@@ -146,6 +183,19 @@ CHECK_CHAINS_brc_slice = 2
 CHECK_SCAN_NETLISTS_brc = $(CHECK_NETLISTS)
 CHECK_SCAN_NETLISTS_brc_fe = $(CHECK_NETLIST_brc_fe)
 CHECK_SCAN_NETLISTS_brc_slice = $(CHECK_NETLIST_brc_slice)
+# Stepping B's new flops join chain 10, the top's core chain. Every other
+# chain must keep the length that the base's own scan check found.
+CHECK_BASE_SCAN ?= $(CHECKS_ROOT)/build/checks/$(CHECK_STAGE)/scan/scan_brc.json
+CHECK_ECO_CHAINS = 10
+ifeq ($(CHECK_REVISION),b)
+CHECK_SCAN_ARGS_brc = --base-result $(CHECK_BASE_SCAN) --added-chains $(CHECK_ECO_CHAINS)
+endif
 $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
-	$(CHECK_IGNORE)$(CHECK_PY) $(CHECKS_DIR)/scan_shift.py --simulate '$(CHECK_SIMULATE)' --top $* --chains $(CHECK_CHAINS_$*) \
-	  --netlist $(CHECK_SCAN_NETLISTS_$*) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --out $(CHECKS_OUT)/scan
+	$(CHECK_IGNORE)$(call check_run,scan/scan_$*,scan_shift.py) --simulate '$(CHECK_SIMULATE)' --top $* --chains $(CHECK_CHAINS_$*) \
+	  --netlist $(CHECK_SCAN_NETLISTS_$*) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_SCAN_ARGS_$*) \
+	  --out $(CHECKS_OUT)/scan
+
+# stepping B, with its results apart from the base's
+.PHONY: checks-b
+checks-b:
+	$(MAKE) --no-print-directory CHECK_REVISION=b checks

@@ -44,6 +44,8 @@ def main():
     args = parser.parse_args()
 
     result = Result("flat_timing", args.out)
+    out = Path(args.out)
+    (out / "clock_pins.tsv").unlink(missing_ok=True)
     libs = pairs(args.libs, "--libs", result)
     modes = {mode: files[0] for mode, files in pairs(args.sdc, "--sdc", result).items()}
     spefs = pairs(args.spef, "--spef", result)
@@ -51,13 +53,12 @@ def main():
         missing = [corner for corner in libs if corner not in spefs]
         if missing:
             result.fail_to_run(f"no parasitics for corner {', '.join(missing)}")
-    for path in args.netlist + [f for files in libs.values() for f in files] + list(modes.values()):
+    parasitics = [entry.split(":", 1)[-1] for entries in spefs.values() for entry in entries]
+    for path in args.netlist + [f for files in libs.values() for f in files] + list(modes.values()) + parasitics:
         if not Path(path).is_file():
             result.fail_to_run(f"missing input {path}")
 
-    out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "clock_pins.tsv").unlink(missing_ok=True)
     worst = {}
     unannotated = 0
     for mode, sdc in modes.items():

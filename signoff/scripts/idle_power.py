@@ -77,6 +77,9 @@ def main():
         missing = [instance for instance in instances + ["."] if instance not in named]
         if missing:
             result.fail_to_run(f"no SPEF for {', '.join(missing)}")
+        for _, path in spefs:
+            if not Path(path).is_file():
+                result.fail_to_run(f"missing {path}")
 
     # workload on the netlists, dumping every level's nets
     out = Path(args.out)

@@ -2,6 +2,7 @@
 """Scan shift simulation of a netlist: every chain carries a pattern from its scan_in to its scan_out."""
 
 import argparse
+import json
 import re
 import subprocess
 from pathlib import Path
@@ -54,15 +55,28 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
     parser.add_argument("--scan-cells", default=r"^SDF[HL]x\d+_ASAP7_75t_", help="the scan flops' cell names")
     parser.add_argument("--plain-cells", default=r"^DFF\w+_ASAP7_75t_", help="the other flops' cell names")
+    parser.add_argument("--base-result",
+                        help="this check's result on the base revision, whose chain lengths the others must keep")
+    parser.add_argument("--added-chains", type=int, nargs="+", default=[],
+                        help="chains that take the scan flops added since the base")
     parser.add_argument("--name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     name = args.name or f"scan_{args.top}"
     result = Result(name, args.out)
-    for path in args.netlist + args.models:
+    for path in args.netlist + args.models + ([args.base_result] if args.base_result else []):
         if not Path(path).is_file():
             result.fail_to_run(f"missing {path}")
+    base_lengths = {}
+    if args.base_result:
+        base = json.loads(Path(args.base_result).read_text())
+        if base.get("verdict") != "PASS":
+            result.fail_to_run(f"the base's scan check did not pass ({args.base_result})")
+        base_lengths = {chain: base["figures"].get(f"chain_{chain}_flops") for chain in range(args.chains)}
+        if None in base_lengths.values() or "scan_flops" not in base["figures"] \
+                or "flops_without_scan" not in base["figures"]:
+            result.fail_to_run(f"{args.base_result} lacks the flop count or the length of a chain")
     try:
         modules = read_modules(args.netlist)
         declared = ports(args.netlist[0], args.top)
@@ -156,7 +170,27 @@ def main():
     summary = f"{len(lengths)} of {args.chains} chains shift, {on_chains} of {flops} scan flops on them"
     if broken:
         summary += "; broken: " + ", ".join(broken)
-    result.finish(not broken and on_chains == flops, summary)
+
+    # Flops added since the base may lengthen only the chains named for them.
+    as_base = True
+    if args.base_result:
+        added = flops - base["figures"]["scan_flops"]
+        grown = sum(lengths.get(chain, base_lengths[chain]) - base_lengths[chain] for chain in args.added_chains)
+        changed = [f"{chain} from {base_lengths[chain]} to {lengths[chain]}" for chain in sorted(lengths)
+                   if chain not in args.added_chains and lengths[chain] != base_lengths[chain]]
+        unchained = plain - base["figures"]["flops_without_scan"]
+        named = " and ".join(str(chain) for chain in args.added_chains)
+        result.figure("scan_flops_added", added)
+        result.figure("added_chains_growth", grown)
+        for chain in args.added_chains:
+            result.note(f"chain {chain}: {base_lengths[chain]} flops in the base")
+        summary += f"; {added} scan flops added since the base, chain {named} longer by {grown}"
+        if changed:
+            summary += "; other chains changed: " + ", ".join(changed)
+        if unchained > 0:
+            summary += f"; {unchained} flops added without scan"
+        as_base = grown == added and not changed and unchained <= 0
+    result.finish(not broken and on_chains == flops and as_base, summary)
 
 
 if __name__ == "__main__":
