@@ -149,3 +149,54 @@ design. Each is now handled as below.
        can neither replay nor skip it. The accumulator keeps its value, and
        the new INIT waits for the next resync.
      - ``resync``
+
+Mutant notes
+------------
+
+Four mutants of sign-off's default draw sit in logic whose only effect is
+power or an internal position. The testbench checks the clock gating and
+delay line rules of *Jetty-BRC interface*, sections "Clock gating" and "Band
+delay", against the read clock edges and reads that its SRAM models count,
+and so it catches three of them. The fourth changes nothing at the ports and
+stays a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 32
+
+   * - Level, mutant
+     - Change
+     - Verdict
+     - Covered by
+   * - brc 14
+     - Slice 0's gate enable stuck at 1, so its gate never closes
+     - caught
+     - clock gating check, every run
+   * - brc 100
+     - The gate-open term stuck at 1, so all six gates stay open
+     - caught
+     - clock gating check, every run
+   * - brc 3
+     - Band A's delay SRAM read while the line is bypassed (delay 0)
+     - caught
+     - delay read check, every run
+   * - brc_fe 94
+     - Band B's delay line write pointer resets to 2 instead of 0
+     - survives
+     - none, equivalent at the ports
+
+Mutant brc_fe 94 is equivalent. The read pointer is loaded from the write
+pointer every cycle (write pointer + 1 - DELAY), and the SRAM and the valid
+vector are indexed by the same two pointers. Another reset value of the write
+pointer therefore moves every beat to another word, but each read still finds
+the beat written DELAY edges before it, or a word not written since the
+reset. The reset clears the valid vector, so such a word reads as invalid
+and is zeroed in both designs, and in the first cycle after the reset the
+line takes the bypass. Only the SRAM's address pins differ. Sign-off's proof
+cuts the SRAM out, and its set-aside rule covers one address bit inverted at
+every access, not an address moved by 2, so it can replace neither.
+
+The top's own gate drives no SRAM, and holding it open changes nothing at
+the ports, so the testbench does not check it. No mutant of the draw sits on
+it alone.
+

@@ -140,6 +140,12 @@ corrected beats are delayed by its delay before they enter the FIRs, so that
 the band B contribution from input cycle c meets the band A contribution from
 input cycle c + DELAY_B - DELAY_A.
 
+Each band's delay line holds its beats in a 64-word SRAM on the front end's
+gated clock. A band with a delay of 0 takes a bypass register instead, and its
+SRAM makes no read at all, although its clock runs. With a delay of 1 to 63
+the SRAM reads at every edge of that clock. So with DELAY_A = 0 and
+DELAY_B = 5 only band B's SRAM reads, and only while the gates are open.
+
 FIR
 ~~~
 
@@ -471,13 +477,24 @@ Both resets together clear the outstanding requests as well.
 Clock gating
 ------------
 
-The front end, the four tap slices and part of the top run on gated clocks.
-The gates are open while the core is in reset, while ``run`` is high, for 96
-cycles after ``run`` falls or a core reset ends (the *drain*, which empties
-the pipeline and both delay lines), while a configuration copy is in progress, and in scan shift.
+The front end, the four tap slices and part of the top run on gated clocks,
+and all six gates open and close together. In functional mode a gated clock
+has a rising edge at the end of cycle c when ``run`` was 1 in at least one of
+the cycles c-98 to c-2, and has none otherwise. So the gates open two cycles
+after ``run`` rises, in time for the first accepted beat, and with ``run`` 0
+from cycle f on, the last edge ends cycle f+97. For example, with ``run`` high
+in cycles 10 to 49 alone, the gated clocks have their edges at the end of
+cycles 12 to 147. The 96 cycles after ``run`` falls are the *drain*, which
+empties the pipeline and both delay lines. The gates are also open while the
+core is in reset and for 96 cycles after it ends, while a configuration copy
+is in progress, and in scan shift.
+
 The core is *idle* when ``run`` is low and the drain is over. Once idle, every
 internal sample, history and delay line entry is zero or marked invalid, so
-closing and opening the gates changes nothing that the ports show.
+closing and opening the gates changes nothing that the ports show. The delay
+SRAMs and the read ports of the coefficient SRAMs run on the gated clocks, so
+while the gates are closed no SRAM read clock has an edge and no SRAM reads.
+Coefficient writes on ``ring_clk`` go on as before.
 
 Scan
 ----

@@ -12,6 +12,10 @@ PHASES = 64
 LATENCY = 15
 MAX_DELAY = 63
 
+# a gated clock has its edge at the end of cycle c when run was 1 in one of the cycles c-98 to c-2
+GATE_FIRST = 2
+GATE_LAST = 98
+
 MASK25 = (1 << 25) - 1
 MASK28 = (1 << 28) - 1
 
@@ -190,6 +194,12 @@ class BrcModel:
         self.acc = 0
         self.cycle_count = 0
 
+        # run of the last GATE_LAST + 1 cycles, oldest first, and the activity of the last cycle
+        self.run_trace = deque([False] * (GATE_LAST + 1), maxlen=GATE_LAST + 1)
+        self.clock_edge = False
+        self.reads_a = False
+        self.reads_b = False
+
     def running(self, run):
         return run and all(self.run_history)
 
@@ -198,6 +208,12 @@ class BrcModel:
         run = bool(run)
         running = self.running(run)
         self.run_history = [self.run_history[1], run]
+
+        # clock gates and delay memory reads, for the edge at the end of this cycle
+        self.run_trace.append(run)
+        self.clock_edge = any(list(self.run_trace)[:GATE_LAST - GATE_FIRST + 1])
+        self.reads_a = self.clock_edge and cfg.delay_a != 0
+        self.reads_b = self.clock_edge and cfg.delay_b != 0
 
         # sequencer
         if resync:
@@ -239,6 +255,10 @@ class BrcModel:
                 total += taps_a[j] * stream_a[LANES + k - j] + taps_b[j] * stream_b[LANES + k - j]
             outputs.append(saturate((total + 32) >> 6, 10))
         return 1, pack_beat(outputs)
+
+    def activity(self):
+        """Bits of the last cycle: gated clock edge (0), band A delay read (1), band B delay read (2)"""
+        return int(self.clock_edge) | int(self.reads_a) << 1 | int(self.reads_b) << 2
 
     def run_cycles(self, stimulus):
         """stimulus: iterable of (a_valid, a_data, b_valid, b_data, run, resync)"""

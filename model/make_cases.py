@@ -110,7 +110,11 @@ def write_case(name, config, coef, stimulus):
     folder.mkdir(parents=True, exist_ok=True)
     model = ReadTracker(config, coef)
     rows = list(stimulus.rows())
-    outputs = model.run_cycles(rows)
+    outputs = []
+    activity = []
+    for row in rows:
+        outputs.append(model.cycle(*row))
+        activity.append(model.activity())
 
     writes = case_writes(config, coef, model.words_read)
     with open(folder / "ring.hex", "w") as ring:
@@ -126,8 +130,8 @@ def write_case(name, config, coef, stimulus):
 
     with open(folder / "expect.hex", "w") as expect:
         expect.write(HEADER)
-        for valid, data in outputs:
-            expect.write(f"{valid << 80 | data:021x}\n")
+        for (valid, data), bits in zip(outputs, activity):
+            expect.write(f"{bits << 81 | valid << 80 | data:021x}\n")
 
     with open(folder / "len.hex", "w") as length:
         length.write(HEADER)

@@ -237,6 +237,40 @@ class DataPath(unittest.TestCase):
                                 step(first, 3 << 20, 0x5000000)])
 
 
+class Gating(unittest.TestCase):
+
+    def activity(self, config, runs):
+        model = BrcModel(config, empty_coefficients())
+        bits = []
+        for run in runs:
+            model.cycle(1, 0, 1, 0, run, 0)
+            bits.append((model.clock_edge, model.reads_a, model.reads_b))
+        return bits
+
+    def test_edges_follow_run(self):
+        # run in cycles 10 to 49: edges end cycles 12 to 147, the last one 97 cycles after run falls
+        runs = [int(10 <= c <= 49) for c in range(200)]
+        edges = [c for c, (edge, _, _) in enumerate(self.activity(Config(delay_a=4, delay_b=9), runs)) if edge]
+        self.assertEqual(edges, list(range(12, 148)))
+
+    def test_single_cycle_of_run(self):
+        runs = [int(c == 30) for c in range(150)]
+        edges = [c for c, (edge, _, _) in enumerate(self.activity(Config(), runs)) if edge]
+        self.assertEqual(edges, list(range(32, 129)))
+
+    def test_run_again_before_the_gates_close(self):
+        runs = [int(c < 20 or 110 <= c < 115) for c in range(300)]
+        edges = [c for c, (edge, _, _) in enumerate(self.activity(Config(), runs)) if edge]
+        self.assertEqual(edges, list(range(2, 213)))
+
+    def test_bypassed_line_never_reads(self):
+        runs = [int(5 <= c <= 60) for c in range(200)]
+        for delay_a, delay_b in ((0, 5), (7, 0), (0, 0), (1, 63)):
+            for edge, reads_a, reads_b in self.activity(Config(delay_a=delay_a, delay_b=delay_b), runs):
+                self.assertEqual(reads_a, edge and delay_a != 0)
+                self.assertEqual(reads_b, edge and delay_b != 0)
+
+
 class Ring(unittest.TestCase):
 
     def test_ring_list(self):
@@ -303,7 +337,7 @@ class Golden(unittest.TestCase):
         for c, word in enumerate(stimulus):
             valid, data = model.cycle((word >> 128) & 1, word & mask, (word >> 129) & 1, (word >> 64) & mask,
                                       (word >> 130) & 1, word >> 131)
-            self.assertEqual(valid << 80 | data, expected[c], f"{name} cycle {c}")
+            self.assertEqual(model.activity() << 81 | valid << 80 | data, expected[c], f"{name} cycle {c}")
         return config
 
     def test_golden(self):
