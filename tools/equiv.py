@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--stages", help="synthesis stages, for a netlist straight from synthesis")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
+    parser.add_argument("--boxes", nargs="*", default=[], help="modules compared at their pins (hardened partitions)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default="7")
     parser.add_argument("--wall", default="900")
@@ -37,11 +38,15 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(inputs)
 
-    # reference from the RTL, with the SRAMs as boxes by their Liberty
+    # reference from the RTL, with the SRAMs and the clock gate cells that the
+    # RTL instantiates as boxes by their Liberty, and hardened partitions as
+    # boxes by their ports
     reference = ["gatesyn", "ref", "--top", args.top, "--ignore-assertions", "-o", os.path.join(inputs, "ref.v")]
     for lib in args.libs:
-        if os.path.basename(lib).startswith("fakeregfile"):
+        if os.path.basename(lib).startswith(("fakeregfile", "asap7sc7p5t_SEQ")):
             reference += ["--lib", lib]
+    for module in args.boxes:
+        reference += ["--blackbox", module]
     if args.scan:
         reference += ["--remove-port", "scan_out"]
     subprocess.run(reference + [os.path.realpath(f) for f in args.rtl], check=True)
