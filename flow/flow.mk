@@ -106,6 +106,14 @@ figures-%: FORCE
 	env REPORT_STAGE=$(STAGE) $(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl RUN_LOG_NAME_STEM=$(STAGE)_figures
 	@cat $(call WORK,$*)/reports/asap7/$*/base/$(STAGE)_figures.rpt
 
+# hold buffers of a partition by the endpoints that they feed, after the
+# clock tree and in the final layout
+HOLD_REPORT_STAGES ?= 4_cts 6_final
+hold-report-%: FORCE
+	$(foreach stage,$(HOLD_REPORT_STAGES),env REPORT_STAGE=$(stage) $(call FLOW_MAKE,$*) run \
+	  RUN_SCRIPT=$(FLOW_DIR)/hold_report.tcl RUN_LOG_NAME_STEM=$(stage)_hold_report && ) true
+	@cat $(foreach stage,$(HOLD_REPORT_STAGES),$(call WORK,$*)/reports/asap7/$*/base/$(stage)_hold_buffers.rpt)
+
 # floorplan and scan check of a placed partition
 check-%: FORCE
 	python3 $(FLOW_DIR)/check_floorplan.py $(FLOW_DIR)/$*/config.mk $(call RESULTS,$*)/3_place.def
