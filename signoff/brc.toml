@@ -68,7 +68,15 @@ reason = "the top's flops become scan flops after the floorplan and chains 10 an
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each pin is asynchronous and enters its own domain through a two-stage reset synchronizer; in shift the synchronizers' scan muxes take the chain instead"
+reason = "each pin is asynchronous and enters its own domain through a two-stage reset synchronizer"
+
+# Shift times scan_en as an input, so the synchronizers' first stages take the
+# pins in its capture cycles too, as in functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the same two-stage reset synchronizers, whose scan muxes select the pin whenever scan_en is low"
 
 # requests, ring to core
 [[crossing]]
