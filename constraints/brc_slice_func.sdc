@@ -42,6 +42,13 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # ring clock ports: coefficient write bus
 set ring [at_mean_arrival ring_clk]
+# The ring clock reaches no register here, only the SRAMs' write ports, so
+# the helper finds no arrival to count from and would start the bus at the
+# ideal edge, some 50 to 80 ps ahead of the write clock. The bus is counted
+# from an SRAM's write clock pin instead, as a port register's would be.
+if { [llength $ring] == 2 } {
+  lappend ring -reference_pin [lindex [get_pins */wclk] 0]
+}
 set ring_inputs [get_ports {coef_wen* coef_waddr* coef_wdata*}]
 set_input_delay {*}$ring -max 8000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
