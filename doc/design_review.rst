@@ -81,8 +81,8 @@ project's checks (``make checks``) and the run records that cover it.
      - medium
      - Lane addresses are formed in the stage right after the accumulator,
        each lane's bank bit from that beat's wrap bits.
-     - pending the sign-off run of the stepping B ECO (its frozen check and
-       cell count), after netlist freeze
+     - the stepping B ECO's frozen check and its goal on cells added and
+       moved (run brc_b-eco1: two new flops, 97 cells added, none moved)
    * - DR-9
      - A slice core of 7,600 um2 sized at 54% from synthesized cells reaches
        62 to 69% once scan, the clock tree and repair add 20 to 35%.
@@ -200,3 +200,88 @@ The top's own gate drives no SRAM, and holding it open changes nothing at
 the ports, so the testbench does not check it. No mutant of the draw sits on
 it alone.
 
+Stepping B
+----------
+
+Working the cases of *Jetty-BRC interface*, section "Stepping B", through the
+plan's deferred swap gave the faults below. Each is fixed in the stepping B
+design as shown, and the runs named are those of the stepping B testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - A swap written while idle waits for a wrap that never comes, because
+       acc holds. COMMIT is refused while SWAP_PENDING reads 1, so a
+       controller that writes BANK and then COMMIT before raising ``run``
+       retries forever.
+     - high
+     - A swap seen while idle, or still waiting when the core becomes idle,
+       is served at once.
+     - ``swap_wrap``
+   * - B-2
+     - With the acknowledge given when the core sees the request,
+       SWAP_PENDING clears while the swap waits. A second BANK write then
+       changes the target bank while the lane stage may be reading it at the
+       wrap, and holding the target in the core would take a fourth flop.
+     - high
+     - The core acknowledges at the swap, so BANK stays refused until the
+       swap is served.
+     - ``swap_wrap``, ``banks``
+   * - B-3
+     - SWAP_DONE from the previous swap still reads 1 for a few cycles after a
+       new BANK write, until the new request has crossed. A controller that
+       polls it would rewrite the bank that is still read.
+     - medium
+     - The ring shows SWAP_DONE only while no swap is outstanding.
+     - ``swap_wrap``, ``banks``
+   * - B-4
+     - A swap seen just after a beat whose lanes 5 to 7 wrapped finds the
+       loop's wrap select set, and switches at lane 0 of the next beat, in
+       the middle of a phase period.
+     - medium
+     - The registered wrap select counts only when lane 7 of the beat before
+       had not wrapped.
+     - ``swap_wrap``
+   * - B-5
+     - A one-cycle dip of ``run`` holds acc on a beat whose last lanes
+       wrapped. A swap seen during the hold would switch at that wrap,
+       although the phase wrapped before the request.
+     - medium
+     - Only running beats take part, so the swap waits for the next wrap.
+     - ``swap_wrap``
+   * - B-6
+     - A resync in the cycle of a wrapping step replaces the step, but the
+       step's wrap select would still mark the resync beat as starting on a
+       wrap.
+     - medium
+     - A resync beat never starts on a wrap.
+     - ``swap_wrap``
+   * - B-7
+     - A core reset alone while a swap waits clears the core's acknowledge
+       and active bank. Had it cleared the core's view of the request too,
+       the swap would be lost while SWAP_PENDING still read 1.
+     - medium
+     - The request's synchronizer has no reset, so the core sees the request
+       again after the reset and serves it at the first wrap or at idle.
+     - ``reset_core``
+   * - B-8
+     - A ring reset alone while a swap waits must neither drop the request
+       nor stall its acknowledge, which can arrive during the reset.
+     - low
+     - As for DR-4, the ring clears its request only while both domains are
+       in reset, and the acknowledge clears it during a ring reset.
+     - ``reset_ring``
+   * - B-9
+     - With INC 0, or a phase held below MODULUS, no wrap comes while the
+       core runs, and SWAP_PENDING stays 1 for the whole acquisition.
+     - low
+     - None beyond B-1. The swap is served when the core becomes idle, and
+       the interface says so.
+     - ``swap_wrap``

@@ -357,7 +357,8 @@ and reads of them return 0.
      - the active bank
    * - 5
      - SWAP_DONE
-     - reserved, reads 0
+     - a swap has taken effect and none is outstanding (stepping B, see
+       `Stepping B`_). It reads 0 in the base revision
 
 Bits 0, 3 and 4 come from the core through synchronizers, so they lag the core
 by up to three ring_clk cycles.
@@ -504,3 +505,165 @@ gate. Chains 2s and 2s+1 (s = 0 to 4) run through the front end (s = 0) and
 tap slices 0 to 3 (s = 1 to 4), chain 10 through the top's core registers and
 chain 11 through the top's ring registers. Chains may invert. In functional
 mode ``scan_en`` is 0 and ``scan_out`` is not specified.
+
+Stepping B
+----------
+
+Stepping B is the second revision of the block. It differs from the base
+revision in the bank swap alone. A swap waits for the next phase wrap, so that
+the target bank starts with a new phase period, and STATUS bit 5 (SWAP_DONE)
+shows when the swap has taken effect. Everything else on this page holds for
+both revisions, and this section replaces `Bank swap`_ for stepping B.
+
+Wrap points
+~~~~~~~~~~~
+
+A band B beat c is a *running beat* when the core was running in cycle c (see
+`Phase sequencer`_), whether or not the beat was accepted. Beats in which acc
+holds are not running beats, and neither is a resync beat while ``run`` is low.
+
+The *wrap point* of a running beat is the first lane whose wrap bit is 1. A
+running beat *starts on a wrap* when its acc came from an advancing step (not
+a resync) whose wrap select was 1, while lane 7 of the beat before had a wrap
+bit of 0. The phase then wrapped between the two beats, and the wrap point is
+lane 0. Other beats have no wrap point. The wrap bits rise with the lane, so
+every lane from the wrap point on has wrap bit 1.
+
+For example, with INIT 0, INC 0x180000 and MODULUS 0x1000000 a phase period is
+10 2/3 samples. A resync with ``run`` high gives these running beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - acc
+     - Wrap bits, lane 0 first
+     - Wrap point
+   * - resync beat
+     - 0x000000
+     - 00000000
+     - none
+   * - next
+     - 0xC00000
+     - 00011111
+     - lane 3
+   * - next
+     - 0x800000
+     - 00000011
+     - lane 6
+   * - next
+     - 0x400000
+     - 00000000
+     - none
+   * - next
+     - 0x000000
+     - 00000000
+     - lane 0, starts on a wrap
+
+Deferred swap
+~~~~~~~~~~~~~
+
+A write to BANK stores the target bank and raises a swap request as in the
+base revision, but the core does not serve the request when it sees it. It
+waits for the first running beat with a wrap point. In that beat the lanes
+before the wrap point read the active bank and the lanes from the wrap point
+on read the target bank, which is then the active bank for every later beat.
+So one beat is split, at the wrap, and no phase period reads both banks.
+
+The output beat of cycle u takes part when the core has seen the request in
+cycle u - 11 or earlier. The core sees a request two cycles after the BANK
+flit executes. So if the ring_clk edge that executes the flit falls in core
+cycle a, the core sees the request from cycle a + 2, and the output beat of
+cycle a + 13 is the first that can read the target bank. A synchronizer that
+resolves late adds one cycle.
+
+While the core is idle acc holds and no wrap comes, so the swap does not wait.
+A request that the core sees while idle is served at the end of that cycle,
+and the next acquisition reads the target bank from its first sample. A
+request still waiting when the core becomes idle (``run`` low and the drain
+over, see `Clock gating`_) is served then. A swap therefore never waits longer
+than the core keeps running, plus the drain.
+
+Acknowledge and status
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core acknowledges a swap request when it serves it, at the wrap or while
+idle. SWAP_PENDING reads 1 from the BANK write until the acknowledge has come
+back, a few ring_clk cycles after the swap. The refusals are those of
+`Refusals`_, unchanged, so while a swap waits the ring refuses BANK and COMMIT
+writes and the target bank cannot change under it. Held words, coefficient
+words, COEF_HIGH and reads are executed. A refused write goes through on a
+retry once the swap is served. A swap waits only while the core is running or
+draining, when COMMIT is refused anyway, so the controller is never held up by
+a swap for longer than the acquisition.
+
+SWAP_DONE reads 1 when a swap has been served since the last core reset and no
+swap is outstanding. It reads 0 from the BANK write on, for as long as
+SWAP_PENDING reads 1, and it reads 1 again no later than SWAP_PENDING reads 0,
+so the controller can poll either bit. A core reset clears it, together with
+the active bank. SWAP_DONE and ACTIVE_BANK come from the core through
+synchronizers and lag it like bits 0 and 3.
+
+Software writes the target bank's words before the BANK write, and rewrites
+words of the old bank only once SWAP_DONE reads 1, because until then the old
+bank is still read.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - wrap point at lane k, 1 to 7
+     - lanes 0 to k-1 read the old bank and lanes k to 7 the target, and
+       every later beat reads the target
+   * - beat that starts on a wrap
+     - the beat before reads the old bank in every lane, this beat and every
+       later one read the target
+   * - wrap point in a running beat that is not accepted
+     - the swap is served there. That output beat is not valid, and the next
+       valid one reads the target
+   * - swap requested while idle, then ``run``
+     - served while idle, so every sample of the acquisition reads the target
+   * - ``run`` falls while a swap waits
+     - served at the first wrap point among the running beats still in the
+       delay line, else when the core becomes idle
+   * - ``resync`` while a swap waits
+     - a resync beat never starts on a wrap. The swap takes the first wrap
+       point counted from INIT, the resync beat's own lanes included
+   * - ``resync`` in the cycle of the beat that would wrap
+     - resync wins and acc takes INIT, so that wrap never happens. The swap
+       waits for the first wrap point counted from INIT
+   * - COMMIT while a swap waits
+     - refused, and executed on a retry once the swap is served and the core
+       is idle
+   * - second BANK write while a swap waits
+     - refused. A retry after the first swap is served raises a new request,
+       which waits for the next wrap point
+   * - ``run`` high with no wrap in reach (INC 0, for example)
+     - the swap waits until the core is idle
+   * - MODULUS 0
+     - every wrap bit is 1, so the first running beat that takes part reads
+       the target in every lane
+   * - core reset alone while a swap waits
+     - the request is kept on the ring side and served after the reset, at
+       the first wrap point or when the core becomes idle. The reset returns
+       the active bank and SWAP_DONE to 0. The reset configuration has
+       MODULUS 0, so with ``run`` high the first running beat after the reset
+       reads the target in every lane
+   * - ring reset alone while a swap waits
+     - the request, the target bank and the wait are kept, and the swap is
+       served at its wrap point as without the reset. Its acknowledge also
+       completes during the ring reset
+   * - first flit after a ring reset, a swap waiting
+     - a STATUS read gives SWAP_PENDING 1 and SWAP_DONE 0, and a BANK write is
+       refused
+   * - first cycles after a core reset, a swap waiting
+     - inputs are taken as in `Core reset alone`_, and a BANK write is refused
+       while CORE_RESET or SWAP_PENDING reads 1
+   * - both resets together while a swap waits
+     - the request is cleared, as in the base revision, and the active bank
+       is 0
