@@ -1,0 +1,20 @@
+# Stepping B sources: the base folders with the ECO's patches applied, in build/eco/src
+
+ECO_PATCH_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ECO_ROOT := $(abspath $(ECO_PATCH_DIR)/..)
+ECO_BUILD := $(ECO_ROOT)/build/eco
+ECO_SRC := build/eco/src
+
+# The patches apply in this order, and any other after them by name.
+ECO_PATCH_ORDER := $(addprefix $(ECO_PATCH_DIR)/,rtl.patch model.patch tb.patch)
+ECO_PATCHES = $(wildcard $(ECO_PATCH_ORDER)) $(filter-out $(ECO_PATCH_ORDER),$(sort $(wildcard $(ECO_PATCH_DIR)/*.patch)))
+ECO_SOURCES = $(addprefix $(ECO_ROOT)/,$(shell cd $(ECO_ROOT) && git ls-files rtl tb model tests designs design.json))
+
+.PHONY: eco-source
+eco-source:
+	@mkdir -p $(ECO_BUILD)
+	@python3 $(ECO_ROOT)/flow/stamp.py $(ECO_BUILD)/source.stamp \
+	  --inputs $(ECO_SOURCES) $(ECO_PATCHES) $(ECO_PATCH_DIR)/source.py \
+	  --outputs $(ECO_ROOT)/$(ECO_SRC)/design.json \
+	  --settings "$(notdir $(ECO_PATCHES))" \
+	  'python3 $(ECO_PATCH_DIR)/source.py --root $(ECO_ROOT) --out $(ECO_SRC) $(ECO_PATCHES)'
