@@ -61,3 +61,4 @@ all,signoff-1,sign-off,,,,,,,,"whole runs: SIGNOFF PASS at brc_slice, brc_fe and
 all,checks-1,checks,24,0.0,13,,,,59779,"project checks on the final views: 13 of 13 pass; flat timing across the hierarchy"
 all,scan-en-1,sign-off,5.4,0.0,7.9,,,,,"timing checks only (slack, clocks, constrained, exceptions, sdc) on the layouts of dcf369b and 5bacd35, pass at every level; worst level each; scan_en timed in shift, worst hold from it at FF +36.1 ps slice, +30.5 ps front end, +34.1 ps top (before +111.3, +130.2, +4.7); hold buffers on scan_en 11 in each partition before, none after, 2 at the top"
 all,hold-buffers-1,final,,,,,,,,"partitions' hold buffers by endpoint class, final layouts of dcf369b and 5bacd35: slice 1228 to 1210 (coefficient write bus 616, port registers 289, scan path 238), front end 1440 to 1400 (scan path 678, SRAM inputs 519, port registers 168); fast corner binding everywhere; write bus counted from the ideal ring_clk edge, fix proposed and not made"
+brc_b,brc_b-eco1,eco,26.7,0.0,13.4,,0,1337.4,9515,"stepping B on the base top's final database: 75 gates copied, 2 flops on clknet_leaf_11_clk into chain 10 (833), 33 gates removed, 20 repair buffers; 97 cells added, 0 moved; equivalent to the patched RTL; sign-off --only checks pass but crossings (shift-mode resets, as for the base)"
