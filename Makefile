@@ -2,6 +2,8 @@
 
 include flow/flow.mk
 include flow/top.mk
+include eco/eco.mk
+include flow/eco.mk
 
 # Every sign-off run writes under build/so: a whole run in the level's own
 # folder, where the top's configuration and the project's checks read it.
@@ -15,6 +17,9 @@ SHELL := /bin/bash
 
 PARTITION_LEVELS := brc_slice brc_fe
 LEVELS := $(PARTITION_LEVELS) brc
+# sign-off configurations: every level of the base, then stepping B's top,
+# which shares the base's partitions
+CONFIGS := $(LEVELS) brc_b
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 OPEN_ROAD ?= openroad
 
@@ -30,9 +35,10 @@ signoff_verdict = verdict="$$(grep '^SIGNOFF ' $(1) | tail -n 1)"; \
 
 # continuous integration
 # One step after another, in this order: the model, the testbench and its
-# mutants at every level, the main partition through placement with its
-# checks and equivalence, then the early sign-off of every level.
-test: model-test $(addprefix function-,$(LEVELS)) \
+# mutants at every level, stepping B's testbench on the patched copy, the main
+# partition through placement with its checks and equivalence, then the early
+# sign-off of every level.
+test: model-test $(addprefix function-,$(LEVELS)) function-brc_b \
   place-brc_slice check-place-brc_slice check-brc_slice equiv-place-brc_slice \
   $(addprefix early-,$(LEVELS))
 
@@ -44,6 +50,13 @@ $(addprefix function-,$(LEVELS)): function-%: FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_run,$*,--only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-$*,$(SIGNOFF_OUT)/ci-$*.log)
 	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-$*.log)
+
+# Stepping B's sources are the base's with the ECO's patches applied.
+B_FUNCTION_CHECKS := lock,design,bench
+function-brc_b: eco-source FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_run,brc_b,--only $(B_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-brc_b,$(SIGNOFF_OUT)/ci-brc_b.log)
+	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-brc_b.log)
 
 # early sign-off: the partitions on their placed DEF, the top on its
 # synthesized netlist, which needs the partitions' views. The top takes the
@@ -88,46 +101,35 @@ check-place-brc: report-brc FORCE
 	$(call place_check,$(TOP_FLOW_MAKE),brc,3_3_place_gp.odb.def)
 	$(call place_check,$(TOP_FLOW_MAKE),brc,3_place.def)
 
-# layout of every level
+# layout of every level, and the stepping B ECO
 # The partitions are built to the last stage of their flow first, and the
-# top's views of them are taken from there.
+# top's views of them are taken from there. The ECO starts from the top's
+# final database.
 PARTITION_LAST_STAGE := final
 TOP_LAST_STAGE := final
 layout:
 	$(MAKE) --no-print-directory $(addprefix $(PARTITION_LAST_STAGE)-,$(PARTITION_LEVELS))
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(TOP_LAST_STAGE)-brc
+	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) eco-brc_b
 
 # sign-off
-# A whole run of each level, one at a time, then the project's own checks.
-# Only PASS counts here. A failure is listed and the rest still runs. The
-# line that calls make holds nothing else, so that make -n runs no sign-off.
-OWN_CHECKS := checks $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS))
+# A whole run of each configuration, one at a time, then the project's own
+# checks on both revisions. Only PASS counts here. A failure is listed and the
+# rest still runs. The line that calls make holds nothing else, so that make
+# -n runs no sign-off.
+OWN_CHECKS := checks checks-b $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS))
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 signoff_passed = [[ "$$(grep '^SIGNOFF ' $(1) | tail -n 1)" == "SIGNOFF PASS "* ]]
 signoff: layout
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
-	$(foreach level,$(LEVELS),\
-	  $(call signoff_run,$(level),--out $(SIGNOFF_OUT)/$(level),$(SIGNOFF_OUT)/$(level).log); \
-	  $(call signoff_passed,$(SIGNOFF_OUT)/$(level).log) || echo $(level) >> $(SIGNOFF_FAILED);)
+	$(foreach config,$(CONFIGS),\
+	  $(call signoff_run,$(config),--out $(SIGNOFF_OUT)/$(config),$(SIGNOFF_OUT)/$(config).log); \
+	  $(call signoff_passed,$(SIGNOFF_OUT)/$(config).log) || echo $(config) >> $(SIGNOFF_FAILED);)
 	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || echo $(check) >> $(SIGNOFF_FAILED);)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
-	echo "signed off: $(LEVELS) $(OWN_CHECKS)"
+	echo "signed off: $(CONFIGS) $(OWN_CHECKS)"
 
-# hand-off views of the top, from its last stage
-# Each file is named after its level. The top's own LEF and Liberty are
-# abstracts of its final database, one session a corner.
-VIEWS_DIR := $(ROOT)/build/views
-VIEW_STAGE := 6_final
-VIEW_GDS = $(TOP_RESULTS)/$(VIEW_STAGE).gds
-VIEW_NETLISTS = $(foreach level,$(LEVELS),$(call RESULTS,$(level))/$(VIEW_STAGE).v)
-VIEW_SPEF = $(foreach level,$(LEVELS),$(call RESULTS,$(level))/$(VIEW_STAGE).spef)
-VIEW_SDC = $(ROOT)/constraints/brc_func.sdc $(ROOT)/constraints/brc_shift.sdc
-VIEW_LEF = $(TOP_HANDOFF)/brc.lef
-VIEW_LIB = $(foreach corner,slow typ fast,$(TOP_HANDOFF)/brc_$(corner).lib)
-view_name = $(notdir $(patsubst %/base/,%,$(dir $(1))))$(suffix $(1))
-views: layout
-	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) handoff-brc
-	@mkdir -p $(VIEWS_DIR)
-	$(foreach file,$(VIEW_GDS) $(VIEW_NETLISTS) $(VIEW_SPEF),cp $(file) $(VIEWS_DIR)/$(call view_name,$(file)) &&) true
-	cp $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIB) $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+# hand-off views of both revisions, in build/views/base and build/views/b
+include flow/views.mk
+.NOTPARALLEL: views
+views: views-base views-b pin-order

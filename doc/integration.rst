@@ -6,10 +6,8 @@ places once per channel. It contains the top logic, the front end ``u_fe``
 and the four tap slices ``u_slice0`` to ``u_slice3``, with 18 SRAMs inside
 the partitions. It is built in ASAP7, routes signals on M2 to M7 and carries
 its supplies up to M9, and it is signed off at SS, 0.63 V, 100 C with the core
-clock at 0.943 ns. The newest routed top, run brc-f1, has a die of
-270.1 x 136.4 um. Its outline can still shift by a fraction of a micron
-while the channels are trimmed to their limits, so the chip's floorplan
-should take the size from the final DEF, not from this page.
+clock at 0.943 ns. The die is 270.000 x 135.810 um, frozen with the RTL,
+and is the same in both revisions (see `Revisions`_).
 
 The ports, registers and behaviour are specified in *Jetty-BRC interface*.
 This page covers what the chip needs around the block.
@@ -17,9 +15,14 @@ This page covers what the chip needs around the block.
 Hand-off views
 --------------
 
-``make views``, the default target of the project's make file, lays out every
-level to its final stage and copies the views into ``build/views``. Each
-file is named after its level.
+``make``, whose default target is ``views``, lays out every level to its
+final stage, builds stepping B on the base top, and writes the views of each
+revision into a folder of its own, ``build/views/base`` and
+``build/views/b``. Each folder is complete. The partitions are the same in
+both revisions, so their files are equal in the two folders, and only the
+top's files differ. Every file is named after its level (``brc``, ``brc_fe``,
+``brc_slice``). The table lists the top's files, and each partition has the
+same set under its own name.
 
 .. list-table::
    :header-rows: 1
@@ -30,25 +33,48 @@ file is named after its level.
    * - layout
      - ``brc.gds``
      - the top's final GDS with both partitions' GDS merged in
-   * - netlists
-     - ``brc.v``, ``brc_fe.v``, ``brc_slice.v``
-     - the final netlist of each level, read together, since the top
-       instantiates the partitions by module name
+   * - database
+     - ``brc.odb``, ``brc.def``
+     - the final database in the place-and-route program's own format, and
+       its DEF for every other tool
+   * - netlist
+     - ``brc.v``
+     - the final netlist, read with the partitions' netlists, since the top
+       instantiates them by module name
    * - parasitics
-     - ``brc.spef``, ``brc_fe.spef``, ``brc_slice.spef``
-     - one extraction per level, read at each instance, which serves every
-       corner because the kit has one set of RC rules
+     - ``brc_slow.spef``, ``brc_typ.spef``, ``brc_fast.spef``
+     - read at each instance; see below
    * - constraints
      - ``brc_func.sdc``, ``brc_shift.sdc``
      - one file per mode, see `Constraints`_
    * - abstract
      - ``brc.lef``
-     - LEF of the top, written from its final database
+     - written from the final database
    * - timing models
      - ``brc_slow.lib``, ``brc_typ.lib``, ``brc_fast.lib``
-     - Liberty of the top at SS, TT and FF, each written in a session with
-       that corner alone and from the functional SDC without its driving
-       cells and derates
+     - SS, TT and FF, see below
+   * - sign-off configurations
+     - ``signoff/``
+     - the top's configuration of the revision, both partitions' own, and
+       the limits and supply feed points that they include
+   * - pin order
+     - ``brc_pin_order.inc``
+     - the table of `Pins`_, written from the revision's own final DEF
+   * - record
+     - ``commit``, ``SHA256SUMS``
+     - the commit that the folder was built from, and a checksum of every
+       file
+
+The kit has one set of RC rules, so each level is extracted once, and its
+three SPEF files are copies of that extraction, named for the Liberty that
+each goes with. Each timing model is written in a session with that corner
+alone, from the functional SDC without its driving cells and derates. The
+models leave ``scan_en`` free, so that they keep its setup and hold checks
+for the chip's shift timing.
+
+A run empties a revision's folder before filling it, and takes every file from
+a final stage. The partitions' views are always those of their final layouts,
+whatever partition stage a make call names, so a folder never mixes stages.
 
 The timing models leave out path exceptions with ``-through`` or ``-to``,
 so they can be tighter than the flat timing of the three netlists with
@@ -68,8 +94,13 @@ end's own pins. The sample outputs are on the east edge across the middle row,
 with bit 0 at the south end. The ring, control, clock and scan pins are on
 the south edge, in the mouth of the 12 um channel between ``u_slice2`` and
 ``u_slice3``, and alternate between M5 and M7 because one layer cannot hold
-them there. The north edge has no pins. The table below is taken from the
-final DEF of brc-f1.
+them there. The north edge has no pins.
+
+Stepping B keeps every pin of the base, on the same layer and at the same
+place, so one table serves both revisions. ``make pin-order``, which the
+default target runs, writes it with ``doc/pin_order.py`` (kept beside the
+table) from the final DEF of each revision, and stops if the two give
+different tables.
 
 .. include:: pin_order.inc
 
@@ -82,8 +113,8 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``, and no other domain. The
 chip feeds them through 16 um bump pads on M9, 50 um apart on each rail. The
 pad columns alternate between the rails every 25 um and are centred on the
-die, and each column sits over three M9 straps of its net. The pad sites of
-brc-f1 are listed above.
+die, and each column sits over three M9 straps of its net. The pad sites are
+listed above, and they are the same in both revisions.
 
 The static drop limit of 3% per rail runs from a bump to a cell, so the chip
 must bring the nominal supply to the bumps. The limit is shared out as
@@ -99,12 +130,11 @@ follows.
    * - bumps to the partitions' power pins and the top's cells
      - 2.2%
      - 13.9 mV
-     - with the top's sign-off run
+     - GAP in the base, GAP in stepping B
    * - inside each partition
      - 0.8%
      - 5.0 mV
-     - 0.41% in a slice (brc_slice-so3), 0.52% in the front end
-       (brc_fe-so2)
+     - 0.41% in a slice, 0.73% in the front end, the same in both revisions
    * - whole rail
      - 3.0%
      - 18.9 mV
@@ -114,47 +144,80 @@ Power
 -----
 
 The figures below are averages at SS over the testbench's sustained workload,
-which includes its start and idle spells. The SRAM Liberty is typical only,
-so every figure here is an estimate.
+which includes its start and idle spells, as each level's whole sign-off run
+counts them. The SRAM Liberty is typical only, so every figure here is an
+estimate. The partitions are the same in both revisions, and their own
+whole runs serve both, so only the top's figures differ. A cell that reads
+GAP is a figure still to be taken from the sign-off runs of the hand-off
+commit.
 
-.. list-table::
+.. list-table:: SRAMs, each
    :header-rows: 1
 
-   * - Item
+   * - SRAM
      - In the block
-     - Power each (mW)
+     - Clocks
+     - Counted (mW)
      - Run
    * - ``fakeregfile_128x64``
-     - 16
-     - 2.06 by its Liberty, counted as 2.56
-     - brc_slice-so3
+     - 16, four in each slice
+     - read port on ``clk``, write port on ``ring_clk``
+     - 2.57 (2.07 by its Liberty, plus 0.5)
+     - ``brc_slice``
    * - ``fakeregfile_64x64``
-     - 2
+     - 2, in the front end
+     - both ports on ``clk``
      - 3.45
-     - brc_fe-so2
-   * - ``brc_slice``
+     - ``brc_fe``
+
+The specification counts every SRAM at no less than 2.5 mW while it reads
+and 0.2 mW while it idles. Sign-off counts each SRAM at one figure, its
+average over the workload, which must be at least 2.5 mW and so covers the
+idle floor as well. By its Liberty an SRAM takes 1.345 pJ on each clock edge
+of either port and leaks 0.129 mW. A coefficient SRAM averages less than
+2.5 mW, because the workload stops the core clock while it idles, so its
+configuration adds 0.5 mW to each. The delay SRAMs clock both ports every
+core cycle and need no addition. Note that an idle SRAM with its clocks
+stopped draws only its leakage by the Liberty, which is under the idle floor,
+so a drop analysis of the chip should count the SRAMs as sign-off does.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Base (mW)
+     - Stepping B (mW)
+     - Run
+   * - ``brc_slice``, each
      - 4
      - 14.28, of which 10.26 in its SRAMs
-     - brc_slice-so3
+     - as the base
+     - ``brc_slice``
    * - ``brc_fe``
      - 1
-     - 11.67, of which 6.89 in its SRAMs
-     - brc_fe-so2
+     - 11.64, of which 6.89 in its SRAMs
+     - as the base
+     - ``brc_fe``
    * - ``brc``, own cells
      - 1
-     - with the top's sign-off run
-     -
+     - GAP
+     - GAP
+     - ``brc``, ``brc_b``
+   * - ``brc``, whole block
+     - 1
+     - GAP
+     - GAP
+     - ``brc``, ``brc_b``
 
-A coefficient SRAM reading every cycle draws 2.9 mW by its Liberty, but the
-workload stops the clocks while it idles, which gives 2.06 mW. Sign-off adds
-0.5 mW to each, so that none counts at less than the 2.5 mW allowed for a
-reading SRAM. The delay SRAMs run both ports on the core clock and need no
-addition. The partitions alone come to 68.8 mW.
+The whole block's figure is the top's, in which every partition instance
+counts with its own run's figure. The top's own cells are that figure less
+its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
 and the drain over, the standard cells of all levels draw 2.4 mW against
-40.1 mW under full load, 6.0% (the project's idle power check on the final
-views of brc-f1, SRAMs left out).
+40.1 mW under full load, 6.0% in the base (the project's idle power check
+checks-1, SRAMs left out).
 
 Clocks
 ------
@@ -174,8 +237,8 @@ Clocks
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
-pin of every level within 228 ps at SS, with 26 ps of skew over its 9,382
-sinks (the project's clock tree check on the final views of brc-f1). The
+pin of every level within 232 ps at SS, with 28 ps of skew over its 9,382
+sinks in the base (the project's clock tree check, checks-1). The
 sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
 
@@ -232,11 +295,11 @@ The port registers of each interface are kept within 30 ps of that mean.
      - 0
 
 The minimum delays are 0, and the block carries the hold buffers that this
-needs (in brc-f1 mostly on the 130 band input bits). ``rst_n`` and
-``ring_rst_n`` are asynchronous, with a maximum delay of one core period from
-the pin to the first synchronizer stage. ``scan_en`` is held at 0 in the
-functional mode and at 1 in shift, and it may only change with whole shift
-cycles to settle.
+needs (mostly on the 130 band input bits). ``rst_n`` and ``ring_rst_n`` are
+asynchronous, with a maximum delay of one core period from the pin to the
+first synchronizer stage. ``scan_en`` is held at 0 in the functional mode.
+In shift it switches between shift and capture cycles, so it is timed there
+like every other pin, with 4 ns outside against each clock.
 
 Both SDC files express the mean arrival with ``at_mean_arrival``, which they
 take from the sign-off tool's SDC procedures in ``/opt/signoff/sdc.tcl``. For
@@ -250,8 +313,9 @@ Scan
 ----
 
 In shift, ``scan_en`` high opens every root clock gate and both clocks run at
-100 MHz. The chain lengths below come from the project's scan check on the
-final netlists of brc-f1. The odd chain of each pair, and chain 10, invert.
+100 MHz. The chain lengths below are the base's, from the project's scan check
+on its final netlists (checks-1). The odd chain of each pair, and chain 10,
+invert.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +357,49 @@ them and commits before the first acquisition.
 Revisions
 ---------
 
-Two revisions are delivered. The base revision is the one described here.
-Stepping B follows as a functional change made after netlist freeze, as an
-ECO on the top's routed database. It defers a bank swap to the next phase
-wrap and makes SWAP_DONE (STATUS bit 5) live. The partitions, the clock tree,
-the pins and the power grid stay as they are, and the change adds or moves
-at most 200 of the top's cells, so the chip's floorplan and supply plan
-hold for both revisions. Stepping B's views come with its own sign-off run.
+Two revisions are delivered: the base, described on this page, and
+stepping B, a functional change made after netlist freeze as an ECO on the
+base top's routed database. Stepping B defers a coefficient bank swap to the
+next phase wrap and makes SWAP_DONE (STATUS bit 5) live. The partitions, the
+clock tree, the pins, the power grid and the rest of the top placement stay
+as they are, and the change adds or moves at most 200 of the top's cells.
+Each revision has its own sign-off configuration for the top, with the same
+limits, and the partitions' runs serve both. What differs at the registers is
+specified in *Jetty-BRC interface*, section "Stepping B", and the table below
+sums it up.
+
+Chip integration chooses a revision by the folder that it reads. Both
+folders hold the same file names and the same cell ``brc``, with the same
+outline, pins and supply pins, so the chip's floorplan, netlist, constraints
+and supply plan stay as they are when it moves from one folder to the
+other. Because both define the cell ``brc``, a chip carries one revision in
+all four channels. The block has no revision register, so software learns
+the revision from the chip's own identification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Stepping B
+   * - ports
+     - as listed in *Jetty-BRC interface*
+     - the same, with the same timing
+   * - bank swap
+     - made as soon as the core sees the request, running or not; the
+       first beat to read the new bank is not specified
+     - made at the first wrap point of a running beat, which is split
+       there, or at once while the core is idle
+   * - STATUS bit 5, SWAP_DONE
+     - reserved, reads 0
+     - 1 once a swap has been served and none is outstanding, cleared by
+       a core reset
+   * - scan chain 10
+     - as in `Scan`_
+     - the ECO's new flops join it: GAP
+   * - views
+     - ``build/views/base``
+     - ``build/views/b``
+   * - commit of the views
+     - GAP: commit hash
+     - GAP: commit hash

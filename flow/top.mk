@@ -62,23 +62,6 @@ views-%: $(PARTITION_STAGE)-% FORCE
 views-brc: $(addprefix views-,$(PARTITIONS))
 	@true
 
-# the top's own views for the chip, from its final database
-# Each corner is written in a session of its own, like the partitions'.
-TOP_HANDOFF := $(TOP_WORK)/handoff
-top_view_session = env ABSTRACT_NAME=brc ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(TOP_HANDOFF) \
-  ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(TOP_SDC) \
-  ABSTRACT_LIBS="$(VIEW_LIBS_$(1)) $(foreach p,$(PARTITIONS),$(TOP_VIEWS)/$(p)_$(1).lib)" \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_FLOW_DIR)/abstract.tcl > $(TOP_HANDOFF)/brc_$(1).log 2>&1
-
-handoff-brc: final-brc FORCE
-	@mkdir -p $(TOP_HANDOFF)
-	@$(TOP_STAMP) $(TOP_HANDOFF)/brc.stamp \
-	  --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_FLOW_DIR)/abstract.tcl \
-	  --outputs $(TOP_HANDOFF)/brc.lef $(TOP_HANDOFF)/brc_slow.lib $(TOP_HANDOFF)/brc_typ.lib $(TOP_HANDOFF)/brc_fast.lib \
-	  --settings "$(VIEW_LIBS_slow) $(VIEW_LIBS_typ) $(VIEW_LIBS_fast)" \
-	  '$(call top_view_session,slow) && $(call top_view_session,typ) && $(call top_view_session,fast)'
-
 # layout stages of the stock flow
 # Flops without a scan twin and latches stay barred, as in synthesis. They go
 # on the command line because the platform sets DONT_USE_CELLS itself.

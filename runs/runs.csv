@@ -59,6 +59,7 @@ brc_slice,brc_slice-so3,sign-off,16.7,0.0,7.8,0,0,1507.1,9855,"SIGNOFF PASS, on 
 brc,brc-f2,sign-off,147.8,0.0,13.7,0,0,1333.1,9508,"twice the M7 and M8 straps; die 270.000 x 135.810 um (1.99:1); IR drop VDD 1.44%, VSS 2.11% from the bump pads; insertion 247.2 ps, skew 39.7 ps over all levels at SS; whole sign-off SIGNOFF PASS"
 all,signoff-1,sign-off,,,,,,,,"whole runs: SIGNOFF PASS at brc_slice, brc_fe and brc"
 all,checks-1,checks,24,0.0,13,,,,59779,"project checks on the final views: 13 of 13 pass; flat timing across the hierarchy"
+all,views-1,final,6.4,0.0,8.8,21,0,,59613,"hand-off views of both revisions in build/views/base and build/views/b from a layout of every level and the ECO (brc 9,451, stepping B 9,517, brc_fe 10,814, brc_slice 9,837 cells, four slices counted); flow figures, worst level each; DEFs equal to those that sign-off reads"
+brc_b,brc_b-eco1,eco,26.7,0.0,13.4,,0,1337.4,9515,"stepping B on the base top's final database: 75 gates copied, 2 flops on clknet_leaf_11_clk into chain 10 (833), 33 gates removed, 20 repair buffers; 97 cells added, 0 moved; equivalent to the patched RTL; sign-off --only checks pass but crossings (shift-mode resets, as for the base)"
 all,scan-en-1,sign-off,5.4,0.0,7.9,,,,,"timing checks only (slack, clocks, constrained, exceptions, sdc) on the layouts of dcf369b and 5bacd35, pass at every level; worst level each; scan_en timed in shift, worst hold from it at FF +36.1 ps slice, +30.5 ps front end, +34.1 ps top (before +111.3, +130.2, +4.7); hold buffers on scan_en 11 in each partition before, none after, 2 at the top"
 all,hold-buffers-1,final,,,,,,,,"partitions' hold buffers by endpoint class, final layouts of dcf369b and 5bacd35: slice 1228 to 1210 (coefficient write bus 616, port registers 289, scan path 238), front end 1440 to 1400 (scan path 678, SRAM inputs 519, port registers 168); fast corner binding everywhere; write bus counted from the ideal ring_clk edge, fix proposed and not made"
-brc_b,brc_b-eco1,eco,26.7,0.0,13.4,,0,1337.4,9515,"stepping B on the base top's final database: 75 gates copied, 2 flops on clknet_leaf_11_clk into chain 10 (833), 33 gates removed, 20 repair buffers; 97 cells added, 0 moved; equivalent to the patched RTL; sign-off --only checks pass but crossings (shift-mode resets, as for the base)"
