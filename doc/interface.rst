@@ -589,7 +589,8 @@ Acknowledge and status
 
 The core acknowledges a swap request when it serves it, at the wrap or while
 idle. SWAP_PENDING reads 1 from the BANK write until the acknowledge has come
-back, a few ring_clk cycles after the swap. The refusals are those of
+back, within five ring_clk cycles of the swap, or eight when the
+synchronizers resolve late. The refusals are those of
 `Refusals`_, unchanged, so while a swap waits the ring refuses BANK and COMMIT
 writes and the target bank cannot change under it. Held words, coefficient
 words, COEF_HIGH and reads are executed. A refused write goes through on a
