@@ -117,7 +117,9 @@ layout:
 # checks on both revisions. Only PASS counts here. A failure is listed and the
 # rest still runs. The line that calls make holds nothing else, so that make
 # -n runs no sign-off.
-OWN_CHECKS := checks checks-b $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS))
+# The placement checks come first, since they write the placed DEFs that the
+# utilization check reads.
+OWN_CHECKS := $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS)) checks checks-b
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 signoff_passed = [[ "$$(grep '^SIGNOFF ' $(1) | tail -n 1)" == "SIGNOFF PASS "* ]]
 signoff: layout
