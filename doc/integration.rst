@@ -130,7 +130,7 @@ follows.
    * - bumps to the partitions' power pins and the top's cells
      - 2.2%
      - 13.9 mV
-     - GAP in the base, GAP in stepping B
+     - 2.11% in both revisions
    * - inside each partition
      - 0.8%
      - 5.0 mV
@@ -147,9 +147,8 @@ The figures below are averages at SS over the testbench's sustained workload,
 which includes its start and idle spells, as each level's whole sign-off run
 counts them. The SRAM Liberty is typical only, so every figure here is an
 estimate. The partitions are the same in both revisions, and their own
-whole runs serve both, so only the top's figures differ. A cell that reads
-GAP is a figure still to be taken from the sign-off runs of the hand-off
-commit.
+whole runs serve both, so only the top's figures differ. They come from the
+whole sign-off runs of the release (run release-1).
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -191,7 +190,7 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - Run
    * - ``brc_slice``, each
      - 4
-     - 14.28, of which 10.26 in its SRAMs
+     - 14.26, of which 10.26 in its SRAMs
      - as the base
      - ``brc_slice``
    * - ``brc_fe``
@@ -201,13 +200,13 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - ``brc_fe``
    * - ``brc``, own cells
      - 1
-     - GAP
-     - GAP
+     - 2.32
+     - 2.33
      - ``brc``, ``brc_b``
    * - ``brc``, whole block
      - 1
-     - GAP
-     - GAP
+     - 71.00
+     - 71.01
      - ``brc``, ``brc_b``
 
 The whole block's figure is the top's, in which every partition instance
@@ -215,9 +214,9 @@ counts with its own run's figure. The top's own cells are that figure less
 its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
-and the drain over, the standard cells of all levels draw 2.4 mW against
-40.1 mW under full load, 6.0% in the base (the project's idle power check
-checks-1, SRAMs left out).
+and the drain over, the standard cells of all levels draw 2.33 mW against
+39.87 mW under full load, 5.8% in the base and 5.9% in stepping B (the
+project's idle power check, run release-1, SRAMs left out).
 
 Clocks
 ------
@@ -237,8 +236,9 @@ Clocks
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
-pin of every level within 232 ps at SS, with 28 ps of skew over its 9,382
-sinks in the base (the project's clock tree check, checks-1). The
+pin of every level within 226 ps at SS, with 23 ps of skew over its 9,382
+sinks in the base and 9,384 in stepping B (the project's clock tree check,
+run release-1). The
 sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
 
@@ -314,7 +314,7 @@ Scan
 
 In shift, ``scan_en`` high opens every root clock gate and both clocks run at
 100 MHz. The chain lengths below are the base's, from the project's scan check
-on its final netlists (checks-1). The odd chain of each pair, and chain 10,
+on its final netlists (run release-1). The odd chain of each pair, and chain 10,
 invert.
 
 .. list-table::
@@ -396,7 +396,7 @@ the revision from the chip's own identification.
        a core reset
    * - scan chain 10
      - as in `Scan`_
-     - the ECO's new flops join it: GAP
+     - 833 flops: the ECO's two new flops join it
    * - views
      - ``build/views/base``
      - ``build/views/b``
