@@ -709,6 +709,13 @@ The minimum input delay is 0, so the inputs need hold delay on their way to
 the port registers, the 130 band input bits above all. Drivers are
 ``BUFx4_ASAP7_75t_L`` and loads 10 fF.
 
+``scan_en`` is timed in shift like every other pin, with 4 ns outside at the
+top, against both clocks, and 8 ns in the partitions, so its switch between
+shift and capture has setup and hold at every scan flop and root gate. The
+functional mode holds it at 0. In a slice ``ring_clk`` reaches only the
+SRAMs' write ports, so the coefficient write bus counts its budget from an
+SRAM's write clock pin, where the other ports count from their registers.
+
 Clock tree
 ~~~~~~~~~~
 
