@@ -63,3 +63,9 @@ all,views-1,final,6.4,0.0,8.8,21,0,,59613,"hand-off views of both revisions in b
 brc_b,brc_b-eco1,eco,26.7,0.0,13.4,,0,1337.4,9515,"stepping B on the base top's final database: 75 gates copied, 2 flops on clknet_leaf_11_clk into chain 10 (833), 33 gates removed, 20 repair buffers; 97 cells added, 0 moved; equivalent to the patched RTL; sign-off --only checks pass but crossings (shift-mode resets, as for the base)"
 all,scan-en-1,sign-off,5.4,0.0,7.9,,,,,"timing checks only (slack, clocks, constrained, exceptions, sdc) on the layouts of dcf369b and 5bacd35, pass at every level; worst level each; scan_en timed in shift, worst hold from it at FF +36.1 ps slice, +30.5 ps front end, +34.1 ps top (before +111.3, +130.2, +4.7); hold buffers on scan_en 11 in each partition before, none after, 2 at the top"
 all,hold-buffers-1,final,,,,,,,,"partitions' hold buffers by endpoint class, final layouts of dcf369b and 5bacd35: slice 1228 to 1210 (coefficient write bus 616, port registers 289, scan path 238), front end 1440 to 1400 (scan path 678, SRAM inputs 519, port registers 168); fast corner binding everywhere; write bus counted from the ideal ring_clk edge, fix proposed and not made"
+brc_slice,brc_slice-r4,route,15.1,0.0,8.8,21,0,1477.2,9557,"write bus counted from an SRAM write clock: 930 hold buffers against 1,210; utilization 56.6% final; sign-off timing checks pass"
+brc_b,brc_b-eco2,eco,17.1,0.0,12.4,,0,1324.3,9439,"ECO on the base after the write bus fix: 102 cells added, 0 moved, 33 removed; both flops on clknet_leaf_13_clk into chain 10 (833); equivalent; the one that release 1.0 ships"
+all,signoff-2,sign-off,5.4,0.0,7.5,0,0,,58412,"whole runs in the working build with --record: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b; worst level each"
+all,checks-2,checks,5,0.0,10,,,,58481,"project checks on both revisions in the working build: 13 of 13 pass on each; stepping B's flat setup +5 ps"
+all,ci-1,test,,,,,,,,"make test through .ci/run from a clean clone with an empty HOME: passes in 10 min 34 s, with stepping B's bench on the patched copy"
+all,release-1,sign-off,5.4,0.0,7.5,0,0,,58412,"make signoff from an empty build of 41284ef, 91 min: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b, checks pass on both revisions; check-place-brc fails (slices 1 and 3 24 nm past the core, reset synchronizer inputs read as unconstrained)"
