@@ -70,6 +70,23 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   if { [info commands ::$query] ne "" } { rename ::$query {} }
   interp alias {} ::$query {} ::sta::$query
 }
+# Inputs that the constraints bound by a maximum delay alone, the
+# asynchronous resets, are noted while the SDC is read.
+set bounded_inputs {}
+rename ::sta::set_max_delay ::sta::set_max_delay_unchecked
+proc ::sta::set_max_delay { args } {
+  set at [lsearch -exact $args -from]
+  if { $at >= 0 } {
+    foreach object [lindex $args [expr { $at + 1 }]] {
+      if { ![catch { get_full_name $object } name] && [llength [::sta::get_ports_unchecked -quiet $name]] } {
+        lappend ::bounded_inputs $name
+      }
+    }
+  }
+  uplevel 1 [linsert $args 0 ::sta::set_max_delay_unchecked]
+}
+if { [info commands ::set_max_delay] ne "" } { rename ::set_max_delay {} }
+interp alias {} ::set_max_delay {} ::sta::set_max_delay
 if { [catch { read_sdc $::env(SDC_FILE) } message] } {
   fault "constraints: [file tail $::env(SDC_FILE)] stops: $message"
 }
@@ -82,8 +99,39 @@ foreach query $empty_queries {
 # loops and generated clocks. Ports without a delay are left out, because the
 # asynchronous resets are bounded by set_max_delay alone, and an output
 # without one shows up as an unconstrained endpoint anyway.
+# An end that only those inputs reach, through buffers or inverters, has its
+# maximum delay and, by design, no hold check, which the timer counts as
+# unconstrained, so it is left out.
+proc input_behind { name } {
+  set iterm [$::block findITerm $name]
+  for { set step 0 } { $iterm ne "NULL" && $step < 16 } { incr step } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } { return "" }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } { return [$bterm getName] }
+    }
+    set inputs {}
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } { continue }
+      foreach other [[$driver getInst] getITerms] {
+        if { [$other isInputSignal] } { lappend inputs $other }
+      }
+    }
+    if { [llength $inputs] != 1 } { return "" }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
 foreach problem [sta::check_timing_cmd 0 0 0 1 1 1 1] {
-  fault "timing: [string trim [regsub {^Warning: } [lindex $problem 0] {}]] [first_names [lrange $problem 1 end]]"
+  set text [string trim [regsub {^Warning: } [lindex $problem 0] {}]]
+  set names [lrange $problem 1 end]
+  if { [string match "*unconstrained endpoint*" $text] } {
+    set kept [lmap name $names { expr { [input_behind $name] in $bounded_inputs ? [continue] : $name } }]
+    if { ![llength $kept] } { continue }
+    set text "There are [llength $kept] unconstrained endpoints."
+    set names $kept
+  }
+  fault "timing: $text [first_names $names]"
 }
 
 # macros

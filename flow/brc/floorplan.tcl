@@ -5,7 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set west [expr {[$core xMin] / double($dbu)}]
 set south [expr {[$core yMin] / double($dbu)}]
-set east [expr {[$core xMax] / double($dbu)}]
+# The rows can run a little past the core's east edge, so the east column
+# stands against the core that the die and its margin give.
+set east [expr {[[$block getDieArea] xMax] / double($dbu) - $::env(BRC_DIE_MARGIN)}]
 set north [expr {[$core yMax] / double($dbu)}]
 
 set slice_master [[$block findInst u_slice0] getMaster]
@@ -16,9 +18,22 @@ set east_x [expr {$east - $slice_width}]
 
 # north row R0 with its SRAMs at the core edge, south row mirrored
 place_macro -macro_name u_slice0 -location [list $west $north_y] -orientation R0
-place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation R0
 place_macro -macro_name u_slice2 -location [list $west $south] -orientation MX
-place_macro -macro_name u_slice3 -location [list $east_x $south] -orientation MX
+
+# The placer snaps a macro's origin to its pins' tracks and may round it up,
+# so an east slice is moved back until it ends inside the core.
+proc place_east { name x y orientation east } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [[ord::get_db_block] findInst $name]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  while { [[$inst getBBox] xMax] > round($east * $dbu) } {
+    set x [expr { $x - 0.004 }]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+}
+place_east u_slice1 $east_x $north_y R0 $east
+place_east u_slice3 $east_x $south MX $east
 
 # front end in the middle of the core, its west edge set back for the band pins
 set fe_height [expr {[[[$block findInst u_fe] getMaster] getHeight] / double($dbu)}]
