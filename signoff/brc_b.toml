@@ -28,8 +28,8 @@ except = [
   "_10214_", "_10215_", "_10216_", "_10217_", "_10218_", "_10219_", "_10220_", "_10221_",
   "_10222_", "_10223_", "_10224_", "_10225_", "_10226_", "_10227_", "_10228_", "_10229_",
   "_10230_", "_10231_", "_10232_", "_10233_", "_10234_", "_10235_", "_10236_", "_10237_",
-  "_10238_", "_10753_", "_10754_", "_10755_", "_10756_", "_10781_", "rebuffer1432", "rebuffer1434",
-  "rebuffer2677"
+  "_10238_", "_10753_", "_10754_", "_10755_", "_10756_", "_10781_", "load_slew4830", "rebuffer1996",
+  "rebuffer1999"
 ]
 reason = "new clock sinks for the two flops that stepping B adds, and the gates that fed only the old next states of the registers it changes"
 
