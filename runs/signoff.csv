@@ -6,19 +6,19 @@ brc,bench_latency_cycles,15
 brc,bench_load_end_ns,3244.4
 brc,bench_load_start_ns,1333.9
 brc,bench_samples_per_cycle,8
-brc,cell_area_um2,1317.2
+brc,cell_area_um2,1314.23
 brc,core_area_um2,35507.5
 brc,die_area_um2,36668.7
 brc,excepted_endpoints,3248
 brc,exceptions,13
-brc,hold_slack_ns,0.012486
+brc,hold_slack_ns,0.012639
 brc,max_delays_ns,14.943
 brc,period_ns,0.943
-brc,power_mw,70.9994
-brc,setup_slack_ns,0.123188
+brc,power_mw,70.9823
+brc,setup_slack_ns,0.118113
 brc,synth_cells,5762
 brc,timed_endpoints,9228
-brc,wire_length_um,101554
+brc,wire_length_um,101113
 brc_b,bench_cycles,3995
 brc_b,bench_idle_end_ns,3764
 brc_b,bench_idle_start_ns,3386.8
@@ -26,20 +26,20 @@ brc_b,bench_latency_cycles,15
 brc_b,bench_load_end_ns,3244.4
 brc_b,bench_load_start_ns,1333.9
 brc_b,bench_samples_per_cycle,8
-brc_b,cell_area_um2,1324.26
+brc_b,cell_area_um2,1320.8
 brc_b,core_area_um2,35507.5
 brc_b,die_area_um2,36668.7
-brc_b,eco_cells,102
+brc_b,eco_cells,95
 brc_b,excepted_endpoints,3284
 brc_b,exceptions,13
-brc_b,hold_slack_ns,0.012392
+brc_b,hold_slack_ns,0.012712
 brc_b,max_delays_ns,14.943
 brc_b,period_ns,0.943
-brc_b,power_mw,71.008
-brc_b,setup_slack_ns,0.017095
+brc_b,power_mw,70.9911
+brc_b,setup_slack_ns,0.017687
 brc_b,synth_cells,5887
 brc_b,timed_endpoints,9240
-brc_b,wire_length_um,103451
+brc_b,wire_length_um,102994
 brc_fe,bench_cycles,3995
 brc_fe,bench_idle_end_ns,3764
 brc_fe,bench_idle_start_ns,3386.8
