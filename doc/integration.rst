@@ -148,7 +148,7 @@ which includes its start and idle spells, as each level's whole sign-off run
 counts them. The SRAM Liberty is typical only, so every figure here is an
 estimate. The partitions are the same in both revisions, and their own
 whole runs serve both, so only the top's figures differ. They come from the
-whole sign-off runs of the release (run release-1).
+whole sign-off runs of the release (run release-2).
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -200,13 +200,13 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - ``brc_fe``
    * - ``brc``, own cells
      - 1
-     - 2.32
-     - 2.33
+     - 2.30
+     - 2.31
      - ``brc``, ``brc_b``
    * - ``brc``, whole block
      - 1
-     - 71.00
-     - 71.01
+     - 70.98
+     - 70.99
      - ``brc``, ``brc_b``
 
 The whole block's figure is the top's, in which every partition instance
@@ -214,9 +214,9 @@ counts with its own run's figure. The top's own cells are that figure less
 its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
-and the drain over, the standard cells of all levels draw 2.33 mW against
-39.87 mW under full load, 5.8% in the base and 5.9% in stepping B (the
-project's idle power check, run release-1, SRAMs left out).
+and the drain over, the standard cells of all levels draw 2.32 mW against
+39.84 mW under full load, 5.8% in both revisions (the project's idle power
+check, run release-2, SRAMs left out).
 
 Clocks
 ------
@@ -236,9 +236,9 @@ Clocks
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
-pin of every level within 226 ps at SS, with 23 ps of skew over its 9,382
+pin of every level within 227 ps at SS, with 23 ps of skew over its 9,382
 sinks in the base and 9,384 in stepping B (the project's clock tree check,
-run release-1). The
+run release-2). The
 sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
 
@@ -314,7 +314,7 @@ Scan
 
 In shift, ``scan_en`` high opens every root clock gate and both clocks run at
 100 MHz. The chain lengths below are the base's, from the project's scan check
-on its final netlists (run release-1). The odd chain of each pair, and chain 10,
+on its final netlists (run release-2). The odd chain of each pair, and chain 10,
 invert.
 
 .. list-table::

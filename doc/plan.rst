@@ -62,8 +62,8 @@ taps and fill). The top is at its estimate, while a slice holds 41% and the
 front end 54% of theirs. These placed counts are the planned sizes from the
 RTL freeze on, and each level's locked cell ceiling is twice its planned size.
 Nothing was added to reach the estimate and nothing was cut to fit it. The
-layouts of release 1.0 place 58,412 cells (a slice 9,557, the front end
-10,814 and the top 9,370, run release-1), fewer than at the freeze because
+layouts of release 1.0 place 58,526 cells (a slice 9,557, the front end
+10,814 and the top 9,484, run release-2), fewer than at the freeze because
 the slice's coefficient write bus no longer takes hold buffers against an
 ideal clock edge.
 
@@ -748,10 +748,10 @@ what remains is the tree above the gates, the ungated sequencer, input and
 handshake registers, the ring node on its 10 ns clock, and leakage. The
 activity for full load comes from the testbench's sustained workload.
 
-As built, SLVT cells are 6.7% of the 58,412 cells of all levels, and the
+As built, SLVT cells are 6.7% of the 58,526 cells of all levels, and the
 front end has the largest share with 18.7%. Idle standard-cell power is
-2.33 mW against 39.87 mW under full load, 5.8% (5.9% in stepping B). Both
-figures come from the project's checks in run release-1.
+2.32 mW against 39.84 mW under full load, 5.8%, in both revisions. Both
+figures come from the project's checks in run release-2.
 
 RTL freeze
 ----------
