@@ -1,10 +1,11 @@
-brc_b-eco2: the stepping B ECO on the released base
-====================================================
+brc_b-eco2 and brc_b-eco3: the stepping B ECO on the released base
+==================================================================
 
 The ECO stage ran again on the final base: first once the slice's write bus
 constraint was fixed, which gave the slice, and so the base top, a new
-layout, and then once the east slices were set back inside the core, which
-re-placed the top. The stage and the patches are those of brc_b-eco1; only
+layout (brc_b-eco2, 102 cells added), and then once the east slices were set
+back inside the core, which re-placed the top (brc_b-eco3). The figures
+below are brc_b-eco3's. The stage and the patches are those of brc_b-eco1; only
 its start database changed. This is the ECO that release 1.0 ships, and the
 release run (release-2) rebuilt it from an empty build.
 

@@ -69,3 +69,8 @@ all,signoff-2,sign-off,5.4,0.0,7.5,0,0,,58412,"whole runs in the working build w
 all,checks-2,checks,5,0.0,10,,,,58481,"project checks on both revisions in the working build: 13 of 13 pass on each; stepping B's flat setup +5 ps"
 all,ci-1,test,,,,,,,,"make test through .ci/run from a clean clone with an empty HOME: passes in 10 min 34 s, with stepping B's bench on the patched copy"
 all,release-1,sign-off,5.4,0.0,7.5,0,0,,58412,"make signoff from an empty build of 41284ef, 91 min: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b, checks pass on both revisions; check-place-brc fails (slices 1 and 3 24 nm past the core, reset synchronizer inputs read as unconstrained)"
+brc,brc-f3,final,103.1,0.0,13.5,,0,1314.2,9484,"east slices stepped back inside the core (x 140.976 um, 11.95 um between the slices); top placement check passes at both stages"
+brc_b,brc_b-eco3,eco,17.7,0.0,12.7,,0,1320.8,9546,"ECO on brc-f3: 95 cells added, 0 moved, 33 removed; both flops on clknet_leaf_12_clk into chain 10 (833); equivalent"
+all,signoff-3,sign-off,5.4,0.0,7.5,0,0,,58526,"whole runs of brc and brc_b in the working build with --record on brc-f3: SIGNOFF PASS; worst level each"
+all,checks-3,checks,5,0.0,13,,,,58588,"project checks on both revisions and every placement and floorplan check in the working build: all pass"
+all,release-2,sign-off,5.4,0.0,7.5,0,0,,58526,"make signoff from an empty build of 9896668 with the figures of bc05bf5, 93 min: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b; 13 checks pass on both revisions, every placement and floorplan check passes; release 1.0 signed off"
