@@ -401,5 +401,5 @@ the revision from the chip's own identification.
      - ``build/views/base``
      - ``build/views/b``
    * - commit of the views
-     - GAP: commit hash
-     - GAP: commit hash
+     - b8550ac, run views-2
+     - b8550ac, run views-2
