@@ -75,3 +75,4 @@ all,signoff-3,sign-off,5.4,0.0,7.5,0,0,,58526,"whole runs of brc and brc_b in th
 all,checks-3,checks,5,0.0,13,,,,58588,"project checks on both revisions and every placement and floorplan check in the working build: all pass"
 all,release-2,sign-off,5.4,0.0,7.5,0,0,,58526,"make signoff from an empty build of 9896668 with the figures of bc05bf5, 93 min: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b; 13 checks pass on both revisions, every placement and floorplan check passes; release 1.0 signed off"
 all,views-2,final,,,,,,,,"make to its end in the release clone at b8550ac: build/views/base and build/views/b, 43 files each, all stages skipped by their stamps; pin order table taken again"
+all,ci-2,test,,,,,,,,"make test through .ci/run from a clean clone of 070a1d0 with an empty HOME: passes in 9 min 16 s"
