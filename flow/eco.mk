@@ -86,7 +86,7 @@ final-brc_b: repair-brc_b FORCE
 	  'mkdir -p $(ECO_OBJECTS) && cp $(ECO_BASE_WORK)/objects/asap7/brc/base/bumps_*.vsrc $(ECO_OBJECTS)/ && \
 	   $(ECO_FLOW_MAKE) BRC_PARTITION_GDS="$(ECO_PARTITION_GDS)" do-finish do-gds'
 
-eco-brc_b: final-brc_b
+eco-brc_b: final-brc_b eco-frozen
 
 # equivalence of the ECO's netlist with the patched RTL
 # The partitions are compared at their pins, as the top sees them.
@@ -101,3 +101,12 @@ picture-brc_b: final-brc_b FORCE
 	  ECO_PICTURE_DEF=$(ECO_RESULTS)/6_final.def ECO_PICTURE_PNG=$(ROOT)/doc/figures/brc_b_eco.png \
 	  ECO_PICTURE_CELLS="$(ECO_REPORTS)/5_1_edit_cells.txt $(ECO_REPORTS)/5_2_repair_cells.txt" \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -exit $(ECO_DIR)/picture.tcl
+
+# stepping B's frozen exceptions, from the edit stage's cell report
+# The file is committed, because runs without a layout read it too. It is
+# rewritten only when its content changes, and must then be committed again.
+ECO_FROZEN := signoff/brc_b.frozen.toml
+eco-frozen: edit-brc_b FORCE
+	cd $(ROOT) && python3 $(ECO_DIR)/frozen.py --start $(patsubst $(ROOT)/%,%,$(ECO_BASE))/6_final.def \
+	  --edit-report $(patsubst $(ROOT)/%,%,$(ECO_REPORTS))/5_1_edit.rpt \
+	  $(patsubst $(ROOT)/%,%,$(ECO_REPORTS))/5_1_edit_cells.txt $(ECO_FROZEN)

@@ -1,4 +1,4 @@
-include = ["signoff/brc.limits.toml", "signoff/brc_power.toml"]
+include = ["signoff/brc.limits.toml", "signoff/brc_power.toml", "signoff/brc_b.frozen.toml"]
 design = "build/eco/src/design.json"
 
 # Stepping B: the top with the deferred bank swap, built by the ECO stage on
@@ -14,24 +14,12 @@ def = "build/flow/brc_b/results/asap7/brc/base/6_final.def"
 gds = "build/flow/brc_b/results/asap7/brc/base/6_final.gds"
 
 # Every cell of the base keeps its place, and the clock tree its cells and
-# sinks. The exceptions are the ECO's two new flops, which are new sinks on
-# an existing leaf, and the gates of the old next states, which the patch
-# left unloaded and removed. The ECO's new gates and the repair's buffers
-# move no cell of the base; the goal below counts them.
-[frozen]
-start = "build/flow/brc/results/asap7/brc/base/6_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  # new flops: swap armed and the registered wrap boundary, in chain 10
-  "u_sequencer.swap_armed$_SDFF_PP0_", "u_sequencer.wrap_boundary$_SDFF_PP0_",
-  # gates of the old next states of the changed registers, removed
-  "_10214_", "_10215_", "_10216_", "_10217_", "_10218_", "_10219_", "_10220_", "_10221_",
-  "_10222_", "_10223_", "_10224_", "_10225_", "_10226_", "_10227_", "_10228_", "_10229_",
-  "_10230_", "_10231_", "_10232_", "_10233_", "_10234_", "_10235_", "_10236_", "_10237_",
-  "_10238_", "_10753_", "_10754_", "_10755_", "_10756_", "_10781_", "load_slew4830", "rebuffer1996",
-  "rebuffer1999"
-]
-reason = "new clock sinks for the two flops that stepping B adds, and the gates that fed only the old next states of the registers it changes"
+# sinks. The exceptions are the ECO's new flops, which are new sinks on an
+# existing leaf, and the gates of the old next states, which the patch left
+# unloaded and removed. Their names change with every base layout, so the
+# [frozen] table stands in signoff/brc_b.frozen.toml, which make eco-frozen
+# writes from the ECO's cell report. The ECO's new gates and the repair's
+# buffers move no cell of the base; the goal below counts them.
 
 # at most 200 top cells added or moved
 [[goal]]
