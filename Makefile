@@ -10,6 +10,7 @@ include flow/eco.mk
 SIGNOFF_OUT := $(ROOT)/build/so
 CHECK_SO_DIR := $(SIGNOFF_OUT)
 include signoff/scripts/checks.mk
+include flow/correlation.mk
 
 .DEFAULT_GOAL := views
 SHELL := /bin/bash

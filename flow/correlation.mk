@@ -1,0 +1,96 @@
+# Hold slack of the flow's final layouts against sign-off's and the flat hierarchy.
+# Include after flow/flow.mk and flow/top.mk. Another build than this one
+# is named by CORRELATION_BUILD, and is only read:
+#   make -j 2 hold-correlation
+#   make -j 2 hold-correlation CORRELATION_BUILD=/path/of/a/build
+
+CORRELATION_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CORRELATION_BUILD ?= $(ROOT)/build
+CORRELATION_OUT ?= $(abspath $(BUILD)/../correlation)$(if $(filter-out $(ROOT)/build,$(CORRELATION_BUILD)),/$(notdir $(CORRELATION_BUILD)))
+CORRELATION_SO ?= $(CORRELATION_BUILD)/so
+CORRELATION_THREADS ?= 2
+CORRELATION_SDC_DIR ?= $(ROOT)/constraints
+
+CORRELATION_LEVELS := brc_slice brc_fe brc
+CORRELATION_MODES := func shift
+CORRELATION_CORNERS := SS TT FF
+CORRELATION_BLOCKS := u_fe u_slice0 u_slice1 u_slice2 u_slice3
+correlation_block_level = $(if $(filter u_fe,$(1)),brc_fe,brc_slice)
+
+# the flow's results and the partitions' views, as this build names them, in the build read
+correlation_path = $(patsubst $(ROOT)/build/%,$(CORRELATION_BUILD)/%,$(1))
+correlation_results = $(call correlation_path,$(if $(filter brc,$(1)),$(TOP_RESULTS),$(call RESULTS,$(1))))
+CORRELATION_VIEWS = $(call correlation_path,$(TOP_WORK)/views/final)
+
+# libraries
+# The flow times with the LVT and SLVT views of each corner, and the top with
+# the partitions' views of the same corner. Sign-off reads the RVT views too.
+correlation_role_SS := slow
+correlation_role_TT := typ
+correlation_role_FF := fast
+correlation_view_libs = $(if $(filter brc,$(1)),$(foreach partition,$(PARTITIONS),$(CORRELATION_VIEWS)/$(partition)_$(correlation_role_$(2)).lib))
+correlation_flow_libs = $(call corner_libs,$(2)) $(call correlation_view_libs,$(1),$(2))
+correlation_kit_libs = $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(SYNTH_MACRO_LIBS)
+correlation_signoff_libs = $(call correlation_kit_libs,$(2)) $(call correlation_view_libs,$(1),$(2))
+
+# Sign-off's layout is read as its DEF, with the kit's LEFs and the partitions' own.
+CORRELATION_PLATFORM := $(FLOW_HOME)/platforms/asap7
+correlation_lefs = $(CORRELATION_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL SRAM,$(CORRELATION_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CORRELATION_PLATFORM)/lef/fakeregfile_64x64.lef $(CORRELATION_PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(if $(filter brc,$(1)),$(foreach partition,$(PARTITIONS),$(CORRELATION_VIEWS)/$(partition).lef))
+
+# $(call hold_session,TSV,LIBS,SDC,SETTINGS)
+hold_session = mkdir -p $(dir $(1)) && env HOLD_TSV=$(1) HOLD_LIBS="$(2)" HOLD_SDC=$(3) $(4) \
+  $(PNR_EXE) -threads $(CORRELATION_THREADS) -exit $(CORRELATION_DIR)/hold_correlation.tcl > $(basename $(1)).log 2>&1
+
+# one level alone: the flow's database and SPEF, then sign-off's layout and extraction
+define correlation_level
+$(CORRELATION_OUT)/flow/$(1)/$(2)_$(3).tsv: $(call correlation_results,$(1))/6_final.odb $(call correlation_results,$(1))/6_final.spef \
+  $(CORRELATION_SDC_DIR)/$(1)_$(2).sdc $(CORRELATION_DIR)/hold_correlation.tcl
+	$$(call hold_session,$$@,$(call correlation_flow_libs,$(1),$(3)),$(CORRELATION_SDC_DIR)/$(1)_$(2).sdc,\
+	  HOLD_LAYOUT=$(call correlation_results,$(1))/6_final.odb HOLD_SPEF=.=$(call correlation_results,$(1))/6_final.spef)
+
+$(CORRELATION_OUT)/signoff/$(1)/$(2)_$(3).tsv: $(CORRELATION_SO)/$(1)/layout/final.def $(CORRELATION_SO)/$(1)/parasitics/$(3).spef \
+  $(CORRELATION_SDC_DIR)/$(1)_$(2).sdc $(CORRELATION_DIR)/hold_correlation.tcl
+	$$(call hold_session,$$@,$(call correlation_signoff_libs,$(1),$(3)),$(CORRELATION_SDC_DIR)/$(1)_$(2).sdc,\
+	  HOLD_LAYOUT=$(CORRELATION_SO)/$(1)/layout/final.def HOLD_LEFS="$(call correlation_lefs,$(1))" \
+	  HOLD_SPEF=.=$(CORRELATION_SO)/$(1)/parasitics/$(3).spef)
+endef
+
+# the flat hierarchy, as the project's flat check loads it
+# Sign-off's netlists and its SPEF of each partition, with the flow's SPEF of
+# the top, since sign-off's leaves the partitions' pins off the top's nets.
+CORRELATION_NETLISTS = $(foreach level,brc_fe brc_slice brc,$(CORRELATION_SO)/$(level)/layout/final.v)
+correlation_flat_spef = .=$(call correlation_results,brc)/6_final.spef \
+  $(foreach block,$(CORRELATION_BLOCKS),$(block)=$(CORRELATION_SO)/$(call correlation_block_level,$(block))/parasitics/$(1).spef)
+
+define correlation_flat
+$(CORRELATION_OUT)/flat/$(1)_$(2).tsv: $(CORRELATION_NETLISTS) $(call correlation_results,brc)/6_final.spef \
+  $(CORRELATION_SO)/brc_fe/parasitics/$(2).spef $(CORRELATION_SO)/brc_slice/parasitics/$(2).spef \
+  $(CORRELATION_SDC_DIR)/brc_$(1).sdc $(CORRELATION_DIR)/hold_correlation.tcl
+	$$(call hold_session,$$@,$(call correlation_kit_libs,$(2)),$(CORRELATION_SDC_DIR)/brc_$(1).sdc,\
+	  HOLD_NETLISTS="$(CORRELATION_NETLISTS)" HOLD_TOP=brc HOLD_BLOCKS="$(CORRELATION_BLOCKS)" \
+	  HOLD_SPEF="$(call correlation_flat_spef,$(2))" HOLD_TYPICAL_ONLY=fakeregfile_*)
+endef
+
+$(foreach level,$(CORRELATION_LEVELS),$(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),\
+  $(eval $(call correlation_level,$(level),$(mode),$(corner))))))
+$(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(eval $(call correlation_flat,$(mode),$(corner)))))
+
+CORRELATION_TABLES = $(foreach source,flow signoff,$(foreach level,$(CORRELATION_LEVELS),$(foreach mode,$(CORRELATION_MODES),\
+  $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_OUT)/$(source)/$(level)/$(mode)_$(corner).tsv)))) \
+  $(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_OUT)/flat/$(mode)_$(corner).tsv))
+
+# differences by level, mode, corner and endpoint class, and sign-off's own worst hold
+.PHONY: hold-correlation
+hold-correlation: $(CORRELATION_TABLES)
+	python3 $(CORRELATION_DIR)/hold_correlation.py --tables $(CORRELATION_OUT) --signoff $(CORRELATION_SO) \
+	  --levels $(CORRELATION_LEVELS) --flow-results $(foreach level,$(CORRELATION_LEVELS),$(level)=$(call correlation_results,$(level))) \
+	  --blocks $(foreach block,$(CORRELATION_BLOCKS),$(block)=$(call correlation_block_level,$(block))) \
+	  --out $(CORRELATION_OUT)
