@@ -27,19 +27,26 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Every port has a register within 20% of the period on this side, so the
-# other 80% (754 ps) stands outside.
+# other 80% (754 ps) stands outside. Where the top delivers less or more,
+# the budget is the top's own arrival at FF or SS in its final layout, with
+# 15 ps to spare (run port-budgets-1).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# band inputs from the top ports
+# band inputs, straight from the top's band pins (330 ps there)
 set band_inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data*}]
-set_input_delay {*}$core -max 754 $band_inputs
+set_input_delay {*}$core -max 407 $band_inputs
 set_input_delay {*}$core -min 0 $band_inputs
 
-# control and configuration from the top logic
-set control_inputs [get_ports {rst_n accept cfg_valid cfg_addr* cfg_data* scan_in*}]
+# control and configuration from the top's registers
+set control_inputs [get_ports {rst_n accept cfg_valid cfg_addr* cfg_data*}]
 set_input_delay {*}$core -max 754 $control_inputs
-set_input_delay {*}$core -min 0 $control_inputs
+set_input_delay {*}$core -min 24 $control_inputs
+
+# scan chain inputs
+set scan_inputs [get_ports {scan_in*}]
+set_input_delay {*}$core -max 754 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
 
 # windows to the tap slices
 set window_outputs [get_ports {win_valid win_a* win_b* scan_out*}]

@@ -28,7 +28,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Every port has a register within 20% of the period on this side, so the
-# other 80% (754 ps core, 8 ns ring) stands outside.
+# other 80% (754 ps core, 8 ns ring) stands outside. The minimum of an input
+# that a register at the top or in the front end launches is that register's
+# earliest arrival at FF in the top's final layout, with 15 ps to spare (run
+# port-budgets-1).
 source /opt/signoff/sdc.tcl
 
 # core clock ports: windows, lane addresses, outputs, reset and scan
@@ -36,7 +39,10 @@ set core [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n win_valid win_a* win_b* lane_addr0* lane_addr1* scan_in*}]
 set core_outputs [get_ports {out_valid out_data* scan_out*}]
 set_input_delay {*}$core -max 754 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min 0 [get_ports {scan_in*}]
+set_input_delay {*}$core -min 17 [get_ports {win_valid win_a* win_b*}]
+set_input_delay {*}$core -min 16 [get_ports {lane_addr0* lane_addr1*}]
+set_input_delay {*}$core -min 11 [get_ports {rst_n}]
 set_output_delay {*}$core -max 754 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

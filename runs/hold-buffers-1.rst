@@ -278,8 +278,11 @@ Other classes
 -------------
 
 The buffers at the port registers (289 and 168) cover the partitions' zero
-minimum input delay from the mean clock arrival, which the locked port
-budgets ask for.
+minimum input delay from the mean clock arrival. An earlier version of this
+record said that the locked port budgets ask for that zero, which is wrong:
+only the top's port budgets are locked, and the partitions' are the
+project's own (``signoff/brc_slice.toml``, ``signoff/brc_fe.toml``). Run
+port-budgets-1 derives them from the top's arrivals.
 The SRAM inputs from registers (57 in the slice, 519 with their shared D
 pins in the front end) carry the SRAM's 50 ps hold, which rests on the
 typical-only model, so those figures are estimates. Neither shows a check

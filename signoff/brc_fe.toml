@@ -25,6 +25,25 @@ model = ["tb/sram/fakeregfile_128x64.sv"]
 
 # Port budgets of a partition: every port has its register within a fifth
 # of the period, and the top's wires and the other partition take the rest.
+# Where the top's final layout delivers a later minimum or an earlier
+# maximum, the budget is that arrival with 15 ps to spare.
+
+# band inputs, from the top's band pins
+[[timing.port]]
+name = ["band_a_*", "band_b_*"]
+modes = ["func"]
+input_ns = [0.0, 0.407]
+
+# control and configuration, from the top's registers
+[[timing.port]]
+name = ["rst_n", "accept", "cfg_*"]
+modes = ["func"]
+input_ns = [0.024, 0.754]
+
+[[timing.port]]
+name = ["rst_n", "accept", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.024, 8.0]
 
 [[timing.port]]
 name = ["*"]

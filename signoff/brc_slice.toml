@@ -32,6 +32,39 @@ name = ["coef_*"]
 modes = ["func"]
 input_ns = [0.0, 8.0]
 
+# windows from the front end, lane addresses and reset from the top's
+# registers: the earliest arrival in the top's final layout, with 15 ps to
+# spare
+[[timing.port]]
+name = ["win_*"]
+modes = ["func"]
+input_ns = [0.017, 0.754]
+
+[[timing.port]]
+name = ["win_*"]
+modes = ["shift"]
+input_ns = [0.017, 8.0]
+
+[[timing.port]]
+name = ["lane_addr*"]
+modes = ["func"]
+input_ns = [0.016, 0.754]
+
+[[timing.port]]
+name = ["lane_addr*"]
+modes = ["shift"]
+input_ns = [0.016, 8.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.011, 0.754]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.011, 8.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
