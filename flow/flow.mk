@@ -52,8 +52,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
 PLACE_HOOKS = $(PNR_SETTINGS) $(FLOW_DIR)/pin_rows.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/$(1)/pins.tcl
-CTS_HOOKS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl
-ROUTE_HOOKS = $(FLOW_DIR)/pre_global_route.tcl
+CTS_HOOKS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_reorder.tcl
+ROUTE_HOOKS = $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/post_global_route.tcl $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/hold_ends.tcl
 
 floorplan-%: synth-% FORCE
 	@$(STAMP) $(call WORK,$*)/floorplan.stamp \
@@ -113,6 +113,13 @@ hold-report-%: FORCE
 	$(foreach stage,$(HOLD_REPORT_STAGES),env REPORT_STAGE=$(stage) $(call FLOW_MAKE,$*) run \
 	  RUN_SCRIPT=$(FLOW_DIR)/hold_report.tcl RUN_LOG_NAME_STEM=$(stage)_hold_report && ) true
 	@cat $(foreach stage,$(HOLD_REPORT_STAGES),$(call WORK,$*)/reports/asap7/$*/base/$(stage)_hold_buffers.rpt)
+
+# hold slack at every end after global routing, as the repair saw it, and in
+# the final layout: make hold-ends-brc_slice
+hold-ends-%: FORCE
+	env HOLD_ENDS_STAGE=6_final $(call FLOW_MAKE,$*) run RUN_SCRIPT=$(FLOW_DIR)/hold_ends.tcl RUN_LOG_NAME_STEM=6_final_hold_ends
+	python3 $(FLOW_DIR)/hold_ends.py $(call WORK,$*)/reports/asap7/$*/base/5_1_grt_hold_ends.tsv \
+	  $(call WORK,$*)/reports/asap7/$*/base/6_final_hold_ends.tsv
 
 # floorplan and scan check of a placed partition
 check-%: FORCE

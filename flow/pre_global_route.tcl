@@ -30,3 +30,16 @@ if { [info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] } {
     set_global_routing_layer_adjustment $layers $share
   }
 }
+
+# hold delay cells, as after the clock tree
+# The stage bars DONT_USE_CELLS again after this hook, so the list is
+# written out here without the delay cells.
+if { [info exists ::env(HOLD_DELAY_CELLS)] } {
+  set delay_cells [lmap cell [get_lib_cells $::env(HOLD_DELAY_CELLS)] { get_name $cell }]
+  set barred {}
+  foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
+    if { [get_name $cell] ni $delay_cells } { lappend barred [get_name $cell] }
+  }
+  set ::env(DONT_USE_CELLS) [lsort -unique $barred]
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}

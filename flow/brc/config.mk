@@ -70,4 +70,6 @@ export PRE_CTS_TCL            = $(BRC_FLOW_DIR)/cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BRC_FLOW_DIR)/../post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+# hold margin: the worst that sign-off read below the flow at FF, 3.8 ps (a
+# scan link from a port), plus 3 ps (run hold-correlation-1)
+export HOLD_SLACK_MARGIN      = 7

@@ -48,20 +48,32 @@ export SCAN_FAR_SIDE = top
 export SCAN_COLUMN = 4
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+# reordered after the tree, runs of up to five flops, 5 um more wire a run
+export SCAN_REORDER_WINDOW = 5
+export SCAN_REORDER_WIRE = 5
 
 # placement
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/brc_slice/pins.tcl
 export PLACE_DENSITY = 0.62
-# Hold is repaired with 15 ps in hand, since flat timing across the levels
-# reads hold inside a block some 5 ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired with 6.5 ps in hand: the worst that sign-off or flat timing
+# read below the flow at FF, 3.0 ps (the write bus, flat against alone),
+# plus 3 ps (run hold-correlation-1).
+export HOLD_SLACK_MARGIN = 6.5
 export TNS_END_PERCENT = 100
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+# SRAM clocks from the root net, and hold repair with the HB delay cells
+export SRAM_CLOCK_TAP_UP = 1
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
+# Hold buffers that the repair left beyond need go after global routing,
+# where the end keeps the margin and 7 ps more, the most that the final
+# layout read below global routing (make hold-ends-LEVEL).
+export HOLD_TRIM_GUARD = 7
