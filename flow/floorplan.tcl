@@ -1,7 +1,8 @@
 # Die and core of a partition, from the synthesized netlist
 # The core holds the macros plus the synthesized cell area grown by
 # FLOORPLAN_GROWTH (scan, clock tree, hold and repair) at FLOORPLAN_UTILIZATION.
-# Its height is the plan's FLOORPLAN_CORE_HEIGHT, and the width follows.
+# Its height is the plan's FLOORPLAN_CORE_HEIGHT, and the width follows,
+# unless FLOORPLAN_CORE_WIDTH freezes it.
 
 # settings of the place and route program, if it has any
 if { [info exists ::env(TOOL_SETTINGS_TCL)] } { source $::env(TOOL_SETTINGS_TCL) }
@@ -35,6 +36,11 @@ set width_step 0.192
 set height [expr { round($::env(FLOORPLAN_CORE_HEIGHT) / $row_height) * $row_height }]
 set width [expr { ceil($core_area / $height / $width_step) * $width_step }]
 
+# A frozen outline keeps its core width, whatever a new netlist weighs.
+if { [info exists ::env(FLOORPLAN_CORE_WIDTH)] } {
+  set width [expr { round($::env(FLOORPLAN_CORE_WIDTH) / $width_step) * $width_step }]
+}
+
 # The margin leaves room for the pins and the edge cells.
 set margin $::env(FLOORPLAN_MARGIN)
 set die_width [expr { $width + 2 * $margin }]
@@ -42,6 +48,6 @@ set die_height [expr { $height + 2 * $margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, growth %.2f, utilization %.2f" \
-  $cell_area $macro_area $growth $utilization]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, growth %.2f, utilization %.2f (%.3f in this core)" \
+  $cell_area $macro_area $growth $utilization [expr { ($macro_area + $growth * $cell_area) / ($width * $height) }]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $width $height $die_width $die_height]

@@ -34,6 +34,8 @@ export FLOORPLAN_GROWTH = 1.21
 export FLOORPLAN_CORE_HEIGHT = 33.21
 export MACRO_PAIR_CENTRES = 0.3
 export FLOORPLAN_MARGIN = 1.08
+# outline frozen at release 1.0, so that the top and its views keep it
+export FLOORPLAN_CORE_WIDTH = 107.136
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1.5
@@ -76,7 +78,8 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_global_route.tcl
 # Hold buffers that the repair left beyond need go after global routing,
-# where the end keeps the margin and 7 ps more, the most that the final
-# layout read below global routing (make hold-ends-LEVEL).
+# where the end keeps the margin and 7 ps more. At the ends below 15 ps
+# after global routing, the final layouts read at most 5.3 ps less (make
+# hold-ends-LEVEL).
 export HOLD_TRIM_GUARD = 7
 export GLOBAL_ROUTE_ADJUSTMENTS = M2-M3 0.25 M4-M6 0.10
