@@ -678,6 +678,52 @@ the clock branches the two registers do not share. The partitions' port
 budgets are set from these shares and kept in their own configurations, and
 flat timing across the hierarchy checks the whole path.
 
+The shares give each partition input a maximum of 754 ps and a minimum of
+0, counted from the partition's mean clock arrival. Where the top's final
+layout delivers a later minimum or an earlier maximum, the budget is that
+arrival at FF or SS less 15 ps, which covers the 8 ps that the earliest pin
+of a group moved between two top placements and the 6 ps by which the top's
+timing with the partition views reads earlier than flat timing (run
+port-budgets-1). Both modes take the same minimums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Delivered by the top
+     - Budget
+   * - front end ``rst_n``, ``accept``, ``cfg_*``
+     - 39.3 ps at the earliest
+     - minimum 24 ps
+   * - slice ``win_valid``, ``win_a``, ``win_b``
+     - 32.0 ps
+     - minimum 17 ps
+   * - slice ``lane_addr0``, ``lane_addr1``
+     - 32.0 ps
+     - minimum 16 ps
+   * - slice ``rst_n``
+     - 26.6 ps
+     - minimum 11 ps
+   * - front end band inputs
+     - 391.1 ps at the latest (stepping B)
+     - maximum 407 ps, minimum 0
+   * - scan inputs, scan enable
+     - 25.8 ps and more
+     - minimum 0
+   * - slice coefficient write bus
+     - -10.8 ps, against the SRAM write clock
+     - minimum 0
+
+The band inputs come straight from the top's band pins, whose own minimum is
+0, so their minimum stays 0. The scan inputs take about 20 hold buffers in
+all, and their single routes moved by up to 38 ps between top placements,
+so they keep 0 as well. The coefficient write bus arrives before its SRAM
+write clock, since the top's ring node is clocked with the slice's ring
+clock pin and the slice's own tree puts the write clocks some 40 ps later.
+Its zero is therefore not a minimum that the top delivers. The top's
+sign-off with the slice views and the flat timing check time the bus
+against the real write clock.
+
 Top ports
 ~~~~~~~~~
 
@@ -731,8 +777,12 @@ about 110 to 140 ps at SS, 110.9 to 117.9 ps in the slice and 134.6 to
 brc_fe-c2). Left to itself, the tree builder put the SRAM clock pins on a
 macro tree of their own, 47 ps ahead of the flops (brc_slice-c2). They are
 now taken off the net before the tree is built and hung back on it
-afterwards, each SRAM on a BUFx12f buffer of its own at the leaves'
-depth. The top's tree balances its own registers against the partitions'
+afterwards, each SRAM on a BUFx12f buffer of its own. In release 1.0 that
+buffer hung at the leaves' depth, which clocked the SRAMs some 20 ps after
+the registers that write them, and every write bit took that much more hold
+delay. Since the SRAMs have over 500 ps of setup slack on both sides, release
+1.1 hangs the buffer on the root net, beside the root buffer (run
+hold-buffers-2). The top's tree balances its own registers against the partitions'
 insertion, which their views carry, and reaches the partition clock pins at
 107 to 119 ps (brc-f1). Over every register and SRAM clock pin of all
 levels, the insertion is 228 ps and the skew 26 ps (the project's clock tree

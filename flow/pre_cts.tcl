@@ -10,8 +10,8 @@ set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers, and their inputs would then need far more hold
 # buffers. Their clock pins are taken off any clock net that also reaches
-# registers, and post_cts.tcl hangs them on the nearest leaf of the register
-# tree. A clock that reaches only SRAMs (ring_clk in the slice) keeps them.
+# registers, and post_cts.tcl hangs them back on the register tree. A clock
+# that reaches only SRAMs (ring_clk in the slice) keeps them.
 proc reaches_registers { net } {
   foreach iterm [$net getITerms] {
     if { ![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK" } {

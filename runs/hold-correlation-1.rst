@@ -396,3 +396,14 @@ Also not measured: the flow's own constraint view with scan_en free in
 func, setup, stepping B's top, layouts other than those of release-2, and
 the top's own sign-off SPEF against the flat hierarchy. How many hold
 buffers the lower margins would remove was not estimated.
+
+Applied
+-------
+
+The proposed margins went into the flow as they stand (commit d7112ea).
+The layouts built with them (run hold-buffers-2) pass sign-off's hold at
+every level: +7.8 ps in the slice, +6.0 ps in the front end, +8.8 ps at the
+top and +7.4 ps in stepping B, and the flat hierarchy holds by +6.0 ps at FF.
+The final layouts' least hold in the flow's own timing is +6.96 ps in the
+slice and +7.22 ps in the front end (``make hold-ends-LEVEL``).
+

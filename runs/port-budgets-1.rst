@@ -574,3 +574,69 @@ are one sample of how far the arrivals move, and both use the same
 partition views. The write bus figures rest on the SRAMs' typical-only
 model and are estimates. The timing after the change was taken on the
 functional constraints only, with the flow's timer, not with sign-off.
+
+Applied
+-------
+
+The budgets of the table above went into the partitions' constraints and
+configurations as proposed (commit 8504833), in both modes, with the band
+minimum, the scan inputs and the write bus kept at 0. The partitions and the
+top were then rebuilt with the other changes of release 1.1 (run
+hold-buffers-2), and ``make port-arrivals`` was run again on that build and
+its sign-off runs. The earliest arrival of each group at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1 build
+     - Budget
+   * - front end control
+     - 39.3
+     - 25.4
+     - 24
+   * - slice windows
+     - 32.0
+     - 31.5
+     - 17
+   * - slice lane addresses
+     - 32.0
+     - 29.7
+     - 16
+   * - slice ``rst_n``
+     - 26.6
+     - 21.8
+     - 11
+   * - front end band inputs
+     - 7.9
+     - -3.6
+     - 0
+   * - slice write bus
+     - -10.5
+     - -11.8
+     - 0
+
+The four groups with a minimum above zero keep it, the front end's control
+inputs by 1.4 ps. Their arrivals fell by up to 13.9 ps, more than the 8 ps
+that two placements of the same views gave, because the new partition views
+changed the top's tree. The front end's view now gives the top 55.4 to
+69.8 ps of insertion at FF, against 57.8 to 75.4 ps, and the front end's
+registers are now clocked about 11 ps later against the top's own (the band
+inputs, which the top drives from its own pins with no register, moved by
+that much). The same shift takes the band inputs below the front
+end's zero minimum, by 3.6 ps at FF (16.0 ps at SS), as the write bus was
+already below the slice's. For these two groups the partition's own check is
+not a proof on its own. The top's sign-off, which times them against the
+partitions' views, passes with +8.8 ps of hold, and the flat hold check over
+the hierarchy passes at every corner: +6.0 ps at FF, +11.3 ps at TT and
++21.1 ps at SS (+6.0, +11.3 and +18.1 ps in stepping B). A minimum from the
+rule (-8 ps for the band, -26 ps for the bus) would move the hold delay that
+the top's tree takes away into the partitions, and was not applied.
+
+The front end's worst setup path of release 1.0, ``band_a_valid`` to
+``input_a_data[23]``, now runs through its input buffer, one rebuffer and
+the AND gate, with no hold buffer, and holds +301.5 ps at SS in the flow's
+timing (+5.4 ps in sign-off in release 1.0). The front end's worst setup
+path in sign-off is now at its window outputs, +35.3 ps.
+
