@@ -130,11 +130,11 @@ follows.
    * - bumps to the partitions' power pins and the top's cells
      - 2.2%
      - 13.9 mV
-     - 2.11% in both revisions
+     - 2.09% in both revisions
    * - inside each partition
      - 0.8%
      - 5.0 mV
-     - 0.41% in a slice, 0.73% in the front end, the same in both revisions
+     - 0.41% in a slice, 0.59% in the front end, the same in both revisions
    * - whole rail
      - 3.0%
      - 18.9 mV
@@ -148,7 +148,7 @@ which includes its start and idle spells, as each level's whole sign-off run
 counts them. The SRAM Liberty is typical only, so every figure here is an
 estimate. The partitions are the same in both revisions, and their own
 whole runs serve both, so only the top's figures differ. They come from the
-whole sign-off runs of the release (run release-2).
+whole sign-off runs of the release (run release-3).
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -190,7 +190,7 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - Run
    * - ``brc_slice``, each
      - 4
-     - 14.26, of which 10.26 in its SRAMs
+     - 14.16, of which 10.26 in its SRAMs
      - as the base
      - ``brc_slice``
    * - ``brc_fe``
@@ -200,13 +200,13 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - ``brc_fe``
    * - ``brc``, own cells
      - 1
-     - 2.30
-     - 2.31
+     - 2.29
+     - 2.29
      - ``brc``, ``brc_b``
    * - ``brc``, whole block
      - 1
-     - 70.98
-     - 70.99
+     - 70.58
+     - 70.59
      - ``brc``, ``brc_b``
 
 The whole block's figure is the top's, in which every partition instance
@@ -214,9 +214,9 @@ counts with its own run's figure. The top's own cells are that figure less
 its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
-and the drain over, the standard cells of all levels draw 2.32 mW against
-39.84 mW under full load, 5.8% in both revisions (the project's idle power
-check, run release-2, SRAMs left out).
+and the drain over, the standard cells of all levels draw 2.23 mW against
+39.11 mW under full load, 5.7% in both revisions (the project's idle power
+check, run release-3, SRAMs left out).
 
 Clocks
 ------
@@ -236,9 +236,11 @@ Clocks
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
-pin of every level within 227 ps at SS, with 23 ps of skew over its 9,382
+pin of every level within 227 ps at SS, with 46 ps of skew over its 9,382
 sinks in the base and 9,384 in stepping B (the project's clock tree check,
-run release-2). The
+run release-3). The partitions' SRAMs are clocked from the root of their
+trees, ahead of the registers, which takes hold delay off their write
+inputs. The
 sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
 
@@ -314,7 +316,7 @@ Scan
 
 In shift, ``scan_en`` high opens every root clock gate and both clocks run at
 100 MHz. The chain lengths below are the base's, from the project's scan check
-on its final netlists (run release-2). The odd chain of each pair, and chain 10,
+on its final netlists (run release-3). The odd chain of each pair, and chain 10,
 invert.
 
 .. list-table::
@@ -401,5 +403,5 @@ the revision from the chip's own identification.
      - ``build/views/base``
      - ``build/views/b``
    * - commit of the views
-     - b8550ac, run views-2
-     - b8550ac, run views-2
+     - 862a32b, run views-3 (release 1.1)
+     - 862a32b, run views-3 (release 1.1)

@@ -65,7 +65,9 @@ Nothing was added to reach the estimate and nothing was cut to fit it. The
 layouts of release 1.0 place 58,526 cells (a slice 9,557, the front end
 10,814 and the top 9,484, run release-2), fewer than at the freeze because
 the slice's coefficient write bus no longer takes hold buffers against an
-ideal clock edge.
+ideal clock edge. Release 1.1 places 54,827 (a slice 8,955, the front end
+9,648 and the top 9,359, run release-3), after the partitions' hold buffers
+came down from 930 and 1,400 to 341 and 311 (run hold-buffers-2).
 
 The top holds the phase sequencer, the lane addresses, the register ring
 node, the configuration and status crossings, the root clock gates and the
@@ -798,10 +800,11 @@ what remains is the tree above the gates, the ungated sequencer, input and
 handshake registers, the ring node on its 10 ns clock, and leakage. The
 activity for full load comes from the testbench's sustained workload.
 
-As built, SLVT cells are 6.7% of the 58,526 cells of all levels, and the
-front end has the largest share with 18.7%. Idle standard-cell power is
-2.32 mW against 39.84 mW under full load, 5.8%, in both revisions. Both
-figures come from the project's checks in run release-2.
+As built in release 1.1, SLVT cells are 6.5% of the 54,827 cells of all
+levels, and the front end has the largest share with 20.3%. Idle
+standard-cell power is 2.23 mW against 39.11 mW under full load, 5.7%, in
+both revisions. Both figures come from the project's checks in run
+release-3 (6.7% of 58,526 cells and 5.8% in release 1.0, run release-2).
 
 RTL freeze
 ----------

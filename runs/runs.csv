@@ -76,3 +76,13 @@ all,checks-3,checks,5,0.0,13,,,,58588,"project checks on both revisions and ever
 all,release-2,sign-off,5.4,0.0,7.5,0,0,,58526,"make signoff from an empty build of 9896668 with the figures of bc05bf5, 93 min: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b; 13 checks pass on both revisions, every placement and floorplan check passes; release 1.0 signed off"
 all,views-2,final,,,,,,,,"make to its end in the release clone at b8550ac: build/views/base and build/views/b, 43 files each, all stages skipped by their stamps; pin order table taken again"
 all,ci-2,test,,,,,,,,"make test through .ci/run from a clean clone of 070a1d0 with an empty HOME: passes in 9 min 16 s"
+all,hold-correlation-1,final,,,,,,,,"release-2 layouts (9896668), per endpoint below 30 ps: sign-off reads at most 2.5/4.2/3.8 ps below the flow at FF (slice/fe/top), flat at most 3.0 ps below a partition alone (slice write bus), 0.01 ps inside; margins 6.5/7.5/7 ps proposed"
+all,port-budgets-1,final,,,,,,,,"arrivals at partition inputs in release-2 at FF: fe control 39.3, windows 32.0, lanes 32.0, slice rst_n 26.6 ps, band 7.9, write bus -10.5 ps; band max 391.1 ps (B); guard 15 ps; minimums 24/17/16/11 ps and band max 407 ps applied in 8504833; on the 1.1 build 25.4/31.5/29.7/21.8 ps, band -3.6, write bus -11.8 ps"
+brc_slice,hold-buffers-2,final,28.2,0.0,7.8,0,0,1422.4,8955,"layouts of 549aaf9: hold buffers 930 -> 341 (write bus 332 -> 158, port registers 296 -> 83, scan 237 -> 68); final utilization 56.6% -> 55.4%; sign-off figures"
+brc_fe,hold-buffers-2,final,35.3,0.0,6.0,0,0,1489.2,9648,"layouts of 549aaf9: hold buffers 1,400 -> 311 (scan 678 -> 124, SRAM writes 519 -> 154, port registers 168 -> 33); final utilization 57.8% -> 55.3%; band path +5.4 -> +301.5 ps"
+all,signoff-4,sign-off,28.2,0.0,6.0,0,0,,54827,"whole runs of brc_slice, brc_fe, brc and brc_b with --record on the layouts of 549aaf9: SIGNOFF PASS; top 70.58 mW, top hold buffers 363 -> 225, B 89 cells added; worst level each"
+all,checks-4,checks,39,0.0,6,,,,54827,"project checks on both revisions (flat at SS, TT and FF) and every placement and floorplan check on the layouts of 549aaf9: all pass; skew 46 ps; rebuilt DEFs identical"
+all,ci-3,test,,,,,,,,"make test through .ci/run from a clean clone of 862a32b with an empty HOME: passes in 8 min 26 s"
+all,release-3,sign-off,28.2,0.0,6.0,0,0,,54827,"make signoff from an empty build of 862a32b, 82 min: SIGNOFF PASS at brc_slice, brc_fe, brc and brc_b, every record check passes; 13 checks pass on both revisions, every placement and floorplan check passes; final DEFs equal to signoff-4's; release 1.1 signed off"
+all,release-bars-1,sign-off,,,,,,,,"signoff run --release on the release-3 build: brc_slice and brc_fe in the release clone, all four in a second clone of 862a32b where the lock check applies: SIGNOFF PASS each"
+all,views-3,final,,,,,,,,"make in the release-3 clone: build/views/base and build/views/b, 43 files each, commit 862a32b6090d; layout stages skipped by their stamps; pin order unchanged"
