@@ -136,6 +136,17 @@ only exceptions, and its goal on cells added and moved read 89 against 200.
 The equivalence and RTL checks proved the ECO's netlist equal to the
 patched RTL's synthesis and to the patched RTL.
 
+``make eco-brc_b`` now writes the frozen table with ``flow/eco/frozen.py``
+from the ECO's cell report, and checks the report against the edit stage's
+main report. On release 1.0's build it gave the same 35 names as the table
+taken by hand, and the frozen check passed on it. It stops with a message
+and writes nothing on a bad report; we tried a cell report cut to its first
+90 lines ("lists 13 removed gates, ... 5_1_edit.rpt 33"), one cut in the
+middle of a line, one without its swept gates, one with a short line, and a
+missing report. On the rebuilt base it named 33 gates, three of them under
+new names (``rebuffer1437``, ``rebuffer1439`` and ``rebuffer2931`` in place
+of ``load_slew4830``, ``rebuffer1996`` and ``rebuffer1999``).
+
 Power, drop and every path through an SRAM rest on a typical-only SRAM model
 and are estimates. The project has no pending row, extra bench or fault, so
 the release bars judge the same checks as a whole run. The DRC deck reads a
