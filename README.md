@@ -77,8 +77,9 @@ section "RTL freeze"); stepping B's RTL is the patch in `eco/`. The
 testbench, its SRAM models, the golden cases and stepping B's testbench
 patch are the locked copies, unchanged since release 1.0.
 
-Release 1.1 changes the layout flow of the partitions and leaves the RTL,
-the outlines, the pins and the pin order as they were. Release 1.0 is
+Release 1.1 changes the layout flow of the partitions, the partitions'
+port budgets and the top's hold margin, and leaves the RTL, the outlines,
+the pins and the pin order as they were. Release 1.0 is
 commit 9896668.
 
 - The hold margin is 6.5 ps in the slice, 7.5 ps in the front end and 7 ps
@@ -114,10 +115,16 @@ Open and known weaknesses:
   cause is the top's clock tree, which does not see the slice's ring clock
   insertion or the front end's register insertion as the flat design has
   it.
-- The hold margins rest on one layout of each level. The flow's final hold
-  slack reads up to 5.3 ps below its estimate after global routing at the
-  ends that hold repair and the trim act on, which the trim's 7 ps covers;
-  a new layout must pass sign-off before the margins are taken as settled.
+- The hold margins were measured on release 1.0's layouts and hold on
+  release 1.1's (sign-off hold +6.0 to +8.8 ps), but they rest on one layout
+  of each level. The flow's final hold slack reads up to 5.3 ps below its
+  estimate after global routing at the ends that hold repair and the trim
+  act on, which the trim's 7 ps covers; any new layout must pass sign-off's
+  hold before its margins are taken as settled.
+- The partitions' hold repair uses the HB delay cells, which the platform
+  bars together with every fractional-drive cell. Sign-off's routing, DRC
+  (on its sampled windows) and LVS checks pass on the layouts that hold
+  them; nothing else in the flow uses them.
 - One mutant survives, in the front end (brc_fe 94: band B's delay line write
   pointer resets to 2). No stimulus at the ports can tell it apart, and the
   design review's mutant notes give the argument. Sign-off's own proof does
