@@ -122,9 +122,10 @@ Open and known weaknesses:
   act on, which the trim's 7 ps covers; any new layout must pass sign-off's
   hold before its margins are taken as settled.
 - The partitions' hold repair uses the HB delay cells, which the platform
-  bars together with every fractional-drive cell. Sign-off's routing, DRC
-  (on its sampled windows) and LVS checks pass on the layouts that hold
-  them; nothing else in the flow uses them.
+  bars together with every fractional-drive cell: 337 hold buffers and 100
+  resized input buffers in each slice, 311 and 48 in the front end. Sign-off's
+  routing, DRC (on its sampled windows) and LVS checks pass on the layouts
+  that hold them.
 - One mutant survives, in the front end (brc_fe 94: band B's delay line write
   pointer resets to 2). No stimulus at the ports can tell it apart, and the
   design review's mutant notes give the argument. Sign-off's own proof does
