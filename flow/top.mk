@@ -73,7 +73,7 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_DONT_USE)" $(PNR_FLOW_ARGS) NUM_CORES=$(TOP_THREADS)
 
 TOP_FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(addprefix $(TOP_FLOW_DIR)/brc/,outline.tcl floorplan.tcl pins.tcl pdn.tcl pdn_check.tcl scan_swap.tcl)
-TOP_PLACE_HOOKS = $(PNR_SETTINGS) $(addprefix $(TOP_FLOW_DIR)/brc/,post_global_place.tcl gates.tcl scan_stitch.tcl) $(TOP_FLOW_DIR)/place_repair.tcl
+TOP_PLACE_HOOKS = $(PNR_SETTINGS) $(addprefix $(TOP_FLOW_DIR)/brc/,post_global_place.tcl spares.tcl gates.tcl scan_stitch.tcl post_detail_place.tcl) $(TOP_FLOW_DIR)/place_repair.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/brc/,cts.tcl post_cts.tcl) $(TOP_FLOW_DIR)/post_cts.tcl $(PNR_TREE_SETTINGS)
 TOP_ROUTE_HOOKS =
 TOP_FINAL_HOOKS = $(TOP_FLOW_DIR)/brc/final_ir.tcl
