@@ -3,14 +3,15 @@
 #   make checks                        on sign-off's final views (CHECK_SO_DIR)
 #   make checks CHECK_STAGE=placed     on the placed databases, without parasitics
 #   make checks-b                      on stepping B's final views (CHECK_REVISION=b)
+#   make checks-c                      on stepping C's final views (CHECK_REVISION=c)
 #   make checks CHECK_GRADE=fast       at the fast grade's period, on its sign-off runs
 
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/../..)
 CHECK_STAGE ?= final
 CHECK_REVISION ?= base
-ifeq ($(filter base b,$(CHECK_REVISION)),)
-$(error CHECK_REVISION is base or b, not '$(CHECK_REVISION)')
+ifeq ($(filter base b c,$(CHECK_REVISION)),)
+$(error CHECK_REVISION is base, b or c, not '$(CHECK_REVISION)')
 endif
 CHECK_GRADE ?= base
 ifeq ($(filter base fast,$(CHECK_GRADE)),)
@@ -27,7 +28,7 @@ CHECK_PERIOD_PS := $(CHECK_PERIOD_PS_$(CHECK_GRADE))
 CHECK_PERIOD_NS := $(shell python3 -c "print($(CHECK_PERIOD_PS) / 1000)")
 CHECK_CONFIG_SUFFIX := $(if $(filter fast,$(CHECK_GRADE)),_fast)
 CHECK_GRADE_DIR := $(if $(filter fast,$(CHECK_GRADE)),fast/)
-CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)$(if $(filter b,$(CHECK_REVISION)),b/)$(CHECK_STAGE)
+CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)$(if $(filter b c,$(CHECK_REVISION)),$(CHECK_REVISION)/)$(CHECK_STAGE)
 CHECK_THREADS ?= 4
 CHECK_PY := python3 -B
 
@@ -72,9 +73,13 @@ check_block_level = $(if $(filter u_fe,$(1)),brc_fe,brc_slice)
 # Stepping B changes the top alone. Its sources are the patched copy, its
 # layout is the ECO stage's and its sign-off run has a configuration of its
 # own. The partitions are the base's own in both revisions.
+# Stepping C is a metal change on stepping B's layout, with sources of its own.
 ifeq ($(CHECK_REVISION),b)
 CHECK_SOURCE = $(CHECKS_ROOT)/build/eco/src
 CHECK_TOP_LAYOUT = brc_b
+else ifeq ($(CHECK_REVISION),c)
+CHECK_SOURCE = $(CHECKS_ROOT)/build/eco/src_c
+CHECK_TOP_LAYOUT = brc_c
 else
 CHECK_SOURCE = $(CHECKS_ROOT)
 CHECK_TOP_LAYOUT = brc
@@ -88,8 +93,8 @@ CHECK_PLACED_DIR = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 CHECK_PLACED_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
 CHECK_TOP_RESULTS = $(CHECK_TOP_WORK)/results/asap7/brc/base
 
-ifeq ($(CHECK_REVISION)-$(CHECK_STAGE),b-placed)
-$(error stepping B has no placed stage: its ECO starts from the base's routed database)
+ifneq ($(filter b-placed c-placed,$(CHECK_REVISION)-$(CHECK_STAGE)),)
+$(error steppings B and C have no placed stage: their ECOs start from routed databases)
 endif
 
 ifeq ($(CHECK_STAGE),placed)
@@ -128,10 +133,10 @@ CHECK_NETLISTS = $(CHECK_NETLIST_brc) $(CHECK_NETLIST_brc_fe) $(CHECK_NETLIST_br
 
 CHECK_RESULTS = flat/flat_timing flat/clock_tree floorplan/utilization_brc_fe floorplan/utilization_brc_slice \
   floorplan/channels_brc slvt/slvt_share power/idle_power xcheck/xcheck_rtl xcheck/xcheck_synth \
-  xcheck/xcheck_$(CHECK_STAGE) scan/scan_brc scan/scan_brc_fe scan/scan_brc_slice
+  xcheck/xcheck_$(CHECK_STAGE) scan/scan_brc scan/scan_brc_fe scan/scan_brc_slice spares/spare_inventory
 CHECK_TARGETS = checks-flat-timing checks-clock-tree $(addprefix checks-utilization-,$(CHECK_PARTITIONS)) \
   checks-channels checks-slvt checks-power checks-xcheck-rtl checks-xcheck-synth checks-xcheck-$(CHECK_STAGE) \
-  $(addprefix checks-scan-,$(CHECK_LEVELS))
+  $(addprefix checks-scan-,$(CHECK_LEVELS)) checks-spares
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -213,19 +218,56 @@ CHECK_SCAN_NETLISTS_brc_slice = $(CHECK_NETLIST_brc_slice)
 # chain must keep the length that the base's own scan check found.
 CHECK_BASE_SCAN ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)$(CHECK_STAGE)/scan/scan_brc.json
 CHECK_ECO_CHAINS = 10
+# Stepping C adds no flop, so every chain keeps stepping B's length.
+CHECK_B_SCAN ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)b/$(CHECK_STAGE)/scan/scan_brc.json
 ifeq ($(CHECK_REVISION),b)
 CHECK_SCAN_ARGS_brc = --base-result $(CHECK_BASE_SCAN) --added-chains $(CHECK_ECO_CHAINS)
+else ifeq ($(CHECK_REVISION),c)
+CHECK_SCAN_ARGS_brc = --base-result $(CHECK_B_SCAN)
 endif
 $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
 	$(CHECK_IGNORE)$(call check_run,scan/scan_$*,scan_shift.py) --simulate '$(CHECK_SIMULATE)' --top $* --chains $(CHECK_CHAINS_$*) \
 	  --netlist $(CHECK_SCAN_NETLISTS_$*) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_SCAN_ARGS_$*) \
 	  --out $(CHECKS_OUT)/scan
 
-# stepping B, and the fast grade, with their results apart from the base's
-.PHONY: checks-b checks-fast checks-b-fast
+# spare cells of the top
+# Sixteen groups: fourteen on the gated leaf, the loop's on the core clock
+# ahead of the root gates, the ring node's on ring_clk. Stepping B keeps the
+# base's spares as they are, and stepping C keeps B's but for those that its
+# metal change connected, which its ECO lists.
+CHECK_SPARE_LEFS = $(CHECK_LEFS) $(foreach level,$(CHECK_PARTITIONS),$(CHECKS_ROOT)/build/flow/brc/views/final/$(level).lef)
+CHECK_SPARE_ARGS_base =
+CHECK_SPARE_ARGS_b = --same-as $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
+CHECK_SPARE_ARGS_c = --same-as $(CHECKS_ROOT)/build/flow/brc_b/results/asap7/brc/base/6_final.def \
+  --used $$(cat $(CHECKS_ROOT)/build/flow/brc_c/reports/asap7/brc/base/spares_used.txt)
+checks-spares:
+	$(CHECK_IGNORE)$(call check_run,spares/spare_inventory,spare_inventory.py) $(call CHECK_DEF,brc) --lef $(CHECK_SPARE_LEFS) \
+	  --groups 16 --clock 14=clk --clock 15=ring_clk --loop-group 14 --max-loop-um 10 \
+	  $(CHECK_SPARE_ARGS_$(CHECK_REVISION)) --out $(CHECKS_OUT)/spares
+
+# stepping B and C, and the fast grade, with their results apart from the base's
+.PHONY: checks-b checks-c checks-fast checks-b-fast checks-c-fast checks-spares checks-spares-selftest
 checks-b:
 	$(MAKE) --no-print-directory CHECK_REVISION=b checks
 checks-fast:
 	$(MAKE) --no-print-directory CHECK_GRADE=fast checks
 checks-b-fast:
 	$(MAKE) --no-print-directory CHECK_GRADE=fast CHECK_REVISION=b checks
+checks-c:
+	$(MAKE) --no-print-directory CHECK_REVISION=c checks
+checks-c-fast:
+	$(MAKE) --no-print-directory CHECK_GRADE=fast CHECK_REVISION=c checks
+
+# The spare check must fail on a layout with one spare input untied, and on
+# one with a spare no longer fixed in place.
+CHECK_SPARE_TEST = $(CHECKS_ROOT)/build/checks/spares-selftest
+checks-spares-selftest:
+	@mkdir -p $(CHECK_SPARE_TEST)
+	sed 's/ ( spare_3_nand2_0 A )//' $(CHECK_TOP_RESULTS)/6_final.def > $(CHECK_SPARE_TEST)/untied.def
+	sed -E 's/^(    - spare_5_xor2_0 XOR2x1_ASAP7_75t_L \+ )FIXED/\1PLACED/' $(CHECK_TOP_RESULTS)/6_final.def > $(CHECK_SPARE_TEST)/loose.def
+	! cmp -s $(CHECK_SPARE_TEST)/untied.def $(CHECK_TOP_RESULTS)/6_final.def
+	! cmp -s $(CHECK_SPARE_TEST)/loose.def $(CHECK_TOP_RESULTS)/6_final.def
+	$(foreach bad,untied loose,! $(CHECK_PY) $(CHECKS_DIR)/spare_inventory.py $(CHECK_SPARE_TEST)/$(bad).def --lef $(CHECK_SPARE_LEFS) \
+	  --groups 16 --clock 14=clk --clock 15=ring_clk --loop-group 14 --name spare_$(bad) --out $(CHECK_SPARE_TEST) &&) \
+	$(CHECK_PY) $(CHECKS_DIR)/spare_inventory.py $(CHECK_TOP_RESULTS)/6_final.def --lef $(CHECK_SPARE_LEFS) \
+	  --groups 16 --clock 14=clk --clock 15=ring_clk --loop-group 14 --name spare_good --out $(CHECK_SPARE_TEST)
