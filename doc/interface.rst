@@ -360,8 +360,8 @@ and reads of them return 0.
      - the active bank
    * - 5
      - SWAP_DONE
-     - a swap has taken effect and none is outstanding (stepping B, see
-       `Stepping B`_). It reads 0 in the base revision
+     - a swap has taken effect and none is outstanding (steppings B and C,
+       see `Stepping B`_). It reads 0 in the base revision
 
 Bits 0, 3 and 4 come from the core through synchronizers, so they lag the core
 by up to three ring_clk cycles.
@@ -516,7 +516,7 @@ Stepping B is the second revision of the block. It differs from the base
 revision in the bank swap alone. A swap waits for the next phase wrap, so that
 the target bank starts with a new phase period, and STATUS bit 5 (SWAP_DONE)
 shows when the swap has taken effect. Everything else on this page holds for
-both revisions, and this section replaces `Bank swap`_ for stepping B.
+every revision, and this section replaces `Bank swap`_ for stepping B.
 
 Wrap points
 ~~~~~~~~~~~
@@ -671,3 +671,144 @@ Cases
    * - both resets together while a swap waits
      - the request is cleared, as in the base revision, and the active bank
        is 0
+
+Stepping C
+----------
+
+Stepping C is the third revision of the block, a change of stepping B's
+metal layers. It differs from stepping B in one point: a waiting swap is also
+served by a resync. Everything in `Stepping B`_ holds for stepping C unless
+this section says otherwise.
+
+Swap at a resync
+~~~~~~~~~~~~~~~~
+
+A *resync beat* is a running beat whose acc was loaded from INIT, that is, a
+band B beat with ``resync`` 1 in a cycle in which the core was running. When a
+swap waits for a resync beat, every lane of that beat reads the target bank,
+whatever its wrap bits, and the swap is served in that beat. The core then
+acknowledges the request and sets SWAP_DONE exactly as after a serve at a wrap
+point, and the target is the active bank for every later beat. So a resync
+beat takes a waiting swap as a beat that starts on a wrap does.
+
+A swap waits for a beat as in `Deferred swap`_: the resync beat that leaves in
+output cycle u takes a request that the core has seen in cycle u - 11 or
+earlier. Cycle u - 10 is the cycle in which that beat's lane addresses are
+formed. A request that the core first sees in that cycle misses the resync
+beat, which then reads the active bank in every lane, and the swap waits for
+the next wrap point as in stepping B. Counted from the ring, the BANK flit
+must execute in core cycle u - 13 or earlier, or u - 14 when a synchronizer
+resolves late.
+
+A resync while the core is not running is not a running beat. It loads acc
+with INIT and serves nothing. The running beats that follow it step from
+INIT, so a waiting swap is served at the first wrap point among them, or when
+the core becomes idle. A swap that the core sees while idle is served at once,
+as in stepping B.
+
+Example
+~~~~~~~
+
+Take the example of `Wrap points`_ (INIT 0, INC 0x180000, MODULUS 0x1000000,
+``run`` high) with a swap that waits for the resync beat, and let that beat
+leave in output cycle u. The two steppings read these banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Output cycle
+     - Wrap point
+     - Stepping B
+     - Stepping C
+   * - resync beat
+     - u
+     - none
+     - old bank in every lane
+     - target in every lane, swap served
+   * - next
+     - u + 1
+     - lane 3
+     - old bank in lanes 0 to 2, target in lanes 3 to 7, swap served
+     - target in every lane
+   * - every later beat
+     - u + 2 on
+     -
+     - target
+     - target
+
+Eleven output samples differ: the eight of the resync beat and lanes 0 to 2 of
+the next beat. Stepping C serves the swap in core cycle u - 10 and stepping B
+in u - 9, so the acknowledge and SWAP_DONE rise in the core one cycle (one
+beat) earlier in stepping C, and on the ring at the same ring_clk edge or one
+edge earlier. For instance, with both band delays 0, ``run`` rising in cycle 0
+and ``resync`` in cycle 2, the first running beat is the resync beat and u is
+17. A request that the core first sees in cycles 1 to 6 is served in cycle 7
+by stepping C and in cycle 8 by stepping B. One first seen in cycle 0 is
+served at once while idle in both, and one first seen in cycle 7 is served in
+cycle 8 in both, at lane 3 of the next beat.
+
+Cases
+~~~~~
+
+The two rows of stepping B's cases on a resync while a swap waits are replaced
+by the rows below, and the other rows hold unchanged. Here "waits for the
+beat" means that the core has seen the request in cycle u - 11 or earlier, as
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - running resync beat that a swap waits for
+     - every lane reads the target and the swap is served. The acknowledge
+       and SWAP_DONE follow as after a wrap, and every later beat reads the
+       target
+   * - the same beat, not accepted
+     - the swap is served there. That output beat is not valid, and the next
+       valid one reads the target
+   * - resync beat with its own wrap point, a swap waiting for it
+     - every lane reads the target, the lanes before the wrap point included
+       (stepping B reads the old bank there)
+   * - ``resync`` in the cycle of the beat that would wrap, a swap waiting
+       for it
+     - resync wins and acc takes INIT. The resync beat reads the target in
+       every lane and serves the swap
+   * - ``resync`` while not running (``run`` low, or in the first two cycles
+       of ``run``)
+     - acc takes INIT and nothing is served. The swap waits for the first
+       wrap point of the running beats that step from INIT, a later running
+       resync beat, or idle
+   * - request first seen in cycle u - 10 of a resync beat
+     - that beat reads the active bank in every lane. The swap waits for the
+       next wrap point, a later resync beat, or idle
+   * - two resync beats in a row, a swap waiting for the first
+     - the first serves the swap, and both read the target in every lane.
+       The second serve of the same request changes nothing
+   * - two resync beats in a row, the request first seen in cycle u - 10 of
+       the first
+     - the first reads the old bank in every lane, and the second reads the
+       target in every lane and serves the swap
+   * - ``run`` falls while a swap waits
+     - served at the first wrap point or resync beat among the running beats
+       still in the delay line, else when the core becomes idle. A resync
+       after ``run`` falls serves nothing
+   * - core reset alone while a swap waits
+     - as in stepping B. A resync beat still in the pipeline is lost with it
+       and serves nothing. The reset configuration has MODULUS 0, so the first
+       running beat after the reset reads the target in every lane, whether
+       or not it is a resync beat
+   * - ring reset alone while a swap waits
+     - as in stepping B. The request, the target bank and the wait are kept,
+       and the swap is served at its resync beat or wrap point as without the
+       reset. Its acknowledge also completes during the ring reset
+   * - first cycles after a core reset, a swap waiting
+     - inputs are taken as in `Core reset alone`_. A resync in the first two
+       cycles in which ``resync`` is sampled is not a running beat and serves
+       nothing. A BANK write is refused while CORE_RESET or SWAP_PENDING
+       reads 1
+   * - first flit after a ring reset, a swap waiting
+     - as in stepping B: a STATUS read gives SWAP_PENDING 1 and SWAP_DONE 0,
+       and a BANK write is refused
