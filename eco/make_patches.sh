@@ -1,13 +1,28 @@
 #!/bin/bash
 # Write eco/PART.patch from a working copy of the base folders.
-# usage: eco/make_patches.sh WORK_COPY [PART ...]   (PART: rtl, model or tb; rtl and model by default)
+# usage: eco/make_patches.sh [-b BASE] [-o PATCH_DIR] WORK_COPY [PART ...]
+#   PART: rtl, model or tb; rtl and model by default
+#   BASE: the folder that holds the base folders, the project's root by default
+#   PATCH_DIR: where the patches go, eco by default
+# Stepping C's patches are taken against stepping B's sources:
+#   eco/make_patches.sh -b build/eco/src -o eco/c WORK_COPY
 #
 # WORK_COPY/PART holds the patched files and WORK_COPY/.base/PART the base files
 # they were made from. Base changes since then are merged into the working copy
 # first, so that a patch never undoes them. A merge that conflicts stops here.
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+project=$(cd "$(dirname "$0")/.." && pwd)
+root=$project
+patch_dir=$project/eco
+while getopts b:o: option; do
+  case $option in
+    b) root=$(cd "$OPTARG" && pwd) ;;
+    o) mkdir -p "$OPTARG" && patch_dir=$(cd "$OPTARG" && pwd) ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
 work=$(cd "$1" && pwd)
 shift
 if [ $# -eq 0 ]; then
@@ -63,13 +78,14 @@ write_patch() {
   ln -s "$root" "$pair/a"
   ln -s "$work" "$pair/b"
   (cd "$pair" && diff -ruN -x __pycache__ -x '*.pyc' "a/$part" "b/$part" || true) \
-    | sed -E -e 's/^((---|\+\+\+) [^\t]+)\t.*$/\1/' -e "s/^diff -ruN -x __pycache__ -x '[*].pyc' /diff -ruN /" > "$root/eco/$part.patch"
+    | sed -E -e 's/^((---|\+\+\+) [^\t]+)\t.*$/\1/' -e "s/^diff -ruN -x __pycache__ -x '[*].pyc' /diff -ruN /" > "$patch_dir/$part.patch"
   rm -rf "$pair"
-  if [ -s "$root/eco/$part.patch" ]; then
-    echo "eco/$part.patch: $(grep -c '^+++ ' "$root/eco/$part.patch") files"
+  name=${patch_dir#"$project"/}/$part.patch
+  if [ -s "$patch_dir/$part.patch" ]; then
+    echo "$name: $(grep -c '^+++ ' "$patch_dir/$part.patch") files"
   else
-    rm "$root/eco/$part.patch"
-    echo "eco/$part.patch: no change, removed"
+    rm "$patch_dir/$part.patch"
+    echo "$name: no change, removed"
   fi
 }
 
