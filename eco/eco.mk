@@ -1,4 +1,5 @@
-# Stepping B sources: the base folders with the ECO's patches applied, in build/eco/src
+# Stepping B sources: the base folders with the ECO's patches applied, in build/eco/src.
+# Stepping C sources: the same with stepping C's patches (eco/c) after them, in build/eco/src_c.
 
 ECO_PATCH_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ECO_ROOT := $(abspath $(ECO_PATCH_DIR)/..)
@@ -18,3 +19,19 @@ eco-source:
 	  --outputs $(ECO_ROOT)/$(ECO_SRC)/design.json \
 	  --settings "$(notdir $(ECO_PATCHES))" \
 	  'python3 $(ECO_PATCH_DIR)/source.py --root $(ECO_ROOT) --out $(ECO_SRC) $(ECO_PATCHES)'
+
+# Stepping C's patches apply to stepping B's sources. Its testbench patch,
+# eco/c/tb.patch, is taken when it exists.
+ECO_C_PATCH_DIR := $(ECO_PATCH_DIR)/c
+ECO_C_SRC := build/eco/src_c
+ECO_C_PATCH_ORDER := $(addprefix $(ECO_C_PATCH_DIR)/,rtl.patch model.patch tb.patch)
+ECO_C_PATCHES = $(wildcard $(ECO_C_PATCH_ORDER)) $(filter-out $(ECO_C_PATCH_ORDER),$(sort $(wildcard $(ECO_C_PATCH_DIR)/*.patch)))
+
+.PHONY: eco-source-c
+eco-source-c:
+	@mkdir -p $(ECO_BUILD)
+	@python3 $(ECO_ROOT)/flow/stamp.py $(ECO_BUILD)/source_c.stamp \
+	  --inputs $(ECO_SOURCES) $(ECO_PATCHES) $(ECO_C_PATCHES) $(ECO_PATCH_DIR)/source.py \
+	  --outputs $(ECO_ROOT)/$(ECO_C_SRC)/design.json \
+	  --settings "$(notdir $(ECO_PATCHES)) c: $(notdir $(ECO_C_PATCHES))" \
+	  'python3 $(ECO_PATCH_DIR)/source.py --root $(ECO_ROOT) --out $(ECO_C_SRC) $(ECO_PATCHES) $(ECO_C_PATCHES)'

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Build the stepping B sources: a copy of the base folders with the ECO's patches applied.
+"""Build a stepping's sources: a copy of the base folders with the ECO's patches applied.
 
 The copy takes the files that git tracks, so nothing built or left over in the checkout gets in. The
 design's JSON in the copy names the copied files by their path from the project's root, where sign-off runs.
 """
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -41,7 +42,7 @@ def main():
 
     # A reject fails the build: a patch made against older base files must be made again.
     for patch in args.patches:
-        print(f"applying {Path(patch).name}")
+        print(f"applying {os.path.relpath(Path(patch).resolve(), root.resolve())}")
         applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "--batch", "--quiet",
                                   "--reject-file=-", "-i", str(Path(patch).resolve())], cwd=out)
         if applied.returncode:
