@@ -1,7 +1,8 @@
-# Jetty-BRC top level: what all four top configurations share, both
-# revisions (brc, brc_b) at both grades (1.06 GHz, and the fast grade's
-# 1.125 GHz in brc_fast and brc_b_fast). Each configuration includes this
-# file beside its limits, its revision's files and the grade's modes.
+# Jetty-BRC top level: what all six top configurations share, the three
+# revisions (brc, brc_b, brc_c) at both grades (1.06 GHz, and the fast grade's
+# 1.125 GHz in brc_fast, brc_b_fast and brc_c_fast). Each configuration
+# includes this file beside its limits, its revision's files and the grade's
+# modes.
 
 # The top is large, and its timing and drop runs read both partitions' views.
 patience = 3
@@ -25,8 +26,8 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.510]
 
-# hardened partitions, from their own layouts and whole sign-off runs; stepping
-# B shares the base's partitions. The views and the partitions' sign-off
+# hardened partitions, from their own layouts and whole sign-off runs; steppings
+# B and C share the base's partitions. The views and the partitions' sign-off
 # runs are the grade's own, named by the variables views, fe_so and slice_so.
 [[macro]]
 name = "brc_fe"
