@@ -20,11 +20,11 @@ SHELL := /bin/bash
 
 PARTITION_LEVELS := brc_slice brc_fe
 LEVELS := $(PARTITION_LEVELS) brc
-# sign-off configurations: every level of the base, then stepping B's top,
-# which shares the base's partitions, at the base grade (1.06 GHz) and at the
-# fast grade (1.125 GHz, _fast) on the same layouts
+# sign-off configurations: every level of the base, then the tops of
+# steppings B and C, which share the base's partitions, at the base grade
+# (1.06 GHz) and at the fast grade (1.125 GHz, _fast) on the same layouts
 PARTITION_CONFIGS := $(PARTITION_LEVELS) $(addsuffix _fast,$(PARTITION_LEVELS))
-TOP_CONFIGS := brc brc_b brc_fast brc_b_fast
+TOP_CONFIGS := brc brc_b brc_fast brc_b_fast brc_c brc_c_fast
 CONFIGS := $(PARTITION_CONFIGS) $(TOP_CONFIGS)
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 OPEN_ROAD ?= openroad
@@ -41,15 +41,18 @@ signoff_verdict = verdict="$$(grep '^SIGNOFF ' $(1) | tail -n 1)"; \
 
 # continuous integration
 # One step after another, in this order: the model, the testbench and its
-# mutants at every level, stepping B's testbench on the patched copy, the main
-# partition through placement with its checks and equivalence, then the early
-# sign-off of every level.
-test: model-test $(addprefix function-,$(LEVELS)) function-brc_b \
+# mutants at every level, the testbenches of steppings B and C on their patched
+# copies, the main partition through placement with its checks and
+# equivalence, then the early sign-off of every level.
+test: model-test $(addprefix function-,$(LEVELS)) function-brc_b function-brc_c \
   place-brc_slice check-place-brc_slice check-brc_slice equiv-place-brc_slice \
   $(addprefix early-,$(LEVELS))
 
-model-test:
+# the model, then the patched models of steppings B and C in their copies
+model-test: eco-source eco-source-c
 	cd $(ROOT)/model && python3 -m unittest -q test_model
+	cd $(ROOT)/$(ECO_SRC)/model && python3 -m unittest -q test_model
+	cd $(ROOT)/$(ECO_C_SRC)/model && python3 -m unittest -q test_model
 
 FUNCTION_CHECKS := lock,design,bench,mutants
 $(addprefix function-,$(LEVELS)): function-%: FORCE
@@ -63,6 +66,13 @@ function-brc_b: eco-source FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_run,brc_b,--only $(B_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-brc_b,$(SIGNOFF_OUT)/ci-brc_b.log)
 	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-brc_b.log)
+
+# Stepping C's sources are stepping B's with stepping C's patches applied.
+C_FUNCTION_CHECKS := lock,design,bench,mutants
+function-brc_c: eco-source-c FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_run,brc_c,--only $(C_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-brc_c,$(SIGNOFF_OUT)/ci-brc_c.log)
+	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-brc_c.log)
 
 # early sign-off: the partitions on their placed DEF, the top on its
 # synthesized netlist, which needs the partitions' views. The top takes the
