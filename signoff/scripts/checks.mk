@@ -5,6 +5,7 @@
 #   make checks-b                      on stepping B's final views (CHECK_REVISION=b)
 #   make checks-c                      on stepping C's final views (CHECK_REVISION=c)
 #   make checks CHECK_GRADE=fast       at the fast grade's period, on its sign-off runs
+#   make check-metal-only              stepping C against stepping B, instances and GDS layers
 
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/../..)
@@ -271,3 +272,32 @@ checks-spares-selftest:
 	  --groups 16 --clock 14=clk --clock 15=ring_clk --loop-group 14 --name spare_$(bad) --out $(CHECK_SPARE_TEST) &&) \
 	$(CHECK_PY) $(CHECKS_DIR)/spare_inventory.py $(CHECK_TOP_RESULTS)/6_final.def --lef $(CHECK_SPARE_LEFS) \
 	  --groups 16 --clock 14=clk --clock 15=ring_clk --loop-group 14 --name spare_good --out $(CHECK_SPARE_TEST)
+
+# metal-only change: stepping C against stepping B by default
+# Every instance must keep its master, place and orientation, and every GDS
+# layer outside M1 to M4 and V1 to V3 must be unchanged, cell by cell.
+METAL_ONLY_OLD ?= $(CHECKS_ROOT)/build/flow/brc_b/results/asap7/brc/base/6_final
+METAL_ONLY_NEW ?= $(CHECKS_ROOT)/build/flow/brc_c/results/asap7/brc/base/6_final
+METAL_ONLY_OLD_DEF ?= $(METAL_ONLY_OLD).def
+METAL_ONLY_NEW_DEF ?= $(METAL_ONLY_NEW).def
+METAL_ONLY_OLD_GDS ?= $(METAL_ONLY_OLD).gds
+METAL_ONLY_NEW_GDS ?= $(METAL_ONLY_NEW).gds
+METAL_ONLY_OUT ?= $(CHECKS_ROOT)/build/checks/metal_only
+METAL_ONLY_SHOW ?= 20
+# layer names: the kit's layer map, then the platform's stream-out technology for the flow's own layers
+METAL_ONLY_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+METAL_ONLY_TECHNOLOGY ?= $(CHECK_PLATFORM)/KLayout/asap7.lyt
+METAL_ONLY_NAMES = --layer-map $(METAL_ONLY_LAYER_MAP) --technology $(METAL_ONLY_TECHNOLOGY)
+
+.PHONY: check-metal-only check-metal-only-selftest
+check-metal-only:
+	rm -f $(METAL_ONLY_OUT)/metal_only.json
+	$(CHECK_PY) $(CHECKS_DIR)/metal_only.py --old-def $(METAL_ONLY_OLD_DEF) --new-def $(METAL_ONLY_NEW_DEF) \
+	  --old-gds $(METAL_ONLY_OLD_GDS) --new-gds $(METAL_ONLY_NEW_GDS) $(METAL_ONLY_NAMES) --show $(METAL_ONLY_SHOW) --out $(METAL_ONLY_OUT)
+
+# the comparison on spoiled copies of the old layout: a moved cell, a moved
+# M5 shape, an unnamed layer and a missing file must fail, the layout against
+# itself and a moved M3 shape must pass
+check-metal-only-selftest:
+	$(CHECK_PY) $(CHECKS_DIR)/metal_only_test.py --def $(METAL_ONLY_OLD_DEF) --gds $(METAL_ONLY_OLD_GDS) \
+	  $(METAL_ONLY_NAMES) --out $(METAL_ONLY_OUT)/selftest
