@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/top.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/metal.mk
 
 # Every sign-off run writes under build/so: a whole run in the level's own
 # folder, where the top's configuration and the project's checks read it.
@@ -130,6 +131,7 @@ layout:
 	$(MAKE) --no-print-directory $(addprefix $(PARTITION_LAST_STAGE)-,$(PARTITION_LEVELS))
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(TOP_LAST_STAGE)-brc
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) eco-brc_b
+	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) eco-brc_c
 
 # sign-off
 # A whole run of each configuration, then the project's own checks on both
