@@ -18,6 +18,63 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+def without_free_spares(text):
+    """The netlist without the spare cells that drive nothing but scan inputs.
+
+    A free spare flop has its D tied and its QN on a chain, so in functional
+    mode, with scan_en held at 0, nothing sees it; but the checker finds no
+    partner for it in the RTL and gives no answer. What such a cell drove (a
+    scan input, or a buffer of the chain's link) is tied low in the copy.
+    """
+    instance = re.compile(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);\s*$", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+    outputs = {"Y", "QN", "L", "H"}
+    cells, loads, driven_by = {}, {}, {}
+    for found in instance.finditer(text):
+        master, name, body = found.groups()
+        pins = dict(connection.findall(body))
+        cells[name] = (master, pins, found.group(0))
+        for pin, net in pins.items():
+            if not net:
+                continue
+            if pin in outputs:
+                driven_by.setdefault(name, []).append(net)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+
+    def only_scan(net, depth=0):
+        for name, pin in loads.get(net, []):
+            master = cells[name][0]
+            if pin == "SI":
+                continue
+            if pin == "A" and master.startswith(("BUF", "HB")) and depth < 8:
+                if all(only_scan(out, depth + 1) for out in driven_by.get(name, [])):
+                    continue
+            if name in free:
+                continue
+            return False
+        return True
+
+    free = set()
+    while True:
+        grown = False
+        for name in cells:
+            if name in free or not re.match(r"spare_\d+_[a-z0-9]+_\d+$", name):
+                continue
+            if all(only_scan(net) for net in driven_by.get(name, [])):
+                free.add(name)
+                grown = True
+        if not grown:
+            break
+    for name in free:
+        text = text.replace(cells[name][2], "\n")
+    for name in free:
+        for net in driven_by.get(name, []):
+            text = re.sub(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", r".\1(1'b0)", text)
+    print(f"equiv: {len(free)} free spare cells taken off the netlist's copy")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True)
@@ -59,6 +116,7 @@ def main():
         text = re.sub(r",\s*\n?\s*scan_out(?=[\s,)])", "", text, count=1)
         text = re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=.*$", "", text, flags=re.M)
         text = re.sub(r"\.(\w+)\(scan_out\[\d+\]\)", r".\1()", text)
+    text = without_free_spares(text)
     open(os.path.join(inputs, "netlist.v"), "w").write(text)
 
     job = [
