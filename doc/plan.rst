@@ -936,6 +936,110 @@ buffer (brc_b-fast1). The top's tree was made to see the partitions'
 insertion (see `Clock tree`_), and the top's grid was strengthened where its
 drop peaks, at the partitions' supply pins (grid-1).
 
+Spare cells and stepping C
+--------------------------
+
+Once the block has taped out, a late change comes in metal: the next stepping
+keeps every base layer and changes routing masks only. The base top therefore
+carries spare cells, and stepping C, the first metal-only change, is built
+from them on stepping B. The partitions carry none, since their outlines and
+54% utilization are fixed, so a change inside a partition needs a new
+partition layout.
+
+Each spare group is one fixed mix of thirteen LVT cells and the group's own
+tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Per group
+   * - NAND2, NOR2, inverter
+     - NAND2x1, NOR2x1, INVx1
+     - 2 each
+   * - AOI21 and OAI21
+     - AOI21x1, OAI21x1
+     - 1 each
+   * - XOR2, AO22
+     - XOR2x1, AO22x1
+     - 1 each
+   * - buffer
+     - BUFx2
+     - 2
+   * - scan flop
+     - SDFHx1
+     - 1
+   * - tie low
+     - TIELOx1
+     - 1
+
+Every master is one that the flow already uses, at x1 or x2 drive, and none
+is a fractional-drive cell that the platform bars. There are sixteen groups,
+224 cells in all. Fourteen sit on a grid of 7 by 2 over the top's logic region,
+the middle row from the front end's east edge to the core's, at a pitch of
+22 um by 18 um, so the channels get none. One more sits at the centre of the
+loop that a change of the swap or the lane addresses would touch: the pins
+of the nets that ``running_step`` and ``resync_load`` drive, and the cells that
+drive the data inputs of the accumulator and of lane 7's address register,
+which take the wrap select and lane 7's wrap bit. The last sits at the centre
+of the ring node's registers. The places are found by query on the global
+placement, so they follow the floorplan and the logic.
+
+The flow makes the groups after the first global placement
+(``flow/brc/spares.tcl``), before the scan chains are stitched, and
+detailed placement legalizes them with the rest. From there on every spare
+is fixed in place. Each gate input and each spare flop's D is tied low
+through the group's tie cell, outputs are left open, and the gates and ties
+are dont_touch, so that no repair resizes or removes them. The spare flops
+stay free of dont_touch, since the tree builder stops on such a sink, and the
+repair may size them within x1 and x2. Each is an ordinary sink of its
+region's clock: the loop's group takes the core clock ahead of the root
+gates, as the sequencer and the handshake registers do, the ring node's group
+takes ``ring_clk``, and the fourteen others take the top's gated leaf. The
+chain stitching then puts each on the chain of its clock (chain 10 for the
+core clock, chain 11 for ``ring_clk``), so a metal change rewires its D and
+QN only and the chains stay as signed off. Instance names are
+``spare_GROUP_KIND_N`` (``spare_14_nor2_0``, say), and the tie net of a group
+is ``spare_GROUP_tie_lo``. The project's spare check gives the inventory,
+each flop's clock and chain and each group's distance to the loop.
+
+Stepping B is rerun by its own script on the base with spares. It adds its
+own cells and leaves every spare as it is, so stepping B holds the base's
+whole inventory.
+
+Stepping C is metal-only: it has exactly stepping B's instances, each with
+the same master, place and orientation, tie cells, fillers and taps
+included. Only pins of spares, of ties and of the change's own endpoints
+move to other nets. Every existing wire is kept except where a pin leaves its
+net, and new wire runs on M1 to M4, so in GDS every layer below M1 and M5 to
+M9 with V4 and above are stepping B's, and only the masks from M1 to M4 and
+V1 to V3 can change. The outcome of stepping C at the ports is in
+*Jetty-BRC interface*, section "Stepping C".
+
+Stepping B's late path (the accumulator, the wrap select and lane 7's wrap
+bit into ``wrap_boundary`` and the lane address register) keeps little slack
+at 0.889 ns, and a spare gate with its wire costs 16 to 30 ps. So the change
+enters on the early side. The resync beat is marked by its own flag,
+``resync_beat``, registered in the loop group's spare flop from
+``running_step`` and ``resync_load`` (a spare NOR2 of their complements), and
+the flag joins ``wrap_boundary`` only where the swap flags choose the bank
+from registers alone, by a spare AO22 put between ``wrap_boundary`` and its
+old loads. The late signals pass exactly the gates that they pass in stepping
+B.
+
+The next metal change is made the same way. Its RTL patch goes on the
+stepping that it changes, and its change script names the registers and pins
+that it rewires and asks for spares by kind. The script takes, for each
+spare, the free one of that kind nearest the centre of the pins that it
+joins, and for a flop only one on the clock of the registers beside it. A
+change that needs a flop on a clock with no free spare flop nearby, or more
+gates than the groups near its logic hold, is no metal change. The
+routing step then cuts the nets that lost pins, joins each new pin to its
+net's nearest wire on M2 to M4, and routes new nets whole. A base is
+accepted only when the change closes with its spares within about 10 um of
+the pins that they join.
+
 Hazards
 -------
 

@@ -79,3 +79,11 @@ eco-brc_c: final-brc_c synth-brc_c
 equiv-brc_c: final-brc_c FORCE
 	$(call equivalence,brc,$(METAL_RTL),$(METAL_RESULTS)/6_final.v,$(CLOCKS_brc),$(METAL_WORK)/equiv,--scan --boxes $(PARTITIONS))
 	@tail -n 1 $(METAL_WORK)/equiv.log
+
+# close-up of the change and its spares
+picture-brc_c: final-brc_c FORCE
+	mkdir -p $(ROOT)/doc/figures
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 METAL_PARTITION_LEFS="$(filter %.lef,$(ECO_VIEW_FILES))" \
+	  METAL_PICTURE_DEF=$(METAL_RESULTS)/6_final.def METAL_PICTURE_PNG=$(ROOT)/doc/figures/brc_c_metal.png \
+	  METAL_SPARES_USED=$(METAL_REPORTS)/spares_used.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -exit $(METAL_DIR)/picture.tcl
