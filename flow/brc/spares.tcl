@@ -92,9 +92,33 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 
-# The loop: the nets that running_step and resync_load drive, and the data
-# inputs of lane 7's address register and of the accumulator, which take lane
-# 7's wrap bit and the wrap select.
+# The loop: the nets that running_step and resync_load drive, and the
+# drivers of the wrap select and of lane 7's wrap bit. The wrap select is the
+# input that the accumulator bits' data drivers share most, and lane 7's wrap
+# bit the one that the data drivers of its six phase bits share.
+proc shared_input_driver {block patterns} {
+  set counts [dict create]
+  foreach pattern $patterns {
+    foreach flop [insts_matching $block $pattern] {
+      set driver [[[$flop findITerm D] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          dict incr counts [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set shared [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set driver [[$block findNet $shared] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 768 "no driver of $shared, shared by $patterns"
+  }
+  return [$driver getInst]
+}
+
 set loop_boxes {}
 foreach pattern {u_sequencer.running_step* u_sequencer.resync_load*} {
   foreach flop [insts_matching $block $pattern] {
@@ -103,18 +127,14 @@ foreach pattern {u_sequencer.running_step* u_sequencer.resync_load*} {
     }
   }
 }
-# Lane 7's address is bits 49 to 55 of the flattened register.
-set loop_patterns [list {u_sequencer.acc\[*}]
-for {set bit 49} {$bit <= 55} {incr bit} {
-  lappend loop_patterns "u_lanes.lane_addr\\\[$bit\\\]*"
+set lane_patterns {}
+for {set bit 49} {$bit <= 54} {incr bit} {
+  lappend lane_patterns "u_lanes.lane_addr\\\[$bit\\\]*"
 }
-foreach pattern $loop_patterns {
-  foreach flop [insts_matching $block $pattern] {
-    set driver [[[$flop findITerm D] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend loop_boxes [[$driver getInst] getBBox]
-    }
-  }
+foreach patterns [list [list {u_sequencer.acc\[*}] $lane_patterns] {
+  set driver [shared_input_driver $block $patterns]
+  lappend loop_boxes [$driver getBBox]
+  utl::info FLW 769 "loop driver [$driver getName] ([[$driver getMaster] getName]) for [lindex $patterns 0]"
 }
 lappend places [list {*}[centre_of $loop_boxes] $core_clock]
 
