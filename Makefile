@@ -134,21 +134,23 @@ layout:
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) eco-brc_c
 
 # sign-off
-# A whole run of each configuration, then the project's own checks on both
-# revisions at both grades. Only PASS counts here. A failure is listed and the
-# rest still runs. The partitions' four runs go side by side, then the tops'
-# four, since a top's levels check reads its partitions' runs; each run has a
-# fixed share of the cores and a log of its own. SIGNOFF_OPTIONS
+# A whole run of each configuration, then the project's own checks on the
+# three revisions at both grades, stepping C's metal-only comparison with
+# stepping B, and the equivalence of both steppings' netlists with their RTL.
+# Only PASS counts here. A failure is listed and the rest still runs. The
+# partitions' four runs go side by side, then the tops' six, since a top's
+# levels check reads its partitions' runs; each run has a fixed share of the
+# cores and a log of its own. SIGNOFF_OPTIONS
 # adds options to every run (--release for the release bars). The line that
 # calls make holds nothing else, so that make -n runs no sign-off.
 # The placement checks come first, since they write the placed DEFs that the
 # utilization check reads.
 OWN_CHECKS := $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS)) \
-  checks checks-b checks-fast checks-b-fast
+  checks checks-b checks-c checks-fast checks-b-fast checks-c-fast check-metal-only equiv-brc_b equiv-brc_c
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_OPTIONS ?=
-SIGNOFF_PARTITION_THREADS := 4
-SIGNOFF_TOP_THREADS := 3
+SIGNOFF_PARTITION_THREADS := 3
+SIGNOFF_TOP_THREADS := 2
 signoff_passed = [[ "$$(grep '^SIGNOFF ' $(1) | tail -n 1)" == "SIGNOFF PASS "* ]]
 # $(call signoff_batch,CONFIGS,THREADS)
 signoff_batch = $(foreach config,$(1),\
@@ -164,7 +166,7 @@ signoff: layout
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "signed off: $(CONFIGS) $(OWN_CHECKS)"
 
-# hand-off views of both revisions, in build/views/base and build/views/b
+# hand-off views of the three revisions, in build/views/base, b and c
 include flow/views.mk
 .NOTPARALLEL: views
-views: views-base views-b pin-order
+views: views-base views-b views-c pin-order

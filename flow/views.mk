@@ -1,8 +1,8 @@
-# Hand-off views of both revisions, one complete folder each under build/views
+# Hand-off views of the three revisions, one complete folder each under build/views
 # Include after flow/flow.mk and flow/top.mk.
 
 VIEWS_ROOT := $(ROOT)/build/views
-VIEW_REVISIONS := base b
+VIEW_REVISIONS := base b c
 VIEW_LEVELS := brc brc_fe brc_slice
 VIEW_PARTITIONS := brc_fe brc_slice
 VIEW_CORNERS := slow typ fast
@@ -17,12 +17,16 @@ VIEW_SUFFIX_fast := _fast
 # revisions
 # They share the partitions and differ in the top alone. Stepping B is the
 # ECO on the base top's routed database, made by a stage of its own after the
-# base layout.
+# base layout, and stepping C a metal-only change on stepping B's.
 VIEW_TOP_base := $(TOP_RESULTS)/6_final
 VIEW_CONFIG_base := signoff/brc.toml signoff/brc_fast.toml
 VIEW_ECO_b := eco-brc_b
 VIEW_TOP_b := $(BUILD)/brc_b/results/asap7/brc/base/6_final
 VIEW_CONFIG_b := signoff/brc_b.toml signoff/brc_b_fast.toml
+# Stepping C is the metal-only change on stepping B's final database.
+VIEW_ECO_c := eco-brc_c
+VIEW_TOP_c := $(BUILD)/brc_c/results/asap7/brc/base/6_final
+VIEW_CONFIG_c := signoff/brc_c.toml signoff/brc_c_fast.toml
 
 # The partitions' views are named by their final stage's folder, not by
 # PARTITION_STAGE, so that a caller's stage can never reach a revision.
@@ -74,8 +78,8 @@ view_def = $(patsubst $(ROOT)/%,%,$(VIEW_TOP_$(1)).def)
 # abstracts, each grade's constraints and timing views, the sign-off
 # configurations of both grades with the files that they include, and the pin
 # order of its own DEF.
-.PHONY: views-base views-b pin-order
-views-base views-b: views-%: FORCE
+.PHONY: views-base views-b views-c pin-order
+views-base views-b views-c: views-%: FORCE
 	$(MAKE) --no-print-directory PARTITION_STAGE=final layout $(VIEW_ECO_$*)
 	$(MAKE) --no-print-directory PARTITION_STAGE=final abstract-$*
 	rm -rf $(VIEWS_ROOT)/$* && mkdir -p $(VIEWS_ROOT)/$*
@@ -86,8 +90,8 @@ views-base views-b: views-%: FORCE
 	cd $(VIEWS_ROOT)/$* && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@ls -R $(VIEWS_ROOT)/$*
 
-# one pin order for both revisions
-# The ECO keeps every pin, so the table is written from both final DEFs and
+# one pin order for every revision
+# The ECOs keep every pin, so the table is written from all final DEFs and
 # the run stops if they differ.
 pin-order: FORCE
 	cd $(ROOT) && python3 doc/pin_order.py $(foreach revision,$(VIEW_REVISIONS),$(call view_def,$(revision))) --out doc/pin_order.inc
