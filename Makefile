@@ -62,7 +62,7 @@ $(addprefix function-,$(LEVELS)): function-%: FORCE
 	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-$*.log)
 
 # Stepping B's sources are the base's with the ECO's patches applied.
-B_FUNCTION_CHECKS := lock,design,bench
+B_FUNCTION_CHECKS := lock,design,bench,mutants
 function-brc_b: eco-source FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_run,brc_b,--only $(B_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-brc_b,$(SIGNOFF_OUT)/ci-brc_b.log)
