@@ -26,6 +26,9 @@ LEVELS := $(PARTITION_LEVELS) brc
 # (1.06 GHz) and at the fast grade (1.125 GHz, _fast) on the same layouts
 PARTITION_CONFIGS := $(PARTITION_LEVELS) $(addsuffix _fast,$(PARTITION_LEVELS))
 TOP_CONFIGS := brc brc_b brc_fast brc_b_fast brc_c brc_c_fast
+# the tops signed off side by side: four, then stepping C's two
+TOP_BATCH_1 := brc brc_b brc_fast brc_b_fast
+TOP_BATCH_2 := brc_c brc_c_fast
 CONFIGS := $(PARTITION_CONFIGS) $(TOP_CONFIGS)
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 OPEN_ROAD ?= openroad
@@ -138,9 +141,10 @@ layout:
 # three revisions at both grades, stepping C's metal-only comparison with
 # stepping B, and the equivalence of both steppings' netlists with their RTL.
 # Only PASS counts here. A failure is listed and the rest still runs. The
-# partitions' four runs go side by side, then the tops' six, since a top's
-# levels check reads its partitions' runs; each run has a fixed share of the
-# cores and a log of its own. SIGNOFF_OPTIONS
+# partitions' four runs go side by side, then the tops' in two batches, since
+# a top's levels check reads its partitions' runs and six top runs at once
+# would crowd the memory; each run has a fixed share of the cores and a log of
+# its own. SIGNOFF_OPTIONS
 # adds options to every run (--release for the release bars). The line that
 # calls make holds nothing else, so that make -n runs no sign-off.
 # The placement checks come first, since they write the placed DEFs that the
@@ -150,7 +154,8 @@ OWN_CHECKS := $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_OPTIONS ?=
 SIGNOFF_PARTITION_THREADS := 3
-SIGNOFF_TOP_THREADS := 2
+SIGNOFF_TOP_THREADS := 3
+SIGNOFF_TOP_2_THREADS := 6
 signoff_passed = [[ "$$(grep '^SIGNOFF ' $(1) | tail -n 1)" == "SIGNOFF PASS "* ]]
 # $(call signoff_batch,CONFIGS,THREADS)
 signoff_batch = $(foreach config,$(1),\
@@ -161,7 +166,8 @@ signoff_batch = $(foreach config,$(1),\
 signoff: layout
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(call signoff_batch,$(PARTITION_CONFIGS),$(SIGNOFF_PARTITION_THREADS))
-	$(call signoff_batch,$(TOP_CONFIGS),$(SIGNOFF_TOP_THREADS))
+	$(call signoff_batch,$(TOP_BATCH_1),$(SIGNOFF_TOP_THREADS))
+	$(call signoff_batch,$(TOP_BATCH_2),$(SIGNOFF_TOP_2_THREADS))
 	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || echo $(check) >> $(SIGNOFF_FAILED);)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "signed off: $(CONFIGS) $(OWN_CHECKS)"
