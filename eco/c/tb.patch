@@ -157,7 +157,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
          if (u_ring.swap_outstanding && resync_on_wrap == REPLACE_AT_BOUNDARY) replaced_at_boundary++;
          if (u_ring.swap_outstanding && resync_on_wrap == REPLACE_IN_BEAT) replaced_in_beat++;
          resync_on_wrap = REPLACE_NONE;
-@@ -2227,6 +2310,448 @@
+@@ -2227,6 +2310,451 @@
      if (served_modulus_zero == 0) fail("no swap served with MODULUS 0");
    endtask
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    while (expect_at.size() > 0) @(posedge clk);
 +  endtask
 +
-+  task automatic program_banks(config_t value);
++  task automatic setup_banks(config_t value);
 +    write_held(value);
 +    commit();
 +    plan_phases(value.init, 4000, value);
@@ -256,7 +256,9 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    if (gap) gap_at = start + offsets[0];
 +  endtask
 +
-+  // STATUS in consecutive ring cycles around a serve, against the edge after the serve
++  // STATUS in consecutive ring cycles around a serve. SWAP_PENDING falls and SWAP_DONE rises within five
++  // ring_clk cycles of the serve, because simulation never resolves a synchronizer late, so every read from
++  // the sixth edge after it must show both.
 +  task automatic check_acknowledge(string name);
 +    logic [47:0] flits [$];
 +    logic [47:0] backs [$];
@@ -302,13 +304,14 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    int states [$];
 +    bit done;
 +    int sent_at;
++    int no_resync [$];
 +
 +    // the example of the interface: a phase period of 10 2/3 samples and both delays 0
 +    value = base_config(0, 0, 23);
 +    value.inc = 25'h018_0000;
 +    value.modulus = 28'h100_0000;
 +    value.init = 28'h0;
-+    program_banks(value);
++    setup_banks(value);
 +    set_traffic(100, 100, KIND_RANDOM, KIND_RANDOM);
 +    pulse_resync();
 +    set_run(1'b1);
@@ -413,7 +416,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +        cycles(6);
 +        pulse_resync();
 +        cycles(6);
-+        restart('{}, 1'b0, 1'b0, start);
++        restart(no_resync, 1'b0, 1'b0, start);
 +      end else begin
 +        restart('{0, 1}, 1'b0, 1'b0, start);
 +      end
@@ -438,7 +441,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +
 +    // a resync beat with its own wrap point at lane 5, accepted and not accepted
 +    value.init = 28'(longint'(value.modulus) - 5 * longint'(value.inc) + 64'h100);
-+    program_banks(value);
++    setup_banks(value);
 +    pulse_resync();
 +    set_run(1'b1);
 +    cycles(40);
@@ -468,7 +471,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    for (int row = 0; row < 2; row++) begin
 +      value.inc = row == 0 ? 25'h001_0000 : 25'h000_CCCD;
 +      value.init = row == 0 ? 28'h0 : 28'h010_0000;
-+      program_banks(value);
++      setup_banks(value);
 +      pulse_resync();
 +      set_run(1'b1);
 +      cycles(20);
@@ -490,7 +493,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    value.init = 28'h0C1_2345;
 +    value.delay_a = 6'd41;
 +    value.delay_b = 6'd40;
-+    program_banks(value);
++    setup_banks(value);
 +    plan_phases(28'h0, 1, reset_config());
 +    load_coefficients(0, 21);
 +    load_coefficients(1, 22);
@@ -546,7 +549,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    value.init = 28'h0;
 +    value.delay_a = 6'd1;
 +    value.delay_b = 6'd3;
-+    program_banks(value);
++    setup_banks(value);
 +    pulse_resync();
 +    set_run(1'b1);
 +    cycles(20);
@@ -606,7 +609,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // The cases stand in tests/cases beside the bench's own folder, so that a patched copy of the sources
    // reads the cases that its own model wrote.
    function automatic string cases_folder();
-@@ -2454,9 +2979,21 @@
+@@ -2454,9 +2982,21 @@
  
    initial begin
      wait (test_started);
