@@ -338,3 +338,75 @@ project's records. Each finding came with its failing case.
        of every level, partition and flat apart.
      - run fast-start-1 (``make slack-groups`` and sign-off's slack check
        of every fast configuration on release 1.1's layouts)
+
+Spare cells and stepping C
+--------------------------
+
+The plan's spare cells and stepping C were reviewed by one reviewer who had
+no part in the change and had the requirements, the plan with its section on
+them and the released project's records (interface, floorplan, stepping B's
+RTL patch and ECO scripts). Each finding came with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - Written as ``running_step & (resync_load | (wrap_select &
+       ~lane_wrap_last))`` on ``wrap_boundary``'s D, stepping C puts a spare
+       gate and its wire (16 to 30 ps) on stepping B's late path, which
+       held +18.0 ps in sign-off and +3.4 ps flat at 0.889 ns.
+     - high
+     - The resync beat gets its own flag, ``resync_beat``, in a spare flop
+       beside ``wrap_boundary``, and joins it only where the swap flags
+       choose the bank from registers alone, so the late signals pass the
+       gates that they pass in stepping B.
+     - runs brc_c-trial-1 (the trial on each candidate base, ``brc_c_fast``
+       slack and the flat check at 0.889 ns) and release-5
+   * - SC-2
+     - "Only spares and existing ties are reconnected" forbids moving the
+       pins that the change must move, and stepping B's reroute destroys a
+       touched net's whole wire and routes it up to M7, which changes M5 to
+       M7.
+     - medium
+     - Metal-only is the same instances, masters, places and orientations.
+       Only pins of spares, ties and the change's endpoints move, every
+       other wire is kept but at a cut, and new wire runs on M1 to M4.
+     - runs metal-only-1 (the comparison seen failing on a moved cell and a
+       changed M5 shape), metal-only-2 (stepping C against stepping B) and
+       release-5 (``frozen`` of ``brc_c`` and ``brc_c_fast``)
+   * - SC-3
+     - At 13 cells a group, 180 cells make 14 groups, which cannot cover the
+       channels and the top logic at 20 um, and the loop's nearest group can
+       lie 10 to 20 um away without the flop that the change needs.
+     - medium
+     - Fourteen groups on the top logic region at about 20 um, one at the
+       centre of the loop's nets and one beside the ring node.
+     - runs spares-1 (the spare inventory check with each group's distance
+       to the loop) and brc_c-trial-1 (the distance of each used spare to
+       the pins that it joins)
+   * - SC-4
+     - A spare flop on the gated leaf has no edge while idle, one by the ring
+       node on the core clock would be an unsynchronized crossing, and the
+       platform bars every scan flop and fractional-drive cell.
+     - medium
+     - Each spare flop is clocked by its region's clock and sits on a chain
+       of that clock, and the masters are x1 or x2 cells that the flow
+       already uses.
+     - runs spares-1 (each flop's clock and chain in the inventory check)
+       and release-5 (scan shift of every configuration)
+   * - SC-5
+     - For the interface's example, stepping C reads 11 samples otherwise
+       than stepping B and acknowledges one beat earlier, so with an RTL
+       patch alone ``brc_c``'s bench fails or the new term is untested.
+     - medium
+     - Stepping C has its own interface section, model patch and testbench
+       patch, the testbench written from the interface by another engineer
+       than the RTL's, with a directed test for every case of the table.
+     - ``make test`` (``brc_c``'s bench and mutants) and run brc_c-trial-1
+       (coverage of the new term, the bench failing on stepping B's RTL)
