@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--max-loop-um", type=float, default=10.0,
                         help="largest distance from the loop group's centre to the loop's centre")
     parser.add_argument("--used", nargs="*", default=[], help="spares that a metal change connected")
+    parser.add_argument("--max-join-um", type=float, default=10.0,
+                        help="largest distance from a used spare to the nearest other pin of a net that it joins")
     parser.add_argument("--same-as", help="an earlier layout's DEF, whose spares must have the same masters and places")
     parser.add_argument("--name", default="spare_inventory")
     parser.add_argument("--out", required=True)
@@ -175,19 +177,40 @@ def main():
         chain_length[chain] = length
         result.figure(f"chain_{chain}_flops", length)
 
-    # loop pins: what running_step and resync_load drive, and the data
-    # drivers of lane 7's address register and of the accumulator
+    # loop pins: what running_step and resync_load drive, and the drivers of
+    # the wrap select and of lane 7's wrap bit, which are the inputs that the
+    # data drivers of the accumulator and of lane 7's phase bits share most
+    def shared_input_driver(registers):
+        counts = Counter()
+        for register in registers:
+            driver = driver_of.get(net_of.get((register, "D")))
+            if driver and driver[0] != "PIN":
+                for pin in inputs(driver[0]):
+                    net = net_of.get((driver[0], pin))
+                    if net:
+                        counts[net] += 1
+        if not counts:
+            return None
+        driver = driver_of.get(counts.most_common(1)[0][0])
+        return driver[0] if driver and driver[0] != "PIN" else None
+
     loop_points = []
+    accumulator, lane_7 = [], []
     for inst in cells:
         if inst.startswith(("u_sequencer.running_step", "u_sequencer.resync_load")):
             for load, _ in nets.get(net_of.get((inst, "QN")), []):
                 if load != "PIN":
                     loop_points.append(centre(load))
         lane = re.match(r"u_lanes\.lane_addr\[(\d+)\]", inst)
-        if (lane and 49 <= int(lane.group(1)) <= 55) or inst.startswith("u_sequencer.acc["):
-            driver = driver_of.get(net_of.get((inst, "D")))
-            if driver and driver[0] != "PIN":
-                loop_points.append(centre(driver[0]))
+        if lane and 49 <= int(lane.group(1)) <= 54:
+            lane_7.append(inst)
+        elif inst.startswith("u_sequencer.acc["):
+            accumulator.append(inst)
+    for registers in (accumulator, lane_7):
+        driver = shared_input_driver(registers)
+        if driver is None:
+            result.fail_to_run("no shared data input of the accumulator or of lane 7's address")
+        loop_points.append(centre(driver))
     if not loop_points:
         result.fail_to_run("no pin of the loop found")
     loop_centre = (sum(p[0] for p in loop_points) / len(loop_points),
@@ -273,6 +296,20 @@ def main():
                                          "loop_centre_um": round(distance, 2), "nearest_loop_pin_um": round(nearest, 2)})
         if group == args.loop_group and distance > args.max_loop_um:
             misses.append(f"loop group {group}: {distance:.1f} um from the loop's centre")
+
+    # each used spare against the nearest other pin of every net that it joins
+    for name in sorted(used & set(cells)):
+        for (inst, pin), net in net_of.items():
+            if inst != name or pin in ("CLK", "SE", "SI") or net.endswith("_tie_lo"):
+                continue
+            others = [centre(other) for other, _ in nets[net] if other not in ("PIN", name)]
+            if not others:
+                misses.append(f"{name}/{pin}: alone on {net}")
+                continue
+            gap = min(math.dist(centre(name), point) for point in others)
+            result.figure(f"join_{name}_{pin}_um", round(gap, 2))
+            if gap > args.max_join_um:
+                misses.append(f"{name}/{pin}: {gap:.1f} um from the nearest pin of {net}")
 
     # every spare as in the earlier layout
     if args.same_as:
