@@ -2,6 +2,7 @@
 """Coverage of a die's 10 um DRC windows by several sign-off runs of the drc check."""
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -15,11 +16,22 @@ VIA_LAYERS = (18, 21, 25, 35, 45, 55, 65, 75, 85, 95)
 DIE_LAYER = (235, 0)
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
+# The hold repair's delay cells, which the platform's bar list takes with
+# every other xp cell. A window that holds them needs the deck most.
+HOLD_BUFFERS = "*HB*x*"
+
 # A window's file holds every shape that touches its grid cell, some 0.5 um
 # beyond it, and whole cells past that. The middle 98% of its vias must lie
 # within this distance of one grid cell, or the file is not taken as read.
 TOLERANCE_UM = 1.5
 TRIM = 0.01
+
+# Wires and vias from M3 and V1 up belong to no cell, so each of them touches
+# the window's grid cell or its margin. The file must lie on exactly one grid
+# cell by them as well, and on the one that its vias give, so that a window
+# with few vias of its own (over an SRAM) is not named after a neighbour.
+WIRE_LAYERS = (21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70)
+WIRE_MARGIN_UM = 1.0
 
 
 def fail(message):
@@ -59,6 +71,73 @@ class Grid:
         return [(column, row) for row in range(self.rows) for column in range(self.columns)]
 
 
+def read_sizes(lefs):
+    sizes, classes = {}, {}
+    for lef in lefs:
+        master = None
+        with open(lef) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif master and words[:1] == ["CLASS"]:
+                    classes[master] = " ".join(words[1:]).rstrip(" ;")
+                elif master and words[:1] == ["SIZE"]:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes, classes
+
+
+def kind(master, lef_class):
+    if lef_class.startswith("BLOCK"):
+        return "macro"
+    if lef_class in ("CORE SPACER", "CORE WELLTAP"):
+        return "fill"
+    if fnmatch.fnmatchcase(master, HOLD_BUFFERS):
+        return "hold"
+    return "logic"
+
+
+def window_contents(run, grid, lefs):
+    """Instances whose boxes overlap each window, by kind, from the run's final DEF."""
+    sizes, classes = read_sizes(lefs)
+    path = run / "layout" / "final.def"
+    text = path.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
+    if start < 0 or end < 0:
+        fail(f"{path}: no COMPONENTS section")
+    counts = {window: {} for window in grid.all()}
+    placed = 0
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", text[start:end], re.M):
+        instance, master, rest = match.groups()
+        where = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+        if not where:
+            fail(f"{path}: {instance} is not placed")
+        if master not in sizes or master not in classes:
+            fail(f"{path}: {instance} is a {master}, which no LEF given describes")
+        width, height = sizes[master]
+        if where.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(where.group(1)) / units, int(where.group(2)) / units
+        group = kind(master, classes[master])
+        placed += 1
+        for window in grid.all():
+            cell = grid.cell(*window)
+            if (min(left + width, cell[2]) - max(left, cell[0]) > 1e-6
+                    and min(bottom + height, cell[3]) - max(bottom, cell[1]) > 1e-6):
+                counts[window][group] = counts[window].get(group, 0) + 1
+    if placed == 0:
+        fail(f"{path}: no placed instances")
+    return counts
+
+
+def describe(count):
+    if not any(count.get(group) for group in ("hold", "logic", "fill")):
+        return "macro only" if count.get("macro") else "empty"
+    return (f"{count.get('hold', 0)} hold buffers, {count.get('logic', 0)} other logic cells, "
+            f"{count.get('fill', 0)} fill and tap cells, {count.get('macro', 0)} macros")
+
+
 def name(window):
     return f"x{window[0]}y{window[1]}"
 
@@ -79,6 +158,23 @@ def read_window(path, grid):
     die = db.Region(top.begin_shapes_rec(layout.layer(*DIE_LAYER))).bbox().to_dtype(dbu)
     if abs(die.width() - grid.width) > 0.01 or abs(die.height() - grid.height) > 0.01:
         fail(f"{path}: die {die.width():.3f} x {die.height():.3f} um, not the run's")
+
+    reach = None
+    for number in WIRE_LAYERS:
+        for shape in top.begin_shapes_rec(layout.layer(number, 0)).each():
+            edge = shape.shape().bbox().transformed(shape.trans()).to_dtype(dbu)
+            edges = (edge.right, edge.left, edge.top, edge.bottom)
+            reach = edges if reach is None else (min(reach[0], edges[0]), max(reach[1], edges[1]),
+                                                 min(reach[2], edges[2]), max(reach[3], edges[3]))
+    if reach is None:
+        fail(f"{path}: no wires")
+    by_wires = []
+    for window in grid.all():
+        left, bottom, right, upper = grid.cell(*window)
+        if max(left - reach[0], reach[1] - right, bottom - reach[2], reach[3] - upper) <= WIRE_MARGIN_UM:
+            by_wires.append(window)
+    if len(by_wires) != 1:
+        fail(f"{path}: its wires lie on {len(by_wires)} windows ({' '.join(map(name, by_wires))}), not one")
 
     xs, ys = [], []
     for number in VIA_LAYERS:
@@ -102,6 +198,8 @@ def read_window(path, grid):
             or box[2] > cell[2] + TOLERANCE_UM or box[3] > cell[3] + TOLERANCE_UM):
         fail(f"{path}: vias from ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) "
              f"um lie on no single window")
+    if by_wires[0] != (column, row):
+        fail(f"{path}: its vias lie on {name((column, row))}, its wires on {name(by_wires[0])}")
     return (column, row), box
 
 
@@ -147,6 +245,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", type=Path,
                         help="output folders of signoff run --only drc, in the order to count them")
+    parser.add_argument("--lef", nargs="+", type=Path, default=[],
+                        help="technology and cell LEFs, to list what lies in each missing window")
     parser.add_argument("-v", "--verbose", action="store_true",
                         help="print each window's file and the extent of its vias")
     args = parser.parse_args()
@@ -189,6 +289,10 @@ def main():
     missing = [window for window in grid.all() if window not in first]
     if missing:
         print("missing: " + " ".join(name(window) for window in missing))
+        if args.lef:
+            counts = window_contents(args.runs[0], grid, args.lef)
+            for window in missing:
+                print(f"   {name(window):6s} {describe(counts[window])}")
     if failed:
         print("drc not passed in: " + " ".join(failed))
     if missing or failed:
