@@ -100,3 +100,5 @@ brc_slice,drc-cover-1,final,,,,,0,,,"sign-off drc with --seed: release layouts, 
 all,release-4,sign-off,13.4,0.0,5.5,0,0,,54335,"make signoff SIGNOFF_OPTIONS=--release from an empty build of 66a770b in a clone inside the workspace, 120 min: SIGNOFF PASS with release bars and lock at brc_slice, brc_fe, brc, brc_b and their _fast configurations; 13 checks pass at both grades on both revisions; final DEFs equal to the working build's; release 1.2 signed off"
 all,views-4,final,,,,,,,,"make in the release-4 clone at 202fda0 (views.mk mended after make stopped on a '#' in a recipe): build/views/base 74 files, build/views/b 75, base/ and fast/ folders per revision; layout stages skipped; pin order unchanged"
 brc,top-setup-loss-1,sign-off,50.7,0.0,9.2,0,,,,"commits 1f4d69c and b05050a rebuilt (figures of fast-closure-1 repeated to 0.1 ps) with two variants of b05050a, --only slack at 0.889 ns: old grid +50.1 (B +21.8), old slice budgets +120.4 (B +25.0); the grid plays no part, the slice's new views move the top's placement (lane step cells 6.3 um) and the loss appears in the repair after the tree (+57.1 -> +108.2 against +37.6 -> +44.1); that repair on failing paths only gives +54.7, B +56.7, flat B +24 on b05050a but +93.8, B +43.7 on 1f4d69c"
+brc_slice,drc-cover-2,final,,,,,0,,,"sign-off drc --seed on the release layouts: seeds 1 2 3 7 9 10 18 cover all 52 windows, each passes with no violation; seeds 7 to 18 found by starting runs and reading their window files; drc_cover.py holds each file to its wires too"
+brc_fe,drc-cover-2,final,,,,,0,,,"sign-off drc --seed on the release layouts: seeds 1 2 3 6 8 30 cover all 44 windows, each passes with no violation; tops (76 of 378 windows a run) not drawn here, left to the release 1.3 layouts"
