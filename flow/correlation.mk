@@ -51,6 +51,12 @@ hold_session = mkdir -p $(dir $(1)) && env HOLD_TSV=$(1) HOLD_LIBS="$(2)" HOLD_S
   $(PNR_EXE) -threads $(CORRELATION_THREADS) -exit $(CORRELATION_DIR)/hold_correlation.tcl > $(basename $(1)).log 2>&1
 
 # one level alone: the flow's database and SPEF, then sign-off's layout and extraction
+# The sessions on sign-off's layout time the inputs of a gate that carry one
+# signal one by one, as sign-off does. With the program's default they read
+# the top's coef_high[30] 7.5 ps worse, through an AO32 whose A2 and A3 share
+# a net, and the worst hold of brc at TT 0.93 ps off (run
+# hold-correlation-3). The flow's and the flat sessions keep the default,
+# which the flow's repair and the flat check see.
 define correlation_level
 $(CORRELATION_OUT)/flow/$(1)/$(2)_$(3).tsv: $(call correlation_results,$(1))/6_final.odb $(call correlation_results,$(1))/6_final.spef \
   $(CORRELATION_SDC_DIR)/$(1)_$(2).sdc $(CORRELATION_DIR)/hold_correlation.tcl
@@ -58,6 +64,16 @@ $(CORRELATION_OUT)/flow/$(1)/$(2)_$(3).tsv: $(call correlation_results,$(1))/6_f
 	  HOLD_LAYOUT=$(call correlation_results,$(1))/6_final.odb HOLD_SPEF=.=$(call correlation_results,$(1))/6_final.spef)
 
 $(CORRELATION_OUT)/signoff/$(1)/$(2)_$(3).tsv: $(CORRELATION_SO)/$(1)/layout/final.def $(CORRELATION_SO)/$(1)/parasitics/$(3).spef \
+  $(CORRELATION_SDC_DIR)/$(1)_$(2).sdc $(CORRELATION_DIR)/hold_correlation.tcl $(PNR_SIGNOFF_TIMING)
+	$$(call hold_session,$$@,$(call correlation_signoff_libs,$(1),$(3)),$(CORRELATION_SDC_DIR)/$(1)_$(2).sdc,\
+	  HOLD_TIMER_SETTINGS=$(PNR_SIGNOFF_TIMING) HOLD_LAYOUT=$(CORRELATION_SO)/$(1)/layout/final.def HOLD_LEFS="$(call correlation_lefs,$(1))" \
+	  HOLD_SPEF=.=$(CORRELATION_SO)/$(1)/parasitics/$(3).spef)
+endef
+
+# a partition alone on sign-off's layout, timed as the flat sessions are, so
+# that the flat hierarchy is compared with it by the same timer
+define correlation_alone
+$(CORRELATION_OUT)/alone/$(1)/$(2)_$(3).tsv: $(CORRELATION_SO)/$(1)/layout/final.def $(CORRELATION_SO)/$(1)/parasitics/$(3).spef \
   $(CORRELATION_SDC_DIR)/$(1)_$(2).sdc $(CORRELATION_DIR)/hold_correlation.tcl
 	$$(call hold_session,$$@,$(call correlation_signoff_libs,$(1),$(3)),$(CORRELATION_SDC_DIR)/$(1)_$(2).sdc,\
 	  HOLD_LAYOUT=$(CORRELATION_SO)/$(1)/layout/final.def HOLD_LEFS="$(call correlation_lefs,$(1))" \
@@ -82,10 +98,14 @@ endef
 
 $(foreach level,$(CORRELATION_LEVELS),$(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),\
   $(eval $(call correlation_level,$(level),$(mode),$(corner))))))
+$(foreach level,$(PARTITIONS),$(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),\
+  $(eval $(call correlation_alone,$(level),$(mode),$(corner))))))
 $(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(eval $(call correlation_flat,$(mode),$(corner)))))
 
 CORRELATION_TABLES = $(foreach source,flow signoff,$(foreach level,$(CORRELATION_LEVELS),$(foreach mode,$(CORRELATION_MODES),\
   $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_OUT)/$(source)/$(level)/$(mode)_$(corner).tsv)))) \
+  $(foreach level,$(PARTITIONS),$(foreach mode,$(CORRELATION_MODES),\
+  $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_OUT)/alone/$(level)/$(mode)_$(corner).tsv))) \
   $(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_OUT)/flat/$(mode)_$(corner).tsv))
 
 # differences by level, mode, corner and endpoint class, and sign-off's own worst hold

@@ -130,9 +130,10 @@ def main():
                     notes.append(f"{level} {mode} {corner}: worst hold {ours:+.2f} ps here, {theirs:+.2f} ps in "
                                  f"sign-off, {verdict} {REPRODUCE_PS} ps; the flow's layout {flow_worst:+.2f} ps")
 
-            # each partition instance alone, on sign-off's SPEF, against the flat hierarchy
+            # each partition instance alone, on sign-off's SPEF and with the flat
+            # sessions' timer, against the flat hierarchy
             for block, level in blocks.items():
-                alone = read_table(tables / "signoff" / level / f"{mode}_{corner}.tsv")
+                alone = read_table(tables / "alone" / level / f"{mode}_{corner}.tsv")
                 classes, unmatched = compare(alone, flat, prefix=block + "/", ports_apart=True)
                 add("flat-alone", level, block, mode, corner, classes)
                 unmatched_note(f"{block} alone against flat", mode, corner, unmatched, len(alone))
