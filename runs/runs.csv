@@ -102,3 +102,4 @@ all,views-4,final,,,,,,,,"make in the release-4 clone at 202fda0 (views.mk mende
 brc,top-setup-loss-1,sign-off,50.7,0.0,9.2,0,,,,"commits 1f4d69c and b05050a rebuilt (figures of fast-closure-1 repeated to 0.1 ps) with two variants of b05050a, --only slack at 0.889 ns: old grid +50.1 (B +21.8), old slice budgets +120.4 (B +25.0); the grid plays no part, the slice's new views move the top's placement (lane step cells 6.3 um) and the loss appears in the repair after the tree (+57.1 -> +108.2 against +37.6 -> +44.1); that repair on failing paths only gives +54.7, B +56.7, flat B +24 on b05050a but +93.8, B +43.7 on 1f4d69c"
 brc_slice,drc-cover-2,final,,,,,0,,,"sign-off drc --seed on the release layouts: seeds 1 2 3 7 9 10 18 cover all 52 windows, each passes with no violation; seeds 7 to 18 found by starting runs and reading their window files; drc_cover.py holds each file to its wires too"
 brc_fe,drc-cover-2,final,,,,,0,,,"sign-off drc --seed on the release layouts: seeds 1 2 3 6 8 30 cover all 44 windows, each passes with no violation; tops (76 of 378 windows a run) not drawn here, left to the release 1.3 layouts"
+all,hold-correlation-3,final,,,,,,,,"make -j 2 hold-correlation on release 1.2's layouts with sign-off slack runs of brc_slice, brc_fe, brc: exited 1 (brc func TT +15.15 against +16.08 ps, a gate with two inputs on one net); sign-off layout sessions now use sign-off's timer setting and partitions alone get default-timer tables for the flat comparison: exits 0, every figure within 0.36 ps"
