@@ -15,7 +15,7 @@ Never drawn, not misplaced
 
 Each window file holds the shapes that touch its grid cell, whole, so the
 wires and vias from V1 and M3 up, which belong to no cell, end at most a
-margin away from it. In every file of every run below they end within
+margin away from it. In all 468 files of the runs below they end within
 0.60 um of exactly one grid cell, and that is the cell that the script names
 from the file's vias. A window over an SRAM with few vias (x9y3 of the slice,
 755 wire and via shapes) is placed the same way. So no file was misplaced,
