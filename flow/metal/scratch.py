@@ -321,8 +321,11 @@ def scratch(args):
     # wire may go only from the layers that may change.
     # The anchors of the new pins are chosen first on the wire that is left
     # at the pins, before the dangling wire goes, so that wire which led to
-    # a pin that left can serve the pin that took its place.
+    # a pin that left can serve the pin that took its place. The branch then
+    # lands on that same point and layer, or a via kept for it would stand
+    # alone on its other layer.
     kept_wire = {}
+    chosen = {}
     for name, pins in lost.items():
         staying = [(i, p) for i, p in records[name]["pins"] if (i, p) not in pins]
         opened = [path for path in paths(records[name]["routing"])
@@ -330,8 +333,12 @@ def scratch(args):
                              or shape[0] == "via" and "M1" in via_layers(shape) and box[0] == "M1"
                              and overlap(shape_box(shape, widths, units), box[1:])
                              for shape in path["shapes"] for box in boxes(pins))]
-        marks = [anchor_of(inst, pin, opened) for inst, pin in gained.get(name, [])]
-        marks = [(tuple(mark[0]), mark[1]) for mark in marks if mark]
+        marks = []
+        for inst, pin in gained.get(name, []):
+            mark = anchor_of(inst, pin, opened)
+            if mark:
+                marks.append((tuple(mark[0]), mark[1]))
+                chosen[(name, inst, pin)] = mark
         before = paths(records[name]["routing"])
         after = cut(records[name]["routing"], boxes(pins), boxes(staying), widths, units, anchors=marks)
         removed = [path for path in before if path not in after]
@@ -355,7 +362,7 @@ def scratch(args):
         wire = kept_wire.get(name, paths(records[name]["routing"]))
         for inst, pin in pins:
             here = centre(inst, placed, sizes, units)
-            mark = anchor_of(inst, pin, wire)
+            mark = chosen.get((name, inst, pin)) or anchor_of(inst, pin, wire)
             if mark:
                 point, layer = mark
                 anchor = {"point": list(point), "layer": layer}
