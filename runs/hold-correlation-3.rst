@@ -105,3 +105,12 @@ difference at FF, -4.94 ps, lies at a scan input of the ring node
 would ask for 8 ps at the top, against its 7 ps, while sign-off's worst hold
 at the top's FF is +9.19 ps. This is left for the top's new layout, where
 the correlation runs again.
+
+Release 1.3's top
+-----------------
+
+On release 1.3's layouts, with the spare cells in the top (the partition and
+base top runs of run signoff-2), ``make -j 2 hold-correlation`` exits 0 in
+34 s: all 18 figures lie within 0.09 ps of sign-off's. The top's worst hold
+at FF reads +7.92 ps in sign-off, above its 7 ps margin, so the top's margin
+stays as it is.
