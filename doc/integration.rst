@@ -8,7 +8,7 @@ the partitions. It is built in ASAP7, routes signals on M2 to M7 and carries
 its supplies up to M9, and it is signed off at SS, 0.63 V, 100 C at two
 grades of the core clock: 0.943 ns (1.06 GHz) and the fast grade's 0.889 ns
 (1.125 GHz, 9.0 GSa/s). Both grades share one layout of each revision. The die is 270.000 x 135.810 um, frozen with the RTL,
-and is the same in both revisions (see `Revisions`_).
+and is the same in every revision (see `Revisions`_).
 
 The ports, registers and behaviour are specified in *Jetty-BRC interface*.
 This page covers what the chip needs around the block.
@@ -17,11 +17,11 @@ Hand-off views
 --------------
 
 ``make``, whose default target is ``views``, lays out every level to its
-final stage, builds stepping B on the base top, and writes the views of each
-revision into a folder of its own, ``build/views/base`` and
-``build/views/b``. Each folder is complete. The partitions are the same in
-both revisions, so their files are equal in the two folders, and only the
-top's files differ. Every file is named after its level (``brc``, ``brc_fe``,
+final stage, builds stepping B on the base top and stepping C on stepping B,
+and writes the views of each revision into a folder of its own,
+``build/views/base``, ``build/views/b`` and ``build/views/c``. Each folder is
+complete. The partitions are the same in every revision, so their files are
+equal in the three folders, and only the top's files differ. Every file is named after its level (``brc``, ``brc_fe``,
 ``brc_slice``). The table lists the top's files, and each partition has the
 same set under its own name.
 
@@ -111,10 +111,10 @@ the south edge, in the mouth of the 12 um channel between ``u_slice2`` and
 ``u_slice3``, and alternate between M5 and M7 because one layer cannot hold
 them there. The north edge has no pins.
 
-Stepping B keeps every pin of the base, on the same layer and at the same
-place, so one table serves both revisions. ``make pin-order``, which the
+Steppings B and C keep every pin of the base, on the same layer and at the
+same place, so one table serves every revision. ``make pin-order``, which the
 default target runs, writes it with ``doc/pin_order.py`` (kept beside the
-table) from the final DEF of each revision, and stops if the two give
+table) from the final DEF of each revision, and stops if they give
 different tables.
 
 .. include:: pin_order.inc
@@ -129,7 +129,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other domain. The
 chip feeds them through 16 um bump pads on M9, 50 um apart on each rail. The
 pad columns alternate between the rails every 25 um and are centred on the
 die, and each column sits over three M9 straps of its net. The pad sites are
-listed above, and they are the same in both revisions.
+listed above, and they are the same in every revision.
 
 The static drop limit of 3% per rail runs from a bump to a cell, so the chip
 must bring the nominal supply to the bumps. The limit is shared out as
@@ -145,12 +145,12 @@ follows.
    * - bumps to the partitions' power pins and the top's cells
      - 2.2%
      - 13.9 mV
-     - 1.52% at 0.943 ns and 1.57% at 0.889 ns, in both revisions
+     - 1.52% at 0.943 ns and 1.57% at 0.889 ns, in every revision
    * - inside each partition
      - 0.8%
      - 5.0 mV
      - 0.42% and 0.44% in a slice, 0.55% and 0.57% in the front end, the
-       same in both revisions
+       same in every revision
    * - whole rail
      - 3.0%
      - 18.9 mV
@@ -162,10 +162,10 @@ Power
 The figures below are averages at SS over the testbench's sustained workload,
 which includes its start and idle spells, as each level's whole sign-off run
 counts them. The SRAM Liberty is typical only, so every figure here is an
-estimate. The partitions are the same in both revisions, and their own
-whole runs serve both, so only the top's figures differ. Each grade runs the
+estimate. The partitions are the same in every revision, and their own
+whole runs serve all three, so only the top's figures differ. Each grade runs the
 workload with its own core clock. The figures come from the whole sign-off
-runs of the release (run release-4).
+runs of run signoff-2.
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -204,7 +204,7 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - Instances
      - Base, 0.943 ns (mW)
      - Base, 0.889 ns (mW)
-     - Stepping B, 0.943 and 0.889 ns (mW)
+     - Steppings B and C, 0.943 and 0.889 ns (mW)
    * - ``brc_slice``, each
      - 4
      - 14.20, of which 10.27 in its SRAMs
@@ -231,10 +231,10 @@ counts with its own run's figure. The top's own cells are that figure less
 its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
-and the drain over, the standard cells of all levels draw 2.24 mW against
-39.22 mW under full load at 0.943 ns, 5.7%, and 2.29 mW against 41.54 mW at
-0.889 ns, 5.5%, in both revisions (the project's idle power check, run
-release-4, SRAMs left out).
+and the drain over, the standard cells of all levels draw 2.23 mW against
+39.23 mW under full load at 0.943 ns, 5.7%, and 2.28 mW against 41.56 mW at
+0.889 ns, 5.5%, in every revision (the project's idle power check, run
+signoff-2, SRAMs left out).
 
 Clocks
 ------
@@ -254,9 +254,9 @@ Clocks
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
-pin of every level within 228 ps at SS, with 43 ps of skew over its 9,382
-sinks in the base and 9,384 in stepping B (the project's clock tree check,
-run release-4). The partitions' SRAMs are clocked from the root of their
+pin of every level within 230 ps at SS, with 45 ps of skew over its 9,397
+sinks in the base and 9,399 in steppings B and C (the project's clock tree
+check, run signoff-2). The partitions' SRAMs are clocked from the root of their
 trees, ahead of the registers, which takes hold delay off their write
 inputs. The sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
@@ -334,8 +334,8 @@ Scan
 
 In shift, ``scan_en`` high opens every root clock gate and both clocks run at
 100 MHz. The chain lengths below are the base's, from the project's scan check
-on its final netlists (run release-4). The odd chain of each pair, and chain 10,
-invert.
+on its final netlists (run signoff-2). The odd chain of each pair, and chain 10,
+invert. Spare flops sit on chains 10 and 11 like the other top registers.
 
 .. list-table::
    :header-rows: 1
@@ -354,12 +354,12 @@ invert.
      - 836 and 835 (inverting)
    * - 10
      - ``clk``
-     - top core registers
-     - 831, inverting
+     - top core registers, with 15 spare flops
+     - 846, inverting (848 in steppings B and C)
    * - 11
      - ``ring_clk``
-     - top ring registers
-     - 566
+     - top ring registers, with one spare flop
+     - 567
 
 Resets
 ------
@@ -377,24 +377,27 @@ them and commits before the first acquisition.
 Revisions
 ---------
 
-Two revisions are delivered: the base, described on this page, and
-stepping B, a functional change made after netlist freeze as an ECO on the
-base top's routed database. Stepping B defers a coefficient bank swap to the
-next phase wrap and makes SWAP_DONE (STATUS bit 5) live. The partitions, the
-clock tree, the pins, the power grid and the rest of the top placement stay
-as they are, and the change adds or moves at most 200 of the top's cells.
-Each revision has its own sign-off configuration for the top, with the same
-limits, and the partitions' runs serve both. What differs at the registers is
-specified in *Jetty-BRC interface*, section "Stepping B", and the table below
-sums it up.
+Three revisions are delivered: the base, described on this page; stepping
+B, a functional change made after netlist freeze as an ECO on the base top's
+routed database; and stepping C, a metal-only change of stepping B built
+from the base top's spare cells. Stepping B defers a coefficient bank swap to
+the next phase wrap and makes SWAP_DONE (STATUS bit 5) live. Stepping C also
+serves a waiting swap at a running resync beat. The partitions, the clock
+tree, the pins, the power grid and the rest of the top placement stay as
+they are. Stepping B adds at most 200 of the top's cells and moves none, and
+stepping C adds, removes, moves and resizes none. Each revision has its own
+sign-off configurations for the top, with the same limits, and the
+partitions' runs serve all three. What differs at the registers is
+specified in *Jetty-BRC interface*, sections "Stepping B" and "Stepping C",
+and the table below sums it up.
 
-Chip integration chooses a revision by the folder that it reads. Both
+Chip integration chooses a revision by the folder that it reads. The three
 folders hold the same file names and the same cell ``brc``, with the same
 outline, pins and supply pins, so the chip's floorplan, netlist, constraints
-and supply plan stay as they are when it moves from one folder to the
-other. Because both define the cell ``brc``, a chip carries one revision in
-all four channels. The block has no revision register, so software learns
-the revision from the chip's own identification.
+and supply plan stay as they are when it moves from one folder to another.
+Because each defines the cell ``brc``, a chip carries one revision in all
+four channels. The block has no revision register, so software learns the
+revision from the chip's own identification.
 
 .. list-table::
    :header-rows: 1
@@ -402,24 +405,103 @@ the revision from the chip's own identification.
    * - Item
      - Base
      - Stepping B
+     - Stepping C
    * - ports
      - as listed in *Jetty-BRC interface*
+     - the same, with the same timing
      - the same, with the same timing
    * - bank swap
      - made as soon as the core sees the request, running or not; the
        first beat to read the new bank is not specified
      - made at the first wrap point of a running beat, which is split
        there, or at once while the core is idle
+     - as stepping B, and also at a running resync beat, in every lane of
+       that beat
    * - STATUS bit 5, SWAP_DONE
      - reserved, reads 0
      - 1 once a swap has been served and none is outstanding, cleared by
        a core reset
+     - as stepping B
    * - scan chain 10
-     - as in `Scan`_
-     - 833 flops: the ECO's two new flops join it
+     - 846 flops, 15 of them spares
+     - 848: the ECO's two new flops join it
+     - 848, as stepping B
+   * - masks
+     - all
+     - all but the partitions'
+     - stepping B's, but M1 to M4 and V1 to V3
    * - views
      - ``build/views/base``
      - ``build/views/b``
-   * - commit of the views
-     - 862a32b, run views-3 (release 1.1)
-     - 862a32b, run views-3 (release 1.1)
+     - ``build/views/c``
+
+Spare cells
+~~~~~~~~~~~
+
+The base top carries 16 spare groups, 224 cells, which every later revision
+keeps (*Jetty-BRC plan*, section "Spare cells and stepping C"). Each group
+has two NAND2x1, two NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XOR2x1,
+an AO22x1, two BUFx2 and an SDFHx1, all LVT, and its own TIELOx1. Every gate
+input and each flop's D is tied low, every output is open, and every spare
+is fixed in place. The instances are named ``spare_GROUP_KIND_N`` and the
+tie nets ``spare_GROUP_tie_lo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Centres (um)
+     - Flop's clock and chain
+   * - 0 to 6
+     - x = 124.1, 146.5, 168.6, 190.6, 212.8, 234.9, 257.3 at y = 59.0
+     - the top's gated leaf, chain 10
+   * - 7 to 13
+     - the same x at y = 76.8
+     - the top's gated leaf, chain 10
+   * - 14, the sequencer-to-lane loop
+     - 157.6, 68.6
+     - the core clock ahead of the root gates, chain 10
+   * - 15, the ring node
+     - 134.1, 57.9
+     - ``ring_clk``, chain 11
+
+``make checks-spares`` lists the inventory of a layout from its DEF, each
+flop's clock and chain, and each group's distance to the loop (run
+spares-1).
+
+Stepping C uses three spares of group 14 and moves nine pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Serves as
+     - Pins
+   * - ``spare_14_flop_0``
+     - the flag ``resync_beat``
+     - D from the NOR2, QN (also its scan link) to the AO22
+   * - ``spare_14_nor2_0``
+     - the flag's next state, ``running_step & resync_load``
+     - A and B on the two registers' QN nets
+   * - ``spare_14_ao22_0``
+     - ``~(wrap_boundary | resync_beat)``, one pair still tied low
+     - A1 on ``wrap_boundary``'s QN, A2 on the flag's QN, Y on the net of
+       ``wrap_boundary``'s four old logic loads
+
+``wrap_boundary``'s QN and its scan link leave their old net for a net of
+their own, so the chain shifts as before. The masks that stepping C changes
+are M1, M2, M3 and M4 and V1, V2 and V3 (run metal-only-2); every other mask
+is stepping B's, and the partitions' GDS are the same.
+
+The next metal change is made the same way. Its RTL patch goes on the
+revision that it changes, and a change script like ``eco/c/metal.tcl`` names
+the registers and pins that it rewires and asks for spares by kind; each
+spare taken is the free one nearest the centre of the pins that it joins,
+and a flop only one on the clock of the registers beside it. ``make
+eco-brc_c`` shows the stages: the edit on a copy of the final database, the
+routing of the touched nets in a scratch design that holds all other wire,
+the splice, the final stage and GDS. The change is accepted when sign-off
+passes, its netlist is proved equal to its RTL, the metal-only comparison
+lists only M1 to M4 and V1 to V3, and the spare check finds every used spare
+within 10 um of the nearest pin of each net that it joins. Spares that the
+change leaves free keep their ties.
