@@ -103,3 +103,8 @@ brc,top-setup-loss-1,sign-off,50.7,0.0,9.2,0,,,,"commits 1f4d69c and b05050a reb
 brc_slice,drc-cover-2,final,,,,,0,,,"sign-off drc --seed on the release layouts: seeds 1 2 3 7 9 10 18 cover all 52 windows, each passes with no violation; seeds 7 to 18 found by starting runs and reading their window files; drc_cover.py holds each file to its wires too"
 brc_fe,drc-cover-2,final,,,,,0,,,"sign-off drc --seed on the release layouts: seeds 1 2 3 6 8 30 cover all 44 windows, each passes with no violation; tops (76 of 378 windows a run) not drawn here, left to the release 1.3 layouts"
 all,hold-correlation-3,final,,,,,,,,"make -j 2 hold-correlation on release 1.2's layouts with sign-off slack runs of brc_slice, brc_fe, brc: exited 1 (brc func TT +15.15 against +16.08 ps, a gate with two inputs on one net); sign-off layout sessions now use sign-off's timer setting and partitions alone get default-timer tables for the flat comparison: exits 0, every figure within 0.36 ps"
+brc,spares-1,sign-off,50.6,0.0,7.9,0,,1315.8,9381,"16 spare groups after global placement, 224 cells (208 spares, 16 ties); first candidate base (loop group at the data drivers' centre, 162.3 66.4 um) +74.5 ps, B +21.8 ps at 0.889 ns; accepted base (loop group at the loop nets' centre, 157.6 68.6 um) +50.6 ps, B +20.1 ps; spare check passes, fails on an untied input and a loose spare"
+brc_c,brc_c-trial-1,sign-off,21.8,0.0,7.9,0,,,,"stepping C trial on the first candidate base: brc_c_fast slack as brc_b_fast's; AO22 11.7 um from the nearest pin of the bank choice's net; rejected"
+brc_c,brc_c-trial-1,sign-off,20.1,0.0,7.7,0,,,,"stepping C trial on the accepted base: brc_c_fast +20.1/+7.7 ps as brc_b_fast's, flat +2.0 ps at 0.889 ns as stepping B's; every used spare within 9.6 um; 9 pins moved onto 3 spares; accepted"
+brc_c,metal-only-2,final,,,,,,,,"make check-metal-only, stepping C against stepping B on the accepted base: same 51238 instances, masks changed M1 M2 M3 M4 V1 V2 V3, every other layer identical"
+all,signoff-2,sign-off,2.0,0.0,5.5,0,0,,54668,"make signoff SIGNOFF_OPTIONS=--record in the working build, 70 min: eight configurations PASS, brc_c and brc_c_fast failed routing (one M3 minimum-area at a branch anchor), mended in the routing step and both PASS on the mended layout; project checks pass on three revisions at both grades; flat setup at 0.889 ns base +23.6, B and C +2.0 ps"
