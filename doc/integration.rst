@@ -165,7 +165,7 @@ counts them. The SRAM Liberty is typical only, so every figure here is an
 estimate. The partitions are the same in every revision, and their own
 whole runs serve all three, so only the top's figures differ. Each grade runs the
 workload with its own core clock. The figures come from the whole sign-off
-runs of run signoff-2.
+runs of the release (run release-5).
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -232,9 +232,9 @@ its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
 and the drain over, the standard cells of all levels draw 2.23 mW against
-39.23 mW under full load at 0.943 ns, 5.7%, and 2.28 mW against 41.56 mW at
-0.889 ns, 5.5%, in every revision (the project's idle power check, run
-signoff-2, SRAMs left out).
+39.23 mW under full load at 0.943 ns, 5.7%, and 2.27 mW against 41.55 mW at
+0.889 ns, 5.5%, or 2.28 against 41.56 mW in steppings B and C (the
+project's idle power check, run release-5, SRAMs left out).
 
 Clocks
 ------
@@ -256,7 +256,7 @@ The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
 pin of every level within 230 ps at SS, with 45 ps of skew over its 9,397
 sinks in the base and 9,399 in steppings B and C (the project's clock tree
-check, run signoff-2). The partitions' SRAMs are clocked from the root of their
+check, run release-5). The partitions' SRAMs are clocked from the root of their
 trees, ahead of the registers, which takes hold delay off their write
 inputs. The sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
@@ -334,7 +334,7 @@ Scan
 
 In shift, ``scan_en`` high opens every root clock gate and both clocks run at
 100 MHz. The chain lengths below are the base's, from the project's scan check
-on its final netlists (run signoff-2). The odd chain of each pair, and chain 10,
+on its final netlists (run release-5). The odd chain of each pair, and chain 10,
 invert. Spare flops sit on chains 10 and 11 like the other top registers.
 
 .. list-table::

@@ -71,7 +71,7 @@ came down from 930 and 1,400 to 341 and 311 (run hold-buffers-2). Release
 1.2, closed at 0.889 ns, places 54,335 (a slice 8,909, the front end 9,651
 and the top 9,048, run release-4). Release 1.3 places 54,668 with the same
 partitions and a top of 9,381, of which 224 are spare cells and their ties
-and 9,157 the top's own (run signoff-2).
+and 9,157 the top's own (run release-5).
 
 The top holds the phase sequencer, the lane addresses, the register ring
 node, the configuration and status crossings, the root clock gates and the
@@ -821,10 +821,10 @@ As built in release 1.3, SLVT cells are 9.6% of the 54,668 cells of all
 levels, spares included, and the front end has the largest share with
 25.0%, its budget (the slice 7.1%, the top 3.3%, 3.5% in steppings B and
 C). Idle standard-cell power is 2.23 mW against 39.23 mW under full load at
-0.943 ns, 5.7%, and 2.28 mW against 41.56 mW at 0.889 ns, 5.5%, in every
-revision. The figures come from the project's checks in run signoff-2 (9.7%
-of 54,335 cells in release 1.2, run release-4, and 6.5% of 54,827 cells in
-release 1.1, run release-3).
+0.943 ns, 5.7%, and 2.27 mW against 41.55 mW at 0.889 ns, 5.5%, in the
+base (2.28 against 41.56 mW in steppings B and C). The figures come from the
+project's checks in run release-5 (9.7% of 54,335 cells in release 1.2, run
+release-4, and 6.5% of 54,827 cells in release 1.1, run release-3).
 
 RTL freeze
 ----------

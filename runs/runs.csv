@@ -108,3 +108,6 @@ brc_c,brc_c-trial-1,sign-off,21.8,0.0,7.9,0,,,,"stepping C trial on the first ca
 brc_c,brc_c-trial-1,sign-off,20.1,0.0,7.7,0,,,,"stepping C trial on the accepted base: brc_c_fast +20.1/+7.7 ps as brc_b_fast's, flat +2.0 ps at 0.889 ns as stepping B's; every used spare within 9.6 um; 9 pins moved onto 3 spares; accepted"
 brc_c,metal-only-2,final,,,,,,,,"make check-metal-only, stepping C against stepping B on the accepted base: same 51238 instances, masks changed M1 M2 M3 M4 V1 V2 V3, every other layer identical"
 all,signoff-2,sign-off,2.0,0.0,5.5,0,0,,54668,"make signoff SIGNOFF_OPTIONS=--record in the working build, 70 min: eight configurations PASS, brc_c and brc_c_fast failed routing (one M3 minimum-area at a branch anchor), mended in the routing step and both PASS on the mended layout; project checks pass on three revisions at both grades; flat setup at 0.889 ns base +23.6, B and C +2.0 ps"
+all,release-5,sign-off,2.0,0.0,5.5,0,0,,54668,"make signoff SIGNOFF_OPTIONS=--release from an empty build of 9f7ce76 in a clone inside the workspace, 60 min: SIGNOFF PASS with release bars and lock at brc_slice, brc_fe, brc, brc_b, brc_c and their _fast configurations; project checks pass on three revisions at both grades; metal-only comparison and both steppings' equivalence pass; final DEFs equal to the working build's; release 1.3 signed off"
+all,views-5,final,,,,,,,,"make in the release-5 clone fast-forwarded to 44297a3 (documents only): build/views/base 74 files, b 75, c 74, base/ and fast/ folders per revision; layout stages skipped; pin order unchanged"
+all,ci-6,test,,,,,,,,".ci/run from a clean clone of 9f7ce76 with an empty HOME: passes in 602 s at low priority beside the release run"
