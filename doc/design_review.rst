@@ -406,7 +406,8 @@ RTL patch and ECO scripts). Each finding came with its failing case.
        patch alone ``brc_c``'s bench fails or the new term is untested.
      - medium
      - Stepping C has its own interface section, model patch and testbench
-       patch, the testbench written from the interface by another engineer
-       than the RTL's, with a directed test for every case of the table.
+       patch, the testbench written from the interface alone, apart from
+       the RTL and model patches, with a directed test for every case of the
+       table.
      - ``make test`` (``brc_c``'s bench and mutants) and run brc_c-trial-1
        (coverage of the new term, the bench failing on stepping B's RTL)

@@ -93,8 +93,8 @@ routing 6 of 6, equiv and rtl 6 of 6.
 Function
 --------
 
-Stepping C's testbench patch, written from the interface section by an
-engineer who did not read the RTL or model patches, adds a directed test for
+Stepping C's testbench patch, written from the interface section alone,
+without the RTL or model patches at hand, adds a directed test for
 every case of the interface's table and the worked example. On C's RTL the
 bench passes 16 of 16, and the mutants catch 30 of 30 and 20 of 20 (two of
 them in the new logic, ``resync_beat`` held at 1 and ``running_step &
@@ -113,8 +113,8 @@ equiv-brc_c``, 27 s), with the free spare cells taken off the checker's copy
 Open
 ----
 
-- The testbench's author listed four points where the interface section
-  leaves room: with two resync beats in a row and the request first seen in
+- Writing the testbench from the interface section brought up four points
+  where the section leaves room: with two resync beats in a row and the request first seen in
   the first one's lane cycle, the second serves only when the synchronizer
   does not resolve late; SWAP_DONE and SWAP_PENDING are read "within five
   ring_clk cycles" as from the sixth ring edge after the serve, which the
