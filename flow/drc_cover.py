@@ -97,17 +97,17 @@ def kind(master, lef_class):
     return "logic"
 
 
-def window_contents(run, grid, lefs):
-    """Instances whose boxes overlap each window, by kind, from the run's final DEF."""
-    sizes, classes = read_sizes(lefs)
-    path = run / "layout" / "final.def"
+def read_instances(path, sizes, classes):
+    """Every placed instance of a DEF as (name, master, kind, box in um), with the die's size."""
     text = path.read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
-    if start < 0 or end < 0:
-        fail(f"{path}: no COMPONENTS section")
-    counts = {window: {} for window in grid.all()}
-    placed = 0
+    if not units or not die or start < 0 or end < 0:
+        fail(f"{path}: no UNITS, DIEAREA or COMPONENTS section")
+    units = int(units.group(1))
+    die = [int(value) / units for value in die.groups()]
+    instances = []
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", text[start:end], re.M):
         instance, master, rest = match.groups()
         where = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
@@ -116,19 +116,105 @@ def window_contents(run, grid, lefs):
         if master not in sizes or master not in classes:
             fail(f"{path}: {instance} is a {master}, which no LEF given describes")
         width, height = sizes[master]
-        if where.group(3) in ("E", "W", "FE", "FW"):
+        orientation = where.group(3)
+        if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         left, bottom = int(where.group(1)) / units, int(where.group(2)) / units
-        group = kind(master, classes[master])
-        placed += 1
+        instances.append((instance, master, kind(master, classes[master]), orientation,
+                          (left, bottom, left + width, bottom + height)))
+    if not instances:
+        fail(f"{path}: no placed instances")
+    return (die[2] - die[0], die[3] - die[1]), instances
+
+
+def overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 1e-6 and height > 1e-6 else 0.0
+
+
+def to_block(box, block, orientation):
+    """A box of the top in the coordinates of a block placed at block in orientation."""
+    left, bottom, right, upper = box
+    if orientation in ("N", "FN"):
+        bottom, upper = bottom - block[1], upper - block[1]
+    else:
+        bottom, upper = block[3] - upper, block[3] - bottom
+    if orientation in ("N", "FS"):
+        left, right = left - block[0], right - block[0]
+    else:
+        left, right = block[2] - right, block[2] - left
+    return (left, bottom, right, upper)
+
+
+def read_layouts(run, lefs, blocks):
+    """The instances of the run's final DEF and of each block's DEF given."""
+    sizes, classes = read_sizes(lefs)
+    _, instances = read_instances(run / "layout" / "final.def", sizes, classes)
+    inner = {}
+    for master, path in blocks.items():
+        placed = [(name, orientation) for name, found, _, orientation, _ in instances if found == master]
+        if not placed:
+            fail(f"{path}: no instance of {master} in {run}'s final DEF")
+        for name, orientation in placed:
+            if orientation not in ("N", "S", "FN", "FS"):
+                fail(f"{run}: {name} is placed {orientation}, which the script does not map into {master}")
+        die, cells = read_instances(path, sizes, classes)
+        if abs(die[0] - sizes[master][0]) > 0.01 or abs(die[1] - sizes[master][1]) > 0.01:
+            fail(f"{path}: die {die[0]:.3f} x {die[1]:.3f} um, but {master} is "
+                 f"{sizes[master][0]:.3f} x {sizes[master][1]:.3f} um")
+        inner[master] = cells
+    return instances, inner
+
+
+def window_contents(grid, instances, inner):
+    """Instances that overlap each window, by kind.
+
+    A block with a DEF of its own in inner is looked into: the part of the
+    window over it is mapped into the block, and the block's instances there
+    are counted by kind, with the share of that part which its macros cover.
+    """
+    contents = {window: {"top": {}, "blocks": [], "block_area": 0.0} for window in grid.all()}
+    for instance, master, group, orientation, box in instances:
         for window in grid.all():
             cell = grid.cell(*window)
-            if (min(left + width, cell[2]) - max(left, cell[0]) > 1e-6
-                    and min(bottom + height, cell[3]) - max(bottom, cell[1]) > 1e-6):
-                counts[window][group] = counts[window].get(group, 0) + 1
-    if placed == 0:
-        fail(f"{path}: no placed instances")
-    return counts
+            shared = overlap(box, cell)
+            if not shared:
+                continue
+            content = contents[window]
+            if master not in inner:
+                content["top"][group] = content["top"].get(group, 0) + 1
+                continue
+            part = to_block((max(box[0], cell[0]), max(box[1], cell[1]),
+                             min(box[2], cell[2]), min(box[3], cell[3])), box, orientation)
+            counts = {"macro_area": 0.0}
+            for _, _, inner_group, _, inner_box in inner[master]:
+                inside = overlap(inner_box, part)
+                if inside:
+                    counts[inner_group] = counts.get(inner_group, 0) + 1
+                    if inner_group == "macro":
+                        counts["macro_area"] += inside
+            counts["macro_share"] = counts.pop("macro_area") / shared
+            content["blocks"].append((instance, master, shared / (grid.pitch_x * grid.pitch_y), counts))
+            content["block_area"] += shared
+    for window, content in contents.items():
+        content["block_share"] = content.pop("block_area") / (grid.pitch_x * grid.pitch_y)
+    return contents
+
+
+def category(content):
+    """What a window of a top holds, in a few words."""
+    top, blocks = content["top"], content["blocks"]
+    cells = sum(counts.get(group, 0) for _, _, _, counts in blocks for group in ("hold", "logic", "fill"))
+    if top.get("logic") or top.get("hold"):
+        return "top logic, partition edge" if blocks else "top logic"
+    if content["block_share"] > 0.999:
+        return "SRAM only" if not cells else "partition"
+    if blocks:
+        return "partition edge" if top else "partition, die edge"
+    if top.get("macro"):
+        return "macro only"
+    return "fill only" if top.get("fill") else "empty"
 
 
 def describe(count):
@@ -136,6 +222,17 @@ def describe(count):
         return "macro only" if count.get("macro") else "empty"
     return (f"{count.get('hold', 0)} hold buffers, {count.get('logic', 0)} other logic cells, "
             f"{count.get('fill', 0)} fill and tap cells, {count.get('macro', 0)} macros")
+
+
+def describe_window(content):
+    words = []
+    if content["top"]:
+        top = content["top"]
+        words.append(f"top {top.get('logic', 0)} logic, {top.get('hold', 0)} hold, {top.get('fill', 0)} fill")
+    for instance, master, share, counts in content["blocks"]:
+        words.append(f"{instance} {share:.0%} {counts.get('logic', 0)} logic, {counts.get('hold', 0)} hold, "
+                     f"{counts.get('fill', 0)} fill, SRAM {counts['macro_share']:.0%}")
+    return f"{category(content)}: " + "; ".join(words)
 
 
 def name(window):
@@ -247,9 +344,22 @@ def main():
                         help="output folders of signoff run --only drc, in the order to count them")
     parser.add_argument("--lef", nargs="+", type=Path, default=[],
                         help="technology and cell LEFs, to list what lies in each missing window")
+    parser.add_argument("--block", nargs="+", default=[], metavar="MASTER=DEF",
+                        help="a hardened block's final DEF, to list what lies under the top's windows inside it")
     parser.add_argument("-v", "--verbose", action="store_true",
                         help="print each window's file and the extent of its vias")
     args = parser.parse_args()
+    blocks = {}
+    for given in args.block:
+        master, _, path = given.partition("=")
+        if not master or not path:
+            fail(f"--block {given}: not MASTER=DEF")
+        if not Path(path).is_file():
+            fail(f"--block {given}: no such file")
+        blocks[master] = Path(path)
+    if blocks and not args.lef:
+        fail("--block needs --lef")
+    layouts = read_layouts(args.runs[0], args.lef, blocks) if args.lef else None
 
     width, height = die_size(args.runs[0])
     for run in args.runs[1:]:
@@ -290,9 +400,10 @@ def main():
     if missing:
         print("missing: " + " ".join(name(window) for window in missing))
         if args.lef:
-            counts = window_contents(args.runs[0], grid, args.lef)
+            contents = window_contents(grid, *layouts)
             for window in missing:
-                print(f"   {name(window):6s} {describe(counts[window])}")
+                text = describe_window(contents[window]) if blocks else describe(contents[window]["top"])
+                print(f"   {name(window):6s} {text}")
     if failed:
         print("drc not passed in: " + " ".join(failed))
     if missing or failed:
