@@ -155,6 +155,31 @@ that its probe had named. The base top went first:
      - 141 of 378
      - 42 of 83
 
+Stepping B's layout followed with seed 2, which drew there the same 37 new
+windows as on the base top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run folder
+     - Result
+     - Time (s)
+     - Windows new
+     - Covered
+     - Wanted covered
+   * - release runs of brc_b and brc_b_fast
+     - pass, 0 violations each
+     - 1949, 1954
+     - 76
+     - 76 of 378
+     - 0 of 83
+   * - drc-brc_b-seed2
+     - pass, 0 violations
+     - 1996
+     - 37
+     - 113 of 378
+     - 27 of 83
+
 The script's verdict over the base top's four runs::
 
     python3 flow/drc_cover.py .../so/brc .../so/brc_fast build/so/drc-brc-seed2 \
@@ -165,7 +190,10 @@ The script's verdict over the base top's four runs::
 
 It exits 1, since 237 windows are still missing. The deck's markers in
 rules that stock blocks break too were 111,380 and 112,172 in the two
-seeded runs, against 111,097 in the release run, and are not judged.
+seeded runs, against 111,097 in the release run, and 111,464 in stepping
+B's seeded run against 111,181 in its release run. They are not judged.
+Over stepping B's three runs the script also exits 1, with 265 windows
+missing.
 
 What stays undrawn
 ------------------
@@ -236,7 +264,12 @@ windows under the top have been read by the partitions' own recorded runs
 so what stays unread there is only the top's own wiring over them and at
 their edges.
 
-Stepping B's layout has only the draw of its two release runs, 76 windows.
+Stepping B's layout has its release draw and seed 2, 113 windows, and 56
+of its 83 windows with top logic or a partition edge stay undrawn: those
+left on the base top, and x3y4, x4y4, x16y4, x1y5, x5y5, x7y5, x9y5, x22y6,
+x7y8, x10y8, x20y8, x0y9, x17y9, x18y9 and x24y4, which seed 5 drew on the
+base. Since seed 2 drew the same windows on both layouts, seed 5 is the
+first to run next on stepping B.
 
 Stepping C's layout will be rebuilt with a routing change on M1 to M4, on
 the same window grid. Its windows here were drawn only by its two release
