@@ -271,8 +271,8 @@ x7y8, x10y8, x20y8, x0y9, x17y9, x18y9 and x24y4, which seed 5 drew on the
 base. Since seed 2 drew the same windows on both layouts, seed 5 is the
 first to run next on stepping B.
 
-Stepping C's layout will be rebuilt with a routing change on M1 to M4, on
-the same window grid. Its windows here were drawn only by its two release
-runs, and no seed was run on it, since a run now would read a layout that
-is about to change. The seed lists above are tied to these layouts: a
-layout built again needs its probes again.
+Stepping C's windows were drawn only by its two release runs (the 76 of the
+base's draw), on its final layout, which is the release's; no seed was run on
+it, so 302 of its windows stay undrawn, the same windows as on the other two
+layouts less what seeds 2 and 5 brought there. The seed lists above are tied
+to these layouts: a layout built again needs its probes again.
