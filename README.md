@@ -84,7 +84,8 @@ RTL. `make` builds the hand-off views of the three revisions (run views-5),
 and `.ci/run` passes from a clean clone of the same commit with an empty
 HOME (run ci-6). The release run's layouts are byte for byte those of the
 working build's whole sign-off (run signoff-2), which recorded the figures.
-The commits after 9f7ce76 change documents, records, pictures, the pin order
+The commits after 9f7ce76 change documents, records, pictures, the DRC
+coverage script (`flow/drc_cover.py`, which reads top windows too), the pin order
 table's header and the tools' notes.
 
 Release 1.2 is commit 66a770b (run release-4), release 1.1 commit 862a32b
