@@ -150,7 +150,7 @@ layout:
 # The placement checks come first, since they write the placed DEFs that the
 # utilization check reads.
 OWN_CHECKS := $(addprefix check-place-,$(LEVELS)) $(addprefix check-,$(PARTITION_LEVELS)) \
-  checks checks-b checks-c checks-fast checks-b-fast checks-c-fast check-metal-only equiv-brc_b equiv-brc_c
+  checks checks-b checks-c checks-fast checks-b-fast checks-c-fast check-metal-only equiv-brc_b equiv-brc_c check-release-layouts
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_OPTIONS ?=
 SIGNOFF_PARTITION_THREADS := 3
@@ -171,6 +171,13 @@ signoff: layout
 	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || echo $(check) >> $(SIGNOFF_FAILED);)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "signed off: $(CONFIGS) $(OWN_CHECKS)"
+
+# The base, stepping B and stepping C keep release 1.3's final layouts byte
+# for byte. A missing DEF fails as a mismatch does.
+RELEASE_LAYOUTS := $(ROOT)/runs/release-1.3-layouts.sha256
+.PHONY: check-release-layouts
+check-release-layouts:
+	cd $(ROOT)/build/flow && sha256sum --strict -c $(RELEASE_LAYOUTS)
 
 # hand-off views of the three revisions, in build/views/base, b and c
 include flow/views.mk

@@ -113,3 +113,4 @@ all,views-5,final,,,,,,,,"make in the release-5 clone fast-forwarded to 44297a3 
 all,ci-6,test,,,,,,,,".ci/run from a clean clone of 9f7ce76 with an empty HOME: passes in 602 s at low priority beside the release run"
 brc,drc-cover-3,final,,,,,0,,,"sign-off drc --seed on the release 1.3 base top: release draw 76 of 378 windows, seeds 2 and 5 bring 141, each passes with no violation; 41 of the 83 windows with top logic or a partition edge undrawn; seeds found by probes 1-13"
 brc_b,drc-cover-3,final,,,,,0,,,"sign-off drc --seed 2 on the release 1.3 stepping B top: same 37 new windows as on the base, 113 of 378 covered, passes with no violation; 56 of 83 windows with top logic or a partition edge undrawn"
+all,release-layouts-1,check,,,,,,,,"final DEFs of base, B and C against release-5: all OK; fails on an edited and a missing DEF"
