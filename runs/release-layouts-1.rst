@@ -19,6 +19,6 @@ exits 1::
     sha256sum: WARNING: 1 listed file could not be read
     sha256sum: WARNING: 1 computed checksum did NOT match
 
-The GDS files are not compared here. The sign-off runs of the ten release
-1.3 configurations read the DEF and GDS of each layout, and the GDS is
-streamed from the DEF by the same stage.
+The GDS files are not compared here, because each stream-out stamps its
+own date: release-5's and the working build's GDS of one layout differ in
+their hashes although their DEFs are equal.
