@@ -812,3 +812,235 @@ above.
    * - first flit after a ring reset, a swap waiting
      - as in stepping B: a STATUS read gives SWAP_PENDING 1 and SWAP_DONE 0,
        and a BANK write is refused
+
+Long-delay derivative
+---------------------
+
+The long-delay derivative is a second design, delivered beside the base
+revision and its steppings, for scope front ends whose two bands are skewed
+by more than 63 beats. Its top is ``brc_long`` and its front end
+``brc_fe_long``, and it uses the same four tap slices. It has stepping C's
+function, with a band delay of 0 to 127 beats and a longer drain. Its ports
+are those of `Ports`_. Everything on this page, `Stepping B`_ and
+`Stepping C`_ included, holds for the derivative unless this section says
+otherwise.
+
+Delay word
+~~~~~~~~~~
+
+Each delay field is 7 bits wide. This row replaces the DELAY row of
+`Register map`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x804
+     - DELAY
+     - RW, held
+     - 6:0, 14:8
+     - none
+     - DELAY_A in 6:0, DELAY_B in 14:8
+
+Bits 6 and 14 are part of the fields and read back as written. The other
+bits (7, 15 and 31:16) are ignored on a write and read as 0. So a write of
+0xFFFF_C0C0 sets DELAY_A and DELAY_B to 64 and reads back as 0x0000_4040,
+and a write of 0x0000_7F7F sets both to 127.
+
+Band delay
+~~~~~~~~~~
+
+Each band's delay ``DELAY_A`` or ``DELAY_B`` runs from 0 to 127 beats, and
+each band's delay line holds its beats in a 128-word SRAM on the front end's
+gated clock. The rules of `Band delay`_ hold with the wider range. A band
+with a delay of 0 takes the bypass register and its SRAM makes no read,
+although its clock runs. With a delay of 1 to 127 its SRAM reads at every
+edge of that clock.
+
+The output beat in cycle u is made from the band A beat of input cycle
+u - 15 - DELAY_A and the band B beat of input cycle u - 15 - DELAY_B, as in
+`Output timing`_. The latency is 15 cycles with both delays at 0 and
+15 + 127 = 142 cycles for a band at 127. For example, with DELAY_A = 0 and
+DELAY_B = 100, the output beat of cycle 300 takes band A's beat of cycle 285
+and band B's beat of cycle 185.
+
+Drain and clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drain after ``run`` falls and after a core reset is 160 cycles, where the
+base revision has 96. This replaces the figures of `Clock gating`_. In
+functional mode a gated clock has a rising edge at the end of cycle c when
+``run`` was 1 in at least one of the cycles c-162 to c-2, and has none
+otherwise. So the gates still open two cycles after ``run`` rises, and with
+``run`` 0 from cycle f on, the last edge ends cycle f+161. For example, with
+``run`` high in cycles 10 to 49 alone, the gated clocks have their edges at
+the end of cycles 12 to 211. The gates are also open while the core is in
+reset and for 160 cycles after it ends, while a configuration copy is in
+progress, and in scan shift.
+
+The drain must cover the deepest line. A beat accepted in the last running
+cycle passes 4 stages into its delay line, waits up to 127 cycles there and
+takes 11 more stages to the output, 142 cycles in all, and 160 keeps the
+base revision's reserve of 18 cycles. The drain also writes more than 128
+invalid beats into each band's line, so every entry of both valid vectors
+reads invalid before the gates close. A delay raised while idle then reads
+only invalid entries, and no old beat is replayed as valid.
+
+The core is idle in cycle c when ``run`` was 0 in cycles c-161 to c-1 and
+the drain after a core reset is over. BUSY reads 1 until then, so COMMIT is
+refused for 160 cycles after ``run`` falls, plus the lag of BUSY's
+synchronizer, and likewise after a core reset. A swap that still waits when
+``run`` falls is served at the latest when the core becomes idle.
+
+Commit and resync
+~~~~~~~~~~~~~~~~~
+
+The rule of `Held words and commit`_ holds in the same form. A resync
+presented during the copy, or less than DELAY_B cycles before it starts, is
+dropped, where DELAY_B is the delay in use before the commit and can be up
+to 127. Software keeps ``run`` low from the commit write until COMMIT_PENDING
+reads 0, as before.
+
+Swap timing
+~~~~~~~~~~~
+
+A swap waits for a resync beat or a wrap point exactly as in stepping C, and
+the band delay does not change the timing counted from the output cycle. The
+resync beat or wrap beat that leaves in output cycle u takes a request that
+the core has seen in cycle u - 11 or earlier, and serves it in cycle u - 10.
+Counted from input time that is cycle c + 4 + DELAY_B for band B's beat of
+cycle c, so with DELAY_B = 127 the request must be seen by cycle c + 131.
+
+Four points below are stated exactly, for the derivative. Cycle a is the core
+cycle in which the ring_clk edge that executes the BANK flit falls. The core
+sees the request from cycle a + 2, or from a + 3 when the request's
+synchronizer resolves late, which can only happen when that ring_clk edge
+falls close to the clk edge that ends cycle a.
+
+Two resync beats in a row, leaving in cycles u and u + 1, take a waiting swap
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - BANK flit executes in
+     - Synchronizer on time
+     - Synchronizer late
+   * - cycle u - 14 or earlier
+     - the first beat serves
+     - the first beat serves
+   * - cycle u - 13
+     - the first beat serves
+     - the second beat serves
+   * - cycle u - 12
+     - the second beat serves
+     - neither serves
+   * - cycle u - 11 or later
+     - neither serves
+     - neither serves
+
+The beat that serves and every later beat read the target in every lane,
+and a beat before it reads the active bank in every lane. When the first beat
+serves, the second serves the same request again, which changes nothing.
+When neither serves, the swap waits for the next wrap point, a later running
+resync beat, or idle.
+
+After a serve in core cycle s, let R1 be the first ring_clk edge after the
+clk edge that ends cycle s, and R2, R3 and so on the edges after it. A STATUS
+read that executes at R1 to R5 gives SWAP_PENDING 1 and SWAP_DONE 0, and one
+that executes at R6 or later gives SWAP_PENDING 0 and SWAP_DONE 1. The two
+bits change at the same edge, so no read sees both at 0 or both at 1.
+ACTIVE_BANK gives the target from R3 on. When R1 falls close to that clk
+edge, the acknowledge's synchronizer can resolve late, and then each of these
+edges is one later (R7 and R4). The first read that sees the swap finished is
+therefore the sixth ring_clk edge after the serve, or the seventh, and the
+"five ring_clk cycles" of `Acknowledge and status`_ are met with no edge to
+spare. The core drops its acknowledge within three core cycles of R3, well
+before R4 at either grade, so these counts do not depend on the grade.
+
+The cycle in which ``run`` rises counts as idle. If ``run`` is 1 in cycle r
+and the core was idle in cycle r - 1, the core is still idle in cycle r, and
+a request that it first sees in cycle r is served at the end of cycle r,
+before the first running beat. A request first seen in cycle r + 1 or later
+waits, as in stepping B, for the first wrap point or running resync beat of
+the acquisition, or for idle. For the idle serve, s is cycle r.
+
+A resync beat lost in a core reset shows at the ports only through the
+request. The beat and everything else in the pipeline and the delay lines is
+lost, so its output cycle has ``sample_valid`` 0 and nothing is served or
+acknowledged. SWAP_PENDING reads 1 throughout, CORE_RESET reads 1 during the
+reset, and SWAP_DONE reads 0. ACTIVE_BANK reads 0 after the reset. The
+request is then served after the reset ends, at the first running beat if
+``run`` is high, since the reset configuration has MODULUS 0, or when the
+core becomes idle 160 cycles after the reset. A lost resync beat and a
+request that reached the core too late for that beat look the same at the
+ports.
+
+Cases
+~~~~~
+
+The rows below are added to those of stepping B and stepping C, which hold
+unchanged. Cycle z is the first cycle after a core reset, the one whose
+inputs are sampled first (see `Core reset alone`_), and f is the first cycle
+with ``run`` 0 after a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - delay 0 on a band
+     - the bypass register, no read of that band's SRAM, and the band's
+       beat of cycle c leaves in cycle c + 15
+   * - delay 63 on a band
+     - a read at every gated edge, and the beat of cycle c leaves in cycle
+       c + 78
+   * - delay 64 on a band
+     - a read at every gated edge, and the beat of cycle c leaves in cycle
+       c + 79. DELAY reads back 64 in the field
+   * - delay 127 on a band
+     - a read at every gated edge, and the beat of cycle c leaves in cycle
+       c + 142. DELAY reads back 127 in the field
+   * - delay changed from 63 to 64, or from 64 to 63, at a commit
+     - the commit is served only while idle, when both lines hold invalid
+       entries alone, so no beat from before the commit is replayed. Beats
+       accepted after the copy follow the formula of `Band delay`_ with the
+       new delays, and the SRAM read rule follows the new delays
+   * - ``run`` falls with a full 127-beat line
+     - every accepted beat leaves in its formula cycle, the last one in cycle
+       f + 141 at the latest. The gated clocks run up to the end of cycle
+       f + 161, and the core is idle from cycle f + 161
+   * - ``resync`` at DELAY_B = 127
+     - acc takes INIT for band B's beat of that cycle c, which leaves in
+       cycle c + 142. If the core is running in cycle c, it is a running
+       resync beat and serves a swap that the core has seen by cycle c + 131
+   * - core reset alone in mid-traffic with full lines
+     - every beat in the pipeline and both lines is lost, and none of them
+       ever leaves. The reset clears both valid vectors and returns both
+       delays to 0. The gates stay open during the reset and up to the end
+       of cycle z + 160
+   * - ring reset alone in mid-traffic with full lines
+     - the data path is untouched, and every beat in the lines leaves in its
+       formula cycle. Flits are dropped as in `Ring reset alone`_
+   * - first cycle after a core reset: a flit
+     - executed as without the reset, except that COMMIT is refused while
+       CORE_RESET or BUSY reads 1, and BUSY reads 1 through the drain of
+       160 cycles after the reset. A BANK write that the core sees then, with
+       ``run`` low, is served when the core becomes idle, in cycle z + 160
+   * - first cycle after a core reset: ``run``
+     - counts as the first of the three cycles, so the first accepted beat
+       is that of cycle z + 2
+   * - first cycle after a core reset: ``resync``
+     - acc takes INIT of the reset configuration, 0. It is not a running beat
+       and serves nothing
+   * - first cycle after a core reset: a band beat
+     - sampled and dropped, since the core is not yet running
+   * - first cycle after a ring reset: a flit
+     - executed as in `Ring reset alone`_. ``run``, ``resync`` and band beats
+       are taken as without the reset
