@@ -852,8 +852,8 @@ bits (7, 15 and 31:16) are ignored on a write and read as 0. So a write of
 0xFFFF_C0C0 sets DELAY_A and DELAY_B to 64 and reads back as 0x0000_4040,
 and a write of 0x0000_7F7F sets both to 127.
 
-Band delay
-~~~~~~~~~~
+Delay lines
+~~~~~~~~~~~
 
 Each band's delay ``DELAY_A`` or ``DELAY_B`` runs from 0 to 127 beats, and
 each band's delay line holds its beats in a 128-word SRAM on the front end's
@@ -901,18 +901,26 @@ Commit and resync
 ~~~~~~~~~~~~~~~~~
 
 The rule of `Held words and commit`_ holds in the same form. A resync
-presented during the copy, or less than DELAY_B cycles before it starts, is
-dropped, where DELAY_B is the delay in use before the commit and can be up
-to 127. Software keeps ``run`` low from the commit write until COMMIT_PENDING
-reads 0, as before.
+presented during the copy, or shortly before it starts, is dropped, and the
+window before the copy grows with DELAY_B, the delay in use before the
+commit, which can now be 127. Counted from the ports, let cycle a be the core
+cycle in which the ring_clk edge that executes the COMMIT flit falls, with the
+core idle. The copy then starts in cycle a + 3, beats of cycles a + 2 to
+a + 40 are not accepted, and a resync presented in cycles a + 1 - DELAY_B to
+a + 39 is dropped. One presented in cycle a - DELAY_B or earlier, or in cycle
+a + 40 or later, is kept. When the commit request's synchronizer resolves
+late, each of these cycles is one later. For example, at DELAY_B = 127 a
+resync is dropped from cycle a - 126 on. Software keeps ``run`` low from the
+commit write until COMMIT_PENDING reads 0, as before.
 
 Swap timing
 ~~~~~~~~~~~
 
 A swap waits for a resync beat or a wrap point exactly as in stepping C, and
-the band delay does not change the timing counted from the output cycle. The
-resync beat or wrap beat that leaves in output cycle u takes a request that
-the core has seen in cycle u - 11 or earlier, and serves it in cycle u - 10.
+the band delay does not change the timing counted from the output cycle. A
+running resync beat, or a beat with a wrap point, that leaves in output cycle
+u takes a request that the core has seen in cycle u - 11 or earlier, and
+serves it in cycle u - 10.
 Counted from input time that is cycle c + 4 + DELAY_B for band B's beat of
 cycle c, so with DELAY_B = 127 the request must be seen by cycle c + 131.
 
@@ -964,20 +972,23 @@ spare. The core drops its acknowledge within three core cycles of R3, well
 before R4 at either grade, so these counts do not depend on the grade.
 
 The cycle in which ``run`` rises counts as idle. If ``run`` is 1 in cycle r
-and the core was idle in cycle r - 1, the core is still idle in cycle r, and
-a request that it first sees in cycle r is served at the end of cycle r,
-before the first running beat. A request first seen in cycle r + 1 or later
+and 0 in cycles r-161 to r-1, and the drain after a core reset is over, the
+core is idle in cycle r. A request that it first sees in cycle r is served
+at the end of cycle r, before the first running beat. A request first seen in cycle r + 1 or later
 waits, as in stepping B, for the first wrap point or running resync beat of
 the acquisition, or for idle. For the idle serve, s is cycle r.
 
 A resync beat lost in a core reset shows at the ports only through the
 request. The beat and everything else in the pipeline and the delay lines is
 lost, so its output cycle has ``sample_valid`` 0 and nothing is served or
-acknowledged. SWAP_PENDING reads 1 throughout, CORE_RESET reads 1 during the
-reset, and SWAP_DONE reads 0. ACTIVE_BANK reads 0 after the reset. The
-request is then served after the reset ends, at the first running beat if
-``run`` is high, since the reset configuration has MODULUS 0, or when the
-core becomes idle 160 cycles after the reset. A lost resync beat and a
+acknowledged. SWAP_PENDING reads 1 from the BANK write up to edge R5 of the serve
+after the reset, CORE_RESET reads 1 during the reset, and SWAP_DONE reads
+0. ACTIVE_BANK reads 0 after the reset. The
+request is then served after the reset ends. With ``run`` high from cycle z,
+the first cycle after the reset, it is served in cycle z + 7 by the first
+running beat (beat z + 2, output cycle z + 17), since the reset
+configuration has MODULUS 0 and both delays 0. With ``run`` low it is served
+when the core becomes idle, in cycle z + 160. A lost resync beat and a
 request that reached the core too late for that beat look the same at the
 ports.
 
