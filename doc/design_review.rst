@@ -411,3 +411,67 @@ RTL patch and ECO scripts). Each finding came with its failing case.
        table.
      - ``make test`` (``brc_c``'s bench and mutants) and run brc_c-trial-1
        (coverage of the new term, the bench failing on stepping B's RTL)
+
+Long-delay derivative
+---------------------
+
+The plan's long-delay derivative was reviewed by one reviewer who had no part
+in it and had the requirements and the whole plan, which it read against the
+released project. Each finding came with its failing case, and none was
+high. The test names are those of the derivative's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LD-1
+     - The testbench is built around 6-bit delays. A case of DELAY_A = 64
+       written with its configuration type programs 0, and 127 programs 63,
+       so the new range passes untested. Its delay-0 read check takes 64 for
+       0, its ring model expects 0 and 0 after a write of 0xFFFF_C0C0 where
+       the derivative holds 64 and 64, and its drain (96) and last-edge (98)
+       constants fail the gate check once the drain covers 127 beats, at
+       least 4 + 127 + 11 = 142 cycles.
+     - medium
+     - The derivative's interface section states the drain as 160 cycles
+       and the gate rule that follows (an edge when ``run`` was 1 in cycles
+       c-162 to c-2). The derivative's testbench patch widens the
+       configuration type, the ring model's masks and the delay-0 check to
+       7 bits, takes the drain and last-edge figures from that section,
+       moves the unused-bit case to bits 7 and 15, and checks the DELAY
+       read-back at 64 and 127.
+     - ``delays_long``, ``drain_long``, ``resync_long``, ``reset_core``,
+       ``reset_ring`` and every other test of the derivative's testbench on
+       ``brc_long``'s RTL and netlist, and the unchanged testbench on the
+       base, stepping B and stepping C
+   * - LD-2
+     - The outline was called about 2:1, but the plan's own figures give
+       2 x 39.15 + 41.04 + 2 x 10 + 2.16 = 141.5 um by 270 um, 1.91:1. With
+       10 um channels a die of 135 um leaves the front end a core of
+       32.4 um, lower than its 33.6 um SRAMs, and the frozen slices can no
+       longer give up rows.
+     - medium
+     - The horizontal channels are narrowed toward about 7.4 um (1.98:1) as
+       far as a global route of ``brc_long`` shows that the window buses and
+       the other channel wires fit without overflow. The outline is frozen
+       at the narrowest channels that route, and its die area then joins the
+       derivative's limits.
+     - run brc_long-channels-1 (the first floorplan and global route of
+       ``brc_long`` with the project's floorplan check), then the goal on
+       ``die_area_um2``
+   * - LD-3
+     - The plan kept the cell ceilings at 22,000 and 19,000, while the
+       locked limits give 20,000 for ``brc_fe_long`` and 19,400 for
+       ``brc_long``. Its top estimate of about 9,220 cells of its own was
+       below the base top's 9,157 plus 128 new flops, before the read
+       multiplexer, the pointer and stepping C's cells.
+     - low
+     - The plan quotes the locked ceilings and estimates the top at about
+       9,500 cells of its own and 224 spares.
+     - run long-pass-1 (the project's cell check on the first placements of
+       ``brc_fe_long`` and ``brc_long``)
