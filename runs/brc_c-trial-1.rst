@@ -44,7 +44,13 @@ net to the nearest point of that net's wire on M2 to M4 by a branch:
    * - 3
      - ``wrap_boundary``'s old net
      - AO22 Y
-     - 7.1 um, on M2, at the end that led to ``wrap_boundary``
+     - 7.1 um, on M3, at the end that led to ``wrap_boundary``
+
+The table gives each branch's anchor as the release run's metal plan
+(``5_2_plan.json`` of ``brc_c``) holds it. Branch 3's anchor is the M3 pad
+of an old via of ``wrap_boundary``'s net. Until commit 836705a the routing
+step landed that branch on M2 beside the pad, which left the pad alone, and
+since then it lands every branch on its anchor's layer (runs/signoff-2.rst).
 
 The router left four minimum-area marks in the scratch design, each on a
 branch's anchor, where the held wire was hidden so that the branch could
