@@ -53,7 +53,7 @@ The project's checks::
     C, 0.889 ns      CHECKS PASS  flat setup +2.0 ps; idle 5.5%
     every level      widest channel 11.95 um; X check on RTL, synthesis and final netlists; scan chains shift
     metal-only       PASS: same 51238 instances, masks changed: M1 M2 M3 M4 V1 V2 V3
-    equivalence      steppings B and C equal to their patched RTL (eqcheck, exit 0)
+    equivalence      steppings B and C proved equal to their patched RTL (make equiv-brc_b, equiv-brc_c)
     check_place      PASS on 3_3_place_gp.odb.def and 3_place.def of brc_slice, brc_fe and brc
 
 .. list-table:: Sign-off figures, 1.06 GHz / fast grade
