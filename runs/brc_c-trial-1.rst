@@ -129,4 +129,6 @@ Open
   lost in a core reset can only be seen indirectly.
 - The four-state simulator fails the ``programming`` test with unknown
   outputs on the base, stepping B and stepping C alike; sign-off runs the
-  bench in Verilator, where it passes.
+  bench in Verilator, where it passes. The cause is the simulator's
+  pessimism on products with unwritten coefficient words
+  (runs/four-state-1.rst).

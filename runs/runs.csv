@@ -114,3 +114,4 @@ all,ci-6,test,,,,,,,,".ci/run from a clean clone of 9f7ce76 with an empty HOME: 
 brc,drc-cover-3,final,,,,,0,,,"sign-off drc --seed on the release 1.3 base top: release draw 76 of 378 windows, seeds 2 and 5 bring 141, each passes with no violation; 41 of the 83 windows with top logic or a partition edge undrawn; seeds found by probes 1-13"
 brc_b,drc-cover-3,final,,,,,0,,,"sign-off drc --seed 2 on the release 1.3 stepping B top: same 37 new windows as on the base, 113 of 378 covered, passes with no violation; 56 of 83 windows with top logic or a partition edge undrawn"
 all,release-layouts-1,check,,,,,,,,"final DEFs of base, B and C against release-5: all OK; fails on an edited and a missing DEF"
+brc,four-state-1,test,,,,,,,,"four-state simulation of the bench's programming test on the base, B and C RTL: sample_data unknown in all 30 valid beats from cycle 1600, from band A coefficient words the test never writes times zero band A samples; passes with the SRAM words started at 0, all ones or random; simulator pessimism, no design fault"

@@ -153,9 +153,12 @@ Open and known weaknesses:
   where its stepping C section leaves room (runs/brc_c-trial-1.rst).
   SWAP_DONE reaches the ring within the stated five ring_clk cycles with no
   edge to spare.
-- The four-state simulator fails the `programming` test with unknown
-  outputs on every revision; sign-off runs the bench in Verilator, where it
-  passes.
+- The four-state simulator fails the `programming` test on every revision
+  with unknown samples: the test reads band A coefficient words that it
+  never writes against zero band A samples, and a four-state product of 0
+  and an unknown word is unknown. The design and the bench are right, and
+  the test passes once the SRAM words start from any known value; sign-off
+  runs the bench in Verilator, where it passes (runs/four-state-1.rst).
 - The design is well under the requirements' estimate of about 125,000
   cells. At TAPS = 6, the largest allowed, the block places 54,668 cells,
   224 of them spares: a slice 8,909 against 24,000, the front end 9,651
