@@ -4,6 +4,7 @@
 #   make checks CHECK_STAGE=placed     on the placed databases, without parasitics
 #   make checks-b                      on stepping B's final views (CHECK_REVISION=b)
 #   make checks-c                      on stepping C's final views (CHECK_REVISION=c)
+#   make checks-long                   on the long-delay derivative's final views (CHECK_REVISION=long)
 #   make checks CHECK_GRADE=fast       at the fast grade's period, on its sign-off runs
 #   make check-metal-only              stepping C against stepping B, instances and GDS layers
 
@@ -11,8 +12,8 @@ CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/../..)
 CHECK_STAGE ?= final
 CHECK_REVISION ?= base
-ifeq ($(filter base b c,$(CHECK_REVISION)),)
-$(error CHECK_REVISION is base, b or c, not '$(CHECK_REVISION)')
+ifeq ($(filter base b c long,$(CHECK_REVISION)),)
+$(error CHECK_REVISION is base, b, c or long, not '$(CHECK_REVISION)')
 endif
 CHECK_GRADE ?= base
 ifeq ($(filter base fast,$(CHECK_GRADE)),)
@@ -29,7 +30,7 @@ CHECK_PERIOD_PS := $(CHECK_PERIOD_PS_$(CHECK_GRADE))
 CHECK_PERIOD_NS := $(shell python3 -c "print($(CHECK_PERIOD_PS) / 1000)")
 CHECK_CONFIG_SUFFIX := $(if $(filter fast,$(CHECK_GRADE)),_fast)
 CHECK_GRADE_DIR := $(if $(filter fast,$(CHECK_GRADE)),fast/)
-CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)$(if $(filter b c,$(CHECK_REVISION)),$(CHECK_REVISION)/)$(CHECK_STAGE)
+CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)$(if $(filter b c long,$(CHECK_REVISION)),$(CHECK_REVISION)/)$(CHECK_STAGE)
 CHECK_THREADS ?= 4
 CHECK_PY := python3 -B
 
@@ -65,34 +66,50 @@ CHECK_RTL = $(call check_design_files,files)
 CHECK_BENCH = $(call check_design_files,bench files)
 
 # levels and their views
-CHECK_LEVELS := brc brc_fe brc_slice
-CHECK_PARTITIONS := brc_fe brc_slice
+# The derivative has a top and a front end of its own, under their own module
+# names, and reuses the signed-off slice. Its instances keep the base's names.
+ifeq ($(CHECK_REVISION),long)
+CHECK_TOP := brc_long
+CHECK_FRONT_END := brc_fe_long
+CHECK_UTILIZATION_LEVELS := brc_fe_long
+else
+CHECK_TOP := brc
+CHECK_FRONT_END := brc_fe
+CHECK_UTILIZATION_LEVELS := brc_fe brc_slice
+endif
+CHECK_LEVELS := $(CHECK_TOP) $(CHECK_FRONT_END) brc_slice
+CHECK_PARTITIONS := $(CHECK_FRONT_END) brc_slice
 CHECK_BLOCKS := u_fe u_slice0 u_slice1 u_slice2 u_slice3
-check_block_level = $(if $(filter u_fe,$(1)),brc_fe,brc_slice)
+check_block_level = $(if $(filter u_fe,$(1)),$(CHECK_FRONT_END),brc_slice)
 
 # revisions
 # Stepping B changes the top alone. Its sources are the patched copy, its
 # layout is the ECO stage's and its sign-off run has a configuration of its
 # own. The partitions are the base's own in both revisions.
 # Stepping C is a metal change on stepping B's layout, with sources of its own.
+# The long-delay derivative is a design of its own from its patched sources,
+# with layouts of its top and front end.
 ifeq ($(CHECK_REVISION),b)
 CHECK_SOURCE = $(CHECKS_ROOT)/build/eco/src
 CHECK_TOP_LAYOUT = brc_b
 else ifeq ($(CHECK_REVISION),c)
 CHECK_SOURCE = $(CHECKS_ROOT)/build/eco/src_c
 CHECK_TOP_LAYOUT = brc_c
+else ifeq ($(CHECK_REVISION),long)
+CHECK_SOURCE = $(CHECKS_ROOT)/build/eco/src_long
+CHECK_TOP_LAYOUT = brc_long
 else
 CHECK_SOURCE = $(CHECKS_ROOT)
 CHECK_TOP_LAYOUT = brc
 endif
 CHECK_TOP_CONFIG = $(CHECK_TOP_LAYOUT)$(CHECK_CONFIG_SUFFIX)
 CHECK_TOP_WORK = $(CHECKS_ROOT)/build/flow/$(CHECK_TOP_LAYOUT)
-check_config = $(if $(filter brc,$(1)),$(CHECK_TOP_CONFIG),$(1)$(CHECK_CONFIG_SUFFIX))
+check_config = $(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_CONFIG),$(1)$(CHECK_CONFIG_SUFFIX))
 
 # the flow's results; the utilization target holds as placed, before the tree and repair add cells
 CHECK_PLACED_DIR = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 CHECK_PLACED_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
-CHECK_TOP_RESULTS = $(CHECK_TOP_WORK)/results/asap7/brc/base
+CHECK_TOP_RESULTS = $(CHECK_TOP_WORK)/results/asap7/$(CHECK_TOP)/base
 
 ifneq ($(filter b-placed c-placed,$(CHECK_REVISION)-$(CHECK_STAGE)),)
 $(error steppings B and C have no placed stage: their ECOs start from routed databases)
@@ -100,22 +117,22 @@ endif
 
 ifeq ($(CHECK_STAGE),placed)
 # The top's placed netlist is written from its database; the partitions' flow writes theirs.
-CHECK_NETLIST_brc = $(CHECKS_OUT)/netlists/brc.v
-CHECK_BUILT = $(CHECK_NETLIST_brc)
-CHECK_NETLIST_brc_fe = $(call CHECK_PLACED_DIR,brc_fe)/3_place.v
+CHECK_NETLIST_$(CHECK_TOP) = $(CHECKS_OUT)/netlists/$(CHECK_TOP).v
+CHECK_BUILT = $(CHECK_NETLIST_$(CHECK_TOP))
+CHECK_NETLIST_$(CHECK_FRONT_END) = $(call CHECK_PLACED_DIR,$(CHECK_FRONT_END))/3_place.v
 CHECK_NETLIST_brc_slice = $(call CHECK_PLACED_DIR,brc_slice)/3_place.v
 CHECK_DEF = $(call CHECK_PLACED_DIR,$(1))/3_place.def
 CHECK_TIMING_FLAGS = --no-parasitics --ideal-clocks
 CHECK_SPEF_ARGS =
 CHECK_POWER_SPEF_ARGS =
-$(CHECK_NETLIST_brc): $(call CHECK_PLACED_DIR,brc)/3_place.odb
+$(CHECK_NETLIST_$(CHECK_TOP)): $(call CHECK_PLACED_DIR,$(CHECK_TOP))/3_place.odb
 	@mkdir -p $(dir $@)
 	env CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/write_netlist.tcl > $@.log 2>&1
 else
 CHECK_SO_DIR ?= $(CHECKS_ROOT)/build/so
-CHECK_NETLIST_brc = $(CHECK_SO_DIR)/$(CHECK_TOP_CONFIG)/layout/final.v
+CHECK_NETLIST_$(CHECK_TOP) = $(CHECK_SO_DIR)/$(CHECK_TOP_CONFIG)/layout/final.v
 CHECK_BUILT =
-CHECK_NETLIST_brc_fe = $(CHECK_SO_DIR)/brc_fe$(CHECK_CONFIG_SUFFIX)/layout/final.v
+CHECK_NETLIST_$(CHECK_FRONT_END) = $(CHECK_SO_DIR)/$(CHECK_FRONT_END)$(CHECK_CONFIG_SUFFIX)/layout/final.v
 CHECK_NETLIST_brc_slice = $(CHECK_SO_DIR)/brc_slice$(CHECK_CONFIG_SUFFIX)/layout/final.v
 CHECK_DEF = $(CHECK_SO_DIR)/$(call check_config,$(1))/layout/final.def
 CHECK_SPEF = $(CHECK_SO_DIR)/$(1)$(CHECK_CONFIG_SUFFIX)/parasitics/$(2).spef
@@ -130,12 +147,12 @@ CHECK_SPEF_ARGS = $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=.:$(CHECK_T
 CHECK_POWER_SPEF_ARGS = --spef .:$(CHECK_TOP_SPEF) \
   $(foreach block,$(CHECK_BLOCKS),--spef $(block):$(call CHECK_SPEF,$(call check_block_level,$(block)),SS))
 endif
-CHECK_NETLISTS = $(CHECK_NETLIST_brc) $(CHECK_NETLIST_brc_fe) $(CHECK_NETLIST_brc_slice)
+CHECK_NETLISTS = $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_FRONT_END)) $(CHECK_NETLIST_brc_slice)
 
-CHECK_RESULTS = flat/flat_timing flat/clock_tree floorplan/utilization_brc_fe floorplan/utilization_brc_slice \
-  floorplan/channels_brc slvt/slvt_share power/idle_power xcheck/xcheck_rtl xcheck/xcheck_synth \
-  xcheck/xcheck_$(CHECK_STAGE) scan/scan_brc scan/scan_brc_fe scan/scan_brc_slice spares/spare_inventory
-CHECK_TARGETS = checks-flat-timing checks-clock-tree $(addprefix checks-utilization-,$(CHECK_PARTITIONS)) \
+CHECK_RESULTS = flat/flat_timing flat/clock_tree $(addprefix floorplan/utilization_,$(CHECK_UTILIZATION_LEVELS)) \
+  floorplan/channels_$(CHECK_TOP) slvt/slvt_share power/idle_power xcheck/xcheck_rtl xcheck/xcheck_synth \
+  xcheck/xcheck_$(CHECK_STAGE) $(addprefix scan/scan_,$(CHECK_LEVELS)) spares/spare_inventory
+CHECK_TARGETS = checks-flat-timing checks-clock-tree $(addprefix checks-utilization-,$(CHECK_UTILIZATION_LEVELS)) \
   checks-channels checks-slvt checks-power checks-xcheck-rtl checks-xcheck-synth checks-xcheck-$(CHECK_STAGE) \
   $(addprefix checks-scan-,$(CHECK_LEVELS)) checks-spares
 
@@ -156,10 +173,10 @@ $(CHECK_CELL_MODELS): $(CHECK_KIT_MODELS) $(CHECKS_DIR)/sim_cells.py
 
 # flat timing at every mode and corner, and the clock tree over every level from its slow session
 checks-flat-timing: $(CHECK_BUILT)
-	$(CHECK_IGNORE)$(call check_run,flat/flat_timing,flat_timing.py) --pnr $(PNR_EXE) --threads $(CHECK_THREADS) --top brc \
-	  $(foreach level,brc_fe brc_slice brc,--netlist $(CHECK_NETLIST_$(level))) \
+	$(CHECK_IGNORE)$(call check_run,flat/flat_timing,flat_timing.py) --pnr $(PNR_EXE) --threads $(CHECK_THREADS) --top $(CHECK_TOP) \
+	  $(foreach level,$(CHECK_FRONT_END) brc_slice $(CHECK_TOP),--netlist $(CHECK_NETLIST_$(level))) \
 	  $(foreach corner,$(CHECK_CORNERS),$(foreach lib,$(call check_libs,$(corner)),--libs $(corner)=$(lib))) \
-	  --sdc func=$(CHECKS_ROOT)/constraints/brc_func.sdc --sdc shift=$(CHECKS_ROOT)/constraints/brc_shift.sdc \
+	  --sdc func=$(CHECKS_ROOT)/constraints/$(CHECK_TOP)_func.sdc --sdc shift=$(CHECKS_ROOT)/constraints/$(CHECK_TOP)_shift.sdc \
 	  $(CHECK_SPEF_ARGS) $(CHECK_TIMING_FLAGS) --out $(CHECKS_OUT)/flat
 
 checks-clock-tree: checks-flat-timing
@@ -167,53 +184,59 @@ checks-clock-tree: checks-flat-timing
 	  --max-insertion-ns 0.595 --max-skew-ns 0.100 --out $(CHECKS_OUT)/flat
 
 # partition utilization as placed, and the top's channels
-$(addprefix checks-utilization-,$(CHECK_PARTITIONS)): checks-utilization-%:
+$(addprefix checks-utilization-,$(CHECK_UTILIZATION_LEVELS)): checks-utilization-%:
 	$(CHECK_IGNORE)$(call check_run,floorplan/utilization_$*,floorplan.py) utilization $(call CHECK_PLACED_DEF,$*) --lef $(CHECK_LEFS) \
 	  --name utilization_$* --target 54 --tolerance 2 --out $(CHECKS_OUT)/floorplan
 
 # the same figure on the final layout, beside the checks: make utilization-final
 .PHONY: utilization-final
 utilization-final:
-	$(foreach level,$(CHECK_PARTITIONS),$(CHECK_PY) $(CHECKS_DIR)/floorplan.py utilization \
+	$(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_PY) $(CHECKS_DIR)/floorplan.py utilization \
 	  $(call CHECK_PLACED_DIR,$(level))/6_final.def --lef $(CHECK_LEFS) --name utilization_final_$(level) \
 	  --target 54 --tolerance 2 --out $(CHECKS_OUT)/floorplan &&) true
 
 checks-channels:
-	$(CHECK_IGNORE)$(call check_run,floorplan/channels_brc,floorplan.py) channels $(call CHECK_DEF,brc) --name channels_brc \
+	$(CHECK_IGNORE)$(call check_run,floorplan/channels_$(CHECK_TOP),floorplan.py) channels $(call CHECK_DEF,$(CHECK_TOP)) --name channels_$(CHECK_TOP) \
 	  --block-def $(foreach level,$(CHECK_PARTITIONS),$(level)=$(call CHECK_DEF,$(level))) \
 	  --logic-beside u_fe --blocks 5 --max-um 12 --out $(CHECKS_OUT)/floorplan
 
 checks-slvt: $(CHECK_BUILT)
-	$(CHECK_IGNORE)$(call check_run,slvt/slvt_share,slvt_share.py) --netlist $(CHECK_NETLISTS) --top brc --max-pct 28 --out $(CHECKS_OUT)/slvt
+	$(CHECK_IGNORE)$(call check_run,slvt/slvt_share,slvt_share.py) --netlist $(CHECK_NETLISTS) --top $(CHECK_TOP) --max-pct 28 --out $(CHECKS_OUT)/slvt
 
 # idle against full load, from the workload on the netlists, with the
 # testbench's core clock at the grade's period
+CHECK_BENCH_TOP = $(shell $(CHECK_PY) -c "import json, sys; print(json.load(open(sys.argv[1]))['bench']['top'])" \
+  $(CHECK_DESIGN) 2> /dev/null)
+ifeq ($(CHECK_REVISION),long)
+CHECK_POWER_NAMES = --top $(CHECK_TOP) --blocks $(CHECK_PARTITIONS) --bench-top $(or $(CHECK_BENCH_TOP),$(CHECK_DESIGN))
+endif
 checks-power: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
 	$(CHECK_IGNORE)$(call check_run,power/idle_power,idle_power.py) --simulate '$(CHECK_SIMULATE)' --pnr $(PNR_EXE) --threads 2 \
-	  --netlist $(CHECK_NETLISTS) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	  --netlist $(CHECK_NETLISTS) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_POWER_NAMES) \
 	  --bench $(CHECK_BENCH) --plusargs "+test=workload +period_ns=$(CHECK_PERIOD_NS)" \
-	  --libs $(call check_libs,SS) --sdc $(CHECKS_ROOT)/constraints/brc_func.sdc \
+	  --libs $(call check_libs,SS) --sdc $(CHECKS_ROOT)/constraints/$(CHECK_TOP)_func.sdc \
 	  $(CHECK_POWER_SPEF_ARGS) $(CHECK_TIMING_FLAGS) --max-pct 15 --out $(CHECKS_OUT)/power
 
 # no unknown one-bit output after reset: RTL, synthesized and this stage's netlists
+CHECK_XCHECK_TOP = $(if $(filter long,$(CHECK_REVISION)),--top $(CHECK_TOP))
 CHECK_SYNTH = $(CHECK_TOP_WORK)/synth/netlist.v $(foreach level,$(CHECK_PARTITIONS),$(CHECKS_ROOT)/build/flow/$(level)/synth/netlist.v)
 CHECK_SOURCES_rtl = $(CHECK_RTL)
 CHECK_SOURCES_synth = $(CHECK_SYNTH)
 CHECK_SOURCES_$(CHECK_STAGE) = $(CHECK_NETLISTS)
-CHECK_TOP_FILE_rtl = $(CHECK_SOURCE)/rtl/brc.sv
+CHECK_TOP_FILE_rtl = $(CHECK_SOURCE)/rtl/$(CHECK_TOP).sv
 CHECK_TOP_FILE_synth = $(firstword $(CHECK_SYNTH))
-CHECK_TOP_FILE_$(CHECK_STAGE) = $(CHECK_NETLIST_brc)
+CHECK_TOP_FILE_$(CHECK_STAGE) = $(CHECK_NETLIST_$(CHECK_TOP))
 $(addprefix checks-xcheck-,rtl synth $(CHECK_STAGE)): checks-xcheck-%: $(CHECK_BUILT) $(CHECK_CELL_MODELS)
 	$(CHECK_IGNORE)$(call check_run,xcheck/xcheck_$*,xcheck.py) --simulate '$(CHECK_SIMULATE)' --name xcheck_$* \
-	  --sources $(CHECK_SOURCES_$*) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) --top-file $(CHECK_TOP_FILE_$*) \
+	  --sources $(CHECK_SOURCES_$*) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) --top-file $(CHECK_TOP_FILE_$*) $(CHECK_XCHECK_TOP) \
 	  --out $(CHECKS_OUT)/xcheck
 
 # every scan chain shifts: twelve at the top, two in each partition alone
-CHECK_CHAINS_brc = 12
-CHECK_CHAINS_brc_fe = 2
+CHECK_CHAINS_$(CHECK_TOP) = 12
+CHECK_CHAINS_$(CHECK_FRONT_END) = 2
 CHECK_CHAINS_brc_slice = 2
-CHECK_SCAN_NETLISTS_brc = $(CHECK_NETLISTS)
-CHECK_SCAN_NETLISTS_brc_fe = $(CHECK_NETLIST_brc_fe)
+CHECK_SCAN_NETLISTS_$(CHECK_TOP) = $(CHECK_NETLISTS)
+CHECK_SCAN_NETLISTS_$(CHECK_FRONT_END) = $(CHECK_NETLIST_$(CHECK_FRONT_END))
 CHECK_SCAN_NETLISTS_brc_slice = $(CHECK_NETLIST_brc_slice)
 # Stepping B's new flops join chain 10, the top's core chain. Every other
 # chain must keep the length that the base's own scan check found.
@@ -221,6 +244,7 @@ CHECK_BASE_SCAN ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)$(CHECK_STAGE)/
 CHECK_ECO_CHAINS = 10
 # Stepping C adds no flop, so every chain keeps stepping B's length.
 CHECK_B_SCAN ?= $(CHECKS_ROOT)/build/checks/$(CHECK_GRADE_DIR)b/$(CHECK_STAGE)/scan/scan_brc.json
+# The derivative's chains are its own, so nothing is compared.
 ifeq ($(CHECK_REVISION),b)
 CHECK_SCAN_ARGS_brc = --base-result $(CHECK_BASE_SCAN) --added-chains $(CHECK_ECO_CHAINS)
 else ifeq ($(CHECK_REVISION),c)
@@ -235,19 +259,22 @@ $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK
 # Sixteen groups: fourteen on the gated leaf, the loop's on the core clock
 # ahead of the root gates, the ring node's on ring_clk. Stepping B keeps the
 # base's spares as they are, and stepping C keeps B's but for those that its
-# metal change connected, which its ECO lists.
-CHECK_SPARE_LEFS = $(CHECK_LEFS) $(foreach level,$(CHECK_PARTITIONS),$(CHECKS_ROOT)/build/flow/brc/views/final/$(level).lef)
+# metal change connected, which its ECO lists. The derivative's top has
+# spares of its own, in the base top's groups.
+CHECK_SPARE_LEFS = $(CHECK_LEFS) $(foreach level,$(CHECK_PARTITIONS),$(CHECKS_ROOT)/build/flow/$(CHECK_TOP)/views/final/$(level).lef)
 CHECK_SPARE_ARGS_base =
+CHECK_SPARE_ARGS_long =
 CHECK_SPARE_ARGS_b = --same-as $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
 CHECK_SPARE_ARGS_c = --same-as $(CHECKS_ROOT)/build/flow/brc_b/results/asap7/brc/base/6_final.def \
   --used $$(cat $(CHECKS_ROOT)/build/flow/brc_c/reports/asap7/brc/base/spares_used.txt)
 checks-spares:
-	$(CHECK_IGNORE)$(call check_run,spares/spare_inventory,spare_inventory.py) $(call CHECK_DEF,brc) --lef $(CHECK_SPARE_LEFS) \
+	$(CHECK_IGNORE)$(call check_run,spares/spare_inventory,spare_inventory.py) $(call CHECK_DEF,$(CHECK_TOP)) --lef $(CHECK_SPARE_LEFS) \
 	  --groups 16 --clock 14=clk --clock 15=ring_clk --loop-group 14 --max-loop-um 10 \
 	  $(CHECK_SPARE_ARGS_$(CHECK_REVISION)) --out $(CHECKS_OUT)/spares
 
-# stepping B and C, and the fast grade, with their results apart from the base's
-.PHONY: checks-b checks-c checks-fast checks-b-fast checks-c-fast checks-spares checks-spares-selftest
+# stepping B and C, the derivative, and the fast grade, with their results apart from the base's
+.PHONY: checks-b checks-c checks-long checks-fast checks-b-fast checks-c-fast checks-long-fast checks-spares \
+  checks-spares-selftest
 checks-b:
 	$(MAKE) --no-print-directory CHECK_REVISION=b checks
 checks-fast:
@@ -258,6 +285,10 @@ checks-c:
 	$(MAKE) --no-print-directory CHECK_REVISION=c checks
 checks-c-fast:
 	$(MAKE) --no-print-directory CHECK_GRADE=fast CHECK_REVISION=c checks
+checks-long:
+	$(MAKE) --no-print-directory CHECK_REVISION=long checks
+checks-long-fast:
+	$(MAKE) --no-print-directory CHECK_GRADE=fast CHECK_REVISION=long checks
 
 # The spare check must fail on a layout with one spare input untied, and on
 # one with a spare no longer fixed in place.

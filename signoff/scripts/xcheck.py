@@ -23,8 +23,8 @@ def main():
     args = parser.parse_args()
 
     result = Result(args.name, args.out)
-    bench = Path(__file__).with_name("xcheck_tb.sv")
-    for path in args.sources + [args.top_file, str(bench)]:
+    template = Path(__file__).with_name("xcheck_tb.sv")
+    for path in args.sources + [args.top_file, str(template)]:
         if not Path(path).is_file():
             result.fail_to_run(f"missing {path}")
     try:
@@ -35,8 +35,14 @@ def main():
     if not outputs:
         result.fail_to_run(f"no one-bit outputs of {args.top} found in {args.top_file}")
 
+    # the bench instantiates the given top in place of brc
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    text, found = re.subn(r"^(\s*)brc(\s+dut\s*\()", rf"\g<1>{args.top}\g<2>", template.read_text(), flags=re.M)
+    if found != 1:
+        result.fail_to_run(f"{found} instances of brc named dut in {template}, one expected")
+    bench = out / f"{args.name}_tb.sv"
+    bench.write_text(text)
     files = out / f"{args.name}.f"
     files.write_text("\n".join(str(Path(path).resolve()) for path in args.sources + [str(bench)]) + "\n")
     command = args.simulate.replace("@FILES@", str(files)).replace("@TOP@", "xcheck_tb").replace("@SEED@", args.seed)

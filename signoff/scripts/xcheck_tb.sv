@@ -1,4 +1,4 @@
-// Four-state check that no one-bit output of brc is unknown once reset has ended
+// Four-state check that no one-bit output of the top is unknown once reset has ended
 `timescale 1ns/1ps
 
 module xcheck_tb;
