@@ -115,3 +115,4 @@ brc,drc-cover-3,final,,,,,0,,,"sign-off drc --seed on the release 1.3 base top: 
 brc_b,drc-cover-3,final,,,,,0,,,"sign-off drc --seed 2 on the release 1.3 stepping B top: same 37 new windows as on the base, 113 of 378 covered, passes with no violation; 56 of 83 windows with top logic or a partition edge undrawn"
 all,release-layouts-1,check,,,,,,,,"final DEFs of base, B and C against release-5: all OK; fails on an edited and a missing DEF"
 brc,four-state-1,test,,,,,,,,"four-state simulation of the bench's programming test on the base, B and C RTL: sample_data unknown in all 30 valid beats from cycle 1600, from band A coefficient words the test never writes times zero band A samples; passes with the SRAM words started at 0, all ones or random; simulator pessimism, no design fault"
+all,checks-long-1,check,,,,,,,,"make checks-long and checks-long-fast: base commands unchanged word for word under make -n; on the base's release results renamed to brc_long and brc_fe_long, 13 of 13 pass with the base's figures at both grades; with no derivative files 13 of 13 fail to run; placed stage and real layouts not yet run"
