@@ -12,8 +12,9 @@ What goes unknown
 
 ``sample_data`` goes unknown in all 80 bits, in each of the 30 beats in which
 ``sample_valid`` is 1 (cycles 1600 to 1608, 1971 to 1979, 2385 to 2393 and
-3466 to 3468). ``sample_valid`` and every control output stay known. The
-three revisions print the same lines (seed 1; seeds 2 and 3 fail alike)::
+3466 to 3468), while ``sample_valid`` is right in every beat. The three
+revisions print the same lines at seed 1, and on the base seeds 2 and 3 fail
+alike::
 
     [1507857] ERROR cycle 1600: sample_valid/sample_data expected 1/e6001f3b83e005706bd1, got 1/xxxxxxxxxxxxxxxxxxxx (lanes, bank 0)
     [1508800] ERROR cycle 1601: sample_valid/sample_data expected 1/417b8ec3a7e9f9224f8c, got 1/xxxxxxxxxxxxxxxxxxxx (lanes, bank 0)
