@@ -53,11 +53,13 @@ test: model-test $(addprefix function-,$(LEVELS)) function-brc_b function-brc_c 
   place-brc_slice check-place-brc_slice check-brc_slice equiv-place-brc_slice \
   $(addprefix early-,$(LEVELS))
 
-# the model, then the patched models of steppings B and C in their copies
-model-test: eco-source eco-source-c
+# the model, then the patched models of steppings B and C and of the
+# long-delay derivative in their copies
+model-test: eco-source eco-source-c eco-source-long
 	cd $(ROOT)/model && python3 -m unittest -q test_model
 	cd $(ROOT)/$(ECO_SRC)/model && python3 -m unittest -q test_model
 	cd $(ROOT)/$(ECO_C_SRC)/model && python3 -m unittest -q test_model
+	cd $(ROOT)/$(ECO_LONG_SRC)/model && python3 -m unittest -q test_model
 
 FUNCTION_CHECKS := lock,design,bench,mutants
 $(addprefix function-,$(LEVELS)): function-%: FORCE
