@@ -172,6 +172,33 @@ index 5c6fc46..a15fd42 100644
        end
      end
    end
+diff --git a/rtl/brc_gating.sv b/rtl/brc_gating.sv
+index a6817c7..565afcd 100644
+--- a/rtl/brc_gating.sv
++++ b/rtl/brc_gating.sv
+@@ -3,9 +3,7 @@
+ // falls or a core reset ends, and during a configuration copy. The drain after
+ // a reset lets every partition take its registered reset before the gates close. Each gate has its own enable register
+ // on the ungated clock, so that the enable is timed against the gate's clock.
+-module brc_gating
+-  import brc_pkg::*;
+-(
++module brc_gating (
+   input  logic       clk,
+   input  logic       rst_n,
+   input  logic       run_q,
+@@ -17,6 +15,11 @@ module brc_gating
+   output logic       top_clk
+ );
+ 
++  // The drain covers the pipeline and the 127-beat delay line, and spans more
++  // than 128 cycles so that every valid-vector entry is written invalid before
++  // the gates close. It is set here and not in brc_pkg, which the released
++  // slice shares and which stays as released.
++  localparam int DRAIN_CYCLES = 160;
+   localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
+ 
+   logic [DRAIN_BITS-1:0] drain_count;
 diff --git a/rtl/brc.sv b/rtl/brc_long.sv
 similarity index 98%
 rename from a/rtl/brc.sv
@@ -220,20 +247,6 @@ index 12e5ed3..fcfae5d 100644
      .clk          (fe_clk),
      .rst_n        (partition_rst_n[0]),
      .band_a_valid (band_a_valid),
-diff --git a/rtl/brc_pkg.sv b/rtl/brc_pkg.sv
-index e6c8fa6..5a11b23 100644
---- a/rtl/brc_pkg.sv
-+++ b/rtl/brc_pkg.sv
-@@ -8,6 +8,8 @@ package brc_pkg;
-   localparam int WIN_BITS = 8 * (TAPS + 1);
- 
-   // drain after run falls: pipeline plus the longest band delay
--  localparam int DRAIN_CYCLES = 96;
-+  // It also spans more than 128 cycles, so that every entry of the valid
-+  // vectors is written invalid before the gates close.
-+  localparam int DRAIN_CYCLES = 160;
- 
- endpackage
 diff --git a/rtl/brc_ring_node.sv b/rtl/brc_ring_node.sv
 index 1e348db..ebe0dd4 100644
 --- a/rtl/brc_ring_node.sv
