@@ -81,6 +81,14 @@ function-brc_c: eco-source-c FORCE
 	$(call signoff_run,brc_c,--only $(C_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-brc_c,$(SIGNOFF_OUT)/ci-brc_c.log)
 	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-brc_c.log)
 
+# The long-delay derivative's sources are stepping C's with its own patches
+# applied, for its top and its front end.
+LONG_FUNCTION_CHECKS := lock,design,bench,mutants
+function-brc_long function-brc_fe_long: function-%: eco-source-long FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_run,$*,--only $(LONG_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-$*,$(SIGNOFF_OUT)/ci-$*.log)
+	@$(call signoff_verdict,$(SIGNOFF_OUT)/ci-$*.log)
+
 # early sign-off: the partitions on their placed DEF, the top on its
 # synthesized netlist, which needs the partitions' views. The top takes the
 # views of the placed partitions, which stand in a folder of their own.
