@@ -344,7 +344,7 @@ index 9d51b66..6f5577e 100644
    output logic        run_q,
 diff --git b/designs/brc_fe_long.json b/designs/brc_fe_long.json
 new file mode 100644
-index 0000000..78fc6ef
+index 0000000..b91f9c3
 --- /dev/null
 +++ b/designs/brc_fe_long.json
 @@ -0,0 +1,87 @@
@@ -404,11 +404,11 @@ index 0000000..78fc6ef
 +      "+test=reset_core",
 +      "+test=reset_ring",
 +      "+test=run_edges",
-+      "+test=resync",
-+      "+test=delays",
++      "+test=long_resync",
++      "+test=long_delays",
 +      "+test=programming",
 +      "+test=banks",
-+      "+test=idle_config",
++      "+test=long_resets",
 +      "+test=saturation",
 +      "+test=swap_wrap"
 +    ],
