@@ -1,0 +1,658 @@
+diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
+--- a/tb/brc_tb.sv
++++ b/tb/brc_tb.sv
+@@ -1,4 +1,4 @@
+-// Self-checking top-level testbench of brc
++// Self-checking top-level testbench of brc_long
+ `timescale 1ns/1ps
+ 
+ module brc_tb;
+@@ -26,7 +26,7 @@
+   localparam int NEVER = 32'h3fff_ffff;
+   localparam int RING_RESET_CYCLES = 8;
+   localparam int GATE_FIRST = 2;
+-  localparam int GATE_LAST = 98;
++  localparam int GATE_LAST = DRAIN + 2;
+   localparam int RESET_GATE_CYCLES = DRAIN + 4;
+   localparam int COPY_GATE_CYCLES = 3;
+ 
+@@ -50,7 +50,7 @@
+   logic [11:0] scan_in;
+   logic [11:0] scan_out;
+ 
+-  brc dut (
++  brc_long dut (
+     .clk            (clk),
+     .ring_clk       (ring_clk),
+     .rst_n          (rst_n),
+@@ -222,7 +222,9 @@
+   // clock gates and delay memory reads: run of the last cycles, newest in bit 0
+   logic [GATE_LAST:0] run_trace = '0;
+   int          gate_check_from = NEVER;
+-  logic [5:0]  line_delay [2] = '{6'd0, 6'd0};
++  int          reset_open_from = NEVER;
++  int          reset_open_until = -1;
++  logic [6:0]  line_delay [2] = '{7'd0, 7'd0};
+   int          seen_commits = 0;
+   int          last_edges [PLACES] = '{default: 0};
+   int          last_reads [PLACES] = '{default: 0};
+@@ -821,6 +823,8 @@
+     run_trace = {run_trace[GATE_LAST-1:0], live && run_now};
+     if (!live) begin
+       gate_check_from = cycle + RESET_GATE_CYCLES;
++      if (reset_history[1:0] == 2'b10) reset_open_from = cycle + 3;
++      reset_open_until = cycle + DRAIN - 4;
+       line_delay[0] = '0;
+       line_delay[1] = '0;
+     end
+@@ -908,6 +912,18 @@
+       end
+     end
+ 
++    // The gates stay open through a core reset and the drain after it. Both ends are left a few cycles
++    // for the reset synchronizer.
++    if (c >= reset_open_from && c <= reset_open_until) begin
++      for (int p = 0; p < PLACE_UNKNOWN; p++) begin
++        per_place = p < PLACE_SLICE ? 1 : 4;
++        if (edges[p] != per_place) begin
++          fail($sformatf("cycle %0d: %s SRAM clocks made %0d edges in a core reset or the drain after it", c,
++                         place_name(p), edges[p]));
++        end
++      end
++    end
++
+     if (c < gate_check_from) return;
+     open = |run_trace[GATE_LAST:GATE_FIRST];
+     if (open) gate_open_cycles++;
+@@ -1087,7 +1103,7 @@
+     words[ADDR_INC[5:0]] = 32'(value.inc);
+     words[ADDR_MODULUS[5:0]] = 32'(value.modulus);
+     words[ADDR_INIT[5:0]] = 32'(value.init);
+-    words[ADDR_DELAY[5:0]] = {18'b0, value.delay_b, 2'b0, value.delay_a};
++    words[ADDR_DELAY[5:0]] = {17'b0, value.delay_b, 1'b0, value.delay_a};
+     used[ADDR_INC[5:0]] = 1;
+     used[ADDR_MODULUS[5:0]] = 1;
+     used[ADDR_INIT[5:0]] = 1;
+@@ -1415,8 +1431,8 @@
+     resync_case();
+ 
+     // resync while idle, then run with band B delayed most
+-    value.delay_a = 6'd0;
+-    value.delay_b = 6'd20;
++    value.delay_a = 7'd0;
++    value.delay_b = 7'd20;
+     value.init = 28'h0ABC_DEF % value.modulus;
+     write_held(value);
+     commit();
+@@ -1424,8 +1440,8 @@
+     cycles(30);
+     resync_case();
+ 
+-    value.delay_a = 6'd9;
+-    value.delay_b = 6'd0;
++    value.delay_a = 7'd9;
++    value.delay_b = 7'd0;
+     write_held(value);
+     commit();
+     pulse_resync();
+@@ -1433,8 +1449,8 @@
+ 
+     // At DELAY_B = 63 a resync sent just before a commit is still in the delay vector when the copy
+     // starts, so it is dropped. acc keeps its value, and the new INIT waits for the next resync.
+-    value.delay_a = 6'd4;
+-    value.delay_b = 6'd63;
++    value.delay_a = 7'd4;
++    value.delay_b = 7'd63;
+     write_held(value);
+     commit();
+     set_run(1'b1);
+@@ -1460,8 +1476,8 @@
+     setup(value, 4, 4000);
+     set_traffic(90, 90, KIND_RANDOM, KIND_RANDOM);
+     foreach (delays[i]) begin
+-      value.delay_a = 6'(delays[i][0]);
+-      value.delay_b = 6'(delays[i][1]);
++      value.delay_a = 7'(delays[i][0]);
++      value.delay_b = 7'(delays[i][1]);
+       write_held(value);
+       commit();
+       pulse_resync();
+@@ -1475,8 +1491,8 @@
+     value.modulus = 28'h0;
+     value.inc = 25'h040_0000;
+     value.init = 28'h0;
+-    value.delay_a = 6'd2;
+-    value.delay_b = 6'd2;
++    value.delay_a = 7'd2;
++    value.delay_b = 7'd2;
+     write_held(value);
+     commit();
+     plan_phases(value.init, 16, value);
+@@ -1501,6 +1517,11 @@
+       '{32'h01FF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFE},
+       '{32'h0000_0000, 32'h0040_0000, 32'h0080_0000}
+     };
++    logic [31:0] delay_words [3][2] = '{
++      '{32'h0000_7F40, 32'h0000_7F40},
++      '{32'hFFFF_C0FF, 32'h0000_407F},
++      '{32'h0000_4040, 32'h0000_4040}
++    };
+     logic [47:0] flits [$];
+     logic [47:0] backs [$];
+     int states [$];
+@@ -1512,9 +1533,19 @@
+     end
+     write_held(value);
+ 
++    // both delay fields keep bit 6, read back at 64 and 127
++    foreach (delay_words[i]) begin
++      ring_write_all('{make_flit(1'b1, 1'b0, 2'd0, ADDR_DELAY, delay_words[i][0])});
++      ring_burst('{make_flit(1'b0, 1'b0, 2'd0, ADDR_DELAY, '0)}, backs, states);
++      if (backs[0][31:0] != delay_words[i][1]) begin
++        fail($sformatf("DELAY written as %h read back as %h, expected %h", delay_words[i][0], backs[0][31:0],
++                       delay_words[i][1]));
++      end
++    end
++
+     // unused bits of the held words are dropped on the way in
+     flits.delete();
+-    flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_DELAY, 32'hFFFF_C0C0));
++    flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_DELAY, 32'hFFFF_8080));
+     for (int k = 0; k < LANES; k++) begin
+       flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_A + 12'(k), 32'hABCD_EF00));
+       flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_B + 12'(k), 32'h5A5A_5A00));
+@@ -1685,7 +1716,7 @@
+   task automatic test_idle_config();
+     config_t value;
+     config_t other;
+-    int delays [4][2] = '{'{63, 63}, '{0, 0}, '{63, 63}, '{0, 40}};
++    int delays [4][2] = '{'{127, 127}, '{0, 0}, '{127, 127}, '{0, 40}};
+     int lengths [4] = '{300, 150, 120, 100};
+     value = base_config(0, 0, 7);
+     setup(value, 12, 4000);
+@@ -1706,8 +1737,8 @@
+     // a long acquisition through the delay lines, one at delay 0, then back to the longest delay;
+     // held words rewritten right after the first copy must stay out of the active configuration
+     foreach (delays[i]) begin
+-      value.delay_a = 6'(delays[i][0]);
+-      value.delay_b = 6'(delays[i][1]);
++      value.delay_a = 7'(delays[i][0]);
++      value.delay_b = 7'(delays[i][1]);
+       write_held(value);
+       commit();
+       if (i == 0) begin
+@@ -1825,8 +1856,8 @@
+ 
+     // a commit raised as the core enters reset, pending across it
+     third = second;
+-    third.delay_a = 6'd7;
+-    third.delay_b = 6'd0;
++    third.delay_a = 7'd7;
++    third.delay_b = 7'd0;
+     for (int k = 0; k < LANES; k++) third.gain[1][k] = 10'(300 + 50 * k);
+     write_held(third);
+     @(posedge clk);
+@@ -1859,8 +1890,8 @@
+     // and lasts some 40 cycles, so the reset is placed about 20 cycles in. The request must stay
+     // outstanding and be served once the reset is over.
+     fourth = third;
+-    fourth.delay_a = 6'd2;
+-    fourth.delay_b = 6'd9;
++    fourth.delay_a = 7'd2;
++    fourth.delay_b = 7'd9;
+     fourth.init = 28'h0E0_0000;
+     for (int k = 0; k < LANES; k++) fourth.offset[0][k] = 8'(3 * k - 10);
+     fifth = fourth;
+@@ -1981,8 +2012,8 @@
+     stop_and_drain();
+ 
+     // a commit in flight across a ring reset
+-    value.delay_a = 6'd6;
+-    value.delay_b = 6'd2;
++    value.delay_a = 7'd6;
++    value.delay_b = 7'd2;
+     value.init = 28'h0C0_0000;
+     write_held(value);
+     ring_write(ADDR_COMMIT, 32'h0);
+@@ -2171,8 +2202,8 @@
+ 
+     // run falls while a swap waits, with running beats and wrap points left in the band B delay line
+     stop_and_drain();
+-    value.delay_a = 6'd10;
+-    value.delay_b = 6'd40;
++    value.delay_a = 7'd10;
++    value.delay_b = 7'd40;
+     value.inc = 25'h002_AAAB;
+     value.init = 28'h0;
+     write_held(value);
+@@ -2190,8 +2221,8 @@
+     cycles(DRAIN);
+ 
+     // run falls with no running beat left in reach: the swap waits through the drain
+-    value.delay_a = 6'd0;
+-    value.delay_b = 6'd0;
++    value.delay_a = 7'd0;
++    value.delay_b = 7'd0;
+     write_held(value);
+     commit();
+     pulse_resync();
+@@ -2207,8 +2238,8 @@
+ 
+     // A resync in the cycle of a step that wraps on the beat boundary. INC divides the period into whole
+     // beats, so every wrap is on a boundary. That wrap never happens, and the swap waits for the next one.
+-    value.delay_a = 6'd2;
+-    value.delay_b = 6'd2;
++    value.delay_a = 7'd2;
++    value.delay_b = 7'd2;
+     value.inc = 25'h001_0000;
+     value.init = 28'h0;
+     write_held(value);
+@@ -2279,8 +2310,8 @@
+     value.modulus = 28'h0;
+     value.inc = 25'h000_0800;
+     value.init = 28'h080_0000;
+-    value.delay_a = 6'd1;
+-    value.delay_b = 6'd3;
++    value.delay_a = 7'd1;
++    value.delay_b = 7'd3;
+     write_held(value);
+     commit();
+     plan_phases(value.init, 400, value);
+@@ -2615,8 +2646,8 @@
+     stop_and_drain();
+ 
+     // resync in the cycle of a step that would wrap, on a beat boundary and inside a beat
+-    value.delay_a = 6'd2;
+-    value.delay_b = 6'd2;
++    value.delay_a = 7'd2;
++    value.delay_b = 7'd2;
+     for (int row = 0; row < 2; row++) begin
+       value.inc = row == 0 ? 25'h001_0000 : 25'h000_CCCD;
+       value.init = row == 0 ? 28'h0 : 28'h010_0000;
+@@ -2640,8 +2671,8 @@
+     // INC 0, so no wrap comes: run falls with the resync beat still in the band B delay line
+     value.inc = 25'h0;
+     value.init = 28'h0C1_2345;
+-    value.delay_a = 6'd41;
+-    value.delay_b = 6'd40;
++    value.delay_a = 7'd41;
++    value.delay_b = 7'd40;
+     setup_banks(value);
+     plan_phases(28'h0, 1, reset_config());
+     load_coefficients(0, 21);
+@@ -2696,8 +2727,8 @@
+     // ring reset alone: the resync beat serves the swap and the acknowledge completes inside the reset
+     value.inc = 25'h000_28F6;
+     value.init = 28'h0;
+-    value.delay_a = 6'd1;
+-    value.delay_b = 6'd3;
++    value.delay_a = 7'd1;
++    value.delay_b = 7'd3;
+     setup_banks(value);
+     pulse_resync();
+     set_run(1'b1);
+@@ -2839,6 +2870,251 @@
+     golden_case("golden_swap");
+   endtask
+ 
++  // ---------------------------------------------------------------- long delays
++
++  // The delay lines of the long-delay derivative hold 127 beats. Every commit below takes at least one band
++  // across 63 and 64 or from one end of the range to the other, and each acquisition runs long enough to
++  // fill both lines.
++  task automatic test_long_delays();
++    config_t value;
++    int delays [10][2] = '{'{0, 127}, '{127, 0}, '{63, 64}, '{64, 63}, '{64, 64}, '{63, 63}, '{127, 127}, '{1, 127},
++                           '{127, 64}, '{0, 0}};
++    bit done;
++    int sent_at;
++    int fall;
++    int refusals;
++    value = base_config(0, 0, 24);
++    value.modulus = 28'h180_0000;
++    value.inc = 25'h023_4567;
++    setup(value, 24, 4000);
++    set_traffic(90, 90, KIND_RANDOM, KIND_RANDOM);
++    foreach (delays[i]) begin
++      value.delay_a = 7'(delays[i][0]);
++      value.delay_b = 7'(delays[i][1]);
++      write_held(value);
++      commit();
++      pulse_resync();
++      set_run(1'b1);
++      cycles(60 + (delays[i][0] > delays[i][1] ? delays[i][0] : delays[i][1]));
++      stop_and_drain();
++    end
++
++    // Run falls with both lines full. The gates stay open for the whole drain, and COMMIT is refused until
++    // it is over.
++    value.delay_a = 7'd127;
++    value.delay_b = 7'd127;
++    write_held(value);
++    commit();
++    pulse_resync();
++    set_traffic(100, 100, KIND_RANDOM, KIND_RANDOM);
++    set_run(1'b1);
++    cycles(300);
++    value.delay_a = 7'd64;
++    value.delay_b = 7'd63;
++    write_held(value);
++    @(posedge clk);
++    drive_run = 1'b0;
++    fall = cycle + 1;
++    refusals = 0;
++    do begin
++      ring_send(make_flit(1'b1, 1'b0, 2'd0, ADDR_COMMIT, '0), done, sent_at);
++      refusals++;
++    end while (!done && refusals < 100);
++    if (sent_at < fall + DRAIN - 6) fail($sformatf("COMMIT executed %0d cycles after run fell", sent_at - fall));
++    if (sent_at > fall + DRAIN + 70) fail($sformatf("COMMIT still refused %0d cycles after run fell", sent_at - fall));
++    wait_status(STATUS_COMMIT_PENDING, 1'b0);
++    @(posedge clk);
++    active = u_ring.commit_snapshot;
++
++    // the lines shortened by one beat across 64, band A alone in traffic, then band B alone
++    pulse_resync();
++    set_traffic(100, 0, KIND_RANDOM, KIND_RANDOM);
++    set_run(1'b1);
++    cycles(150);
++    set_traffic(0, 100, KIND_RANDOM, KIND_RANDOM);
++    cycles(150);
++    set_traffic(100, 100, KIND_RANDOM, KIND_RANDOM);
++    cycles(100);
++    stop_and_drain();
++  endtask
++
++  // The resync follows band B through a run delay of up to 127 cycles.
++  task automatic test_long_resync();
++    config_t value;
++    logic [27:0] kept;
++    value = base_config(0, 127, 25);
++    value.inc = 25'h023_4567;
++    value.modulus = 28'h180_0000;
++    setup(value, 25, 4000);
++    set_traffic(95, 95, KIND_RANDOM, KIND_RANDOM);
++    cycles(50);
++    resync_case();
++
++    value.delay_a = 7'd127;
++    value.delay_b = 7'd64;
++    write_held(value);
++    commit();
++    pulse_resync();
++    cycles(30);
++    resync_case();
++
++    value.delay_a = 7'd127;
++    value.delay_b = 7'd0;
++    write_held(value);
++    commit();
++    pulse_resync();
++    resync_case();
++
++    // At DELAY_B = 127 a resync sent just before a commit is still in the run delay when the copy starts,
++    // so it is dropped. acc keeps its value, and the new INIT waits for the next resync.
++    value.delay_a = 7'd4;
++    value.delay_b = 7'd127;
++    write_held(value);
++    commit();
++    set_run(1'b1);
++    cycles(200);
++    stop_and_drain();
++    kept = acc;
++    value.init = 28'((longint'(kept) + 64'h0C0_0000) % longint'(value.modulus));
++    write_held(value);
++    pulse_resync();
++    commit();
++    acc = kept;
++    set_run(1'b1);
++    cycles(200);
++    stop_and_drain();
++
++    // the same resync sent more than DELAY_B cycles before the commit leaves the run delay first, and loads
++    // the INIT that is active then
++    value.init = 28'((longint'(acc) + 64'h060_0000) % longint'(value.modulus));
++    write_held(value);
++    pulse_resync();
++    cycles(int'(active.delay_b) + 40);
++    commit();
++    set_run(1'b1);
++    cycles(200);
++    stop_and_drain();
++
++    // a commit from DELAY_B 127 to 0 drops a resync sent just before it, and one from 0 to 127 does not,
++    // since nothing waits in a run delay of depth 0
++    kept = acc;
++    value.delay_b = 7'd0;
++    value.init = 28'((longint'(kept) + 64'h030_0000) % longint'(value.modulus));
++    write_held(value);
++    pulse_resync();
++    commit();
++    acc = kept;
++    set_run(1'b1);
++    cycles(100);
++    stop_and_drain();
++    value.delay_b = 7'd127;
++    value.init = 28'((longint'(acc) + 64'h090_0000) % longint'(value.modulus));
++    write_held(value);
++    pulse_resync();
++    commit();
++    set_run(1'b1);
++    cycles(200);
++    stop_and_drain();
++  endtask
++
++  // Each reset alone in mid-traffic with both delay lines full, and inputs or flits in the first cycle after it.
++  task automatic test_long_resets();
++    config_t value;
++    logic [47:0] flits [$];
++    logic [47:0] backs [$];
++    int states [$];
++    bit done;
++    int sent_at;
++    int first;
++
++    value = base_config(127, 127, 26);
++    setup(value, 26, 4000);
++    plan_phases(28'h0, 1, reset_config());
++    load_coefficients(0, 26);
++    set_traffic(100, 100, KIND_RANDOM, KIND_RANDOM);
++    set_run(1'b1);
++    cycles(200);
++
++    // Core reset alone. Run stays high, so beats and a resync are taken in the first cycle that samples
++    // them after the reset, through the reset configuration's bypass.
++    @(posedge clk);
++    core_reset_at = cycle + 2;
++    core_release_at = cycle + 400;
++    resync_at.push_back(core_release_at + 2);
++    ring_traffic(4);
++    wait_status(STATUS_CORE_RESET, 1'b1);
++    ring_send(make_flit(1'b1, 1'b0, 2'd0, ADDR_COMMIT, 32'h0), done, sent_at);
++    if (done) fail("COMMIT executed during a core reset");
++    while (cycle <= core_release_at + 2) @(posedge clk);
++    core_reset_at = NEVER;
++    core_release_at = NEVER;
++    cycles(200);
++    wait_status(STATUS_CORE_RESET, 1'b0);
++    expect_status(status_word(1, 0, 0, 0, 0), 32'h1F, "running after a core reset with full delay lines");
++    stop_and_drain();
++
++    // Core reset with both lines full and run low after it. Once the drain after the reset is over, a
++    // commit back to 127 must find no beat from before the reset in either line.
++    commit();
++    pulse_resync();
++    set_run(1'b1);
++    cycles(250);
++    @(posedge clk);
++    drive_rst_n = 1'b0;
++    drive_run = 1'b0;
++    cycles(6);
++    @(posedge clk);
++    drive_rst_n = 1'b1;
++    ring_write(ADDR_COMMIT, 32'h0);
++    wait_status(STATUS_COMMIT_PENDING, 1'b0);
++    @(posedge clk);
++    active = u_ring.commit_snapshot;
++    pulse_resync();
++    set_run(1'b1);
++    cycles(250);
++
++    // Ring reset alone in the same traffic. Three reads as it starts, flits that must vanish while it
++    // lasts, then reads from the first cycle in which the node works again; the data path carries on.
++    for (int i = 0; i < 3; i++) flits.push_back(make_flit(1'b0, 1'b0, 2'd0, ADDR_DELAY, '0));
++    for (int i = 0; i < RING_RESET_CYCLES - 1; i++) begin
++      case (i % 3)
++        0: flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_DELAY, 32'h0000_3F40));
++        1: flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_COEF_HIGH, 32'h1357_2468));
++        default: flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_COMMIT, '0));
++      endcase
++    end
++    flits.push_back(make_flit(1'b0, 1'b0, 2'd0, ADDR_DELAY, '0));
++    flits.push_back(make_flit(1'b0, 1'b0, 2'd0, ADDR_COEF_HIGH, '0));
++    flits.push_back(make_flit(1'b0, 1'b0, 2'd0, ADDR_STATUS, '0));
++    ring_burst(flits, backs, states, RING_RESET_CYCLES);
++    first = flits.size() - 3;
++    for (int i = first; i < flits.size(); i++) begin
++      if (states[i] != u_ring.RETURNED || !backs[i][FLIT_DONE]) begin
++        fail($sformatf("read %h in the first cycles after a ring reset not executed", flits[i]));
++      end
++    end
++    if (backs[first + 2][STATUS_BUSY] != 1'b1 || backs[first + 2][STATUS_COMMIT_PENDING] != 1'b0) begin
++      fail($sformatf("STATUS %h after a ring reset while running", backs[first + 2][31:0]));
++    end
++    cycles(200);
++
++    // a commit in flight across a ring reset, into the lines at 64 and 127
++    stop_and_drain();
++    value.delay_a = 7'd64;
++    value.delay_b = 7'd127;
++    write_held(value);
++    ring_write(ADDR_COMMIT, 32'h0);
++    ring_reset(5);
++    repeat (8) @(posedge ring_clk);
++    wait_status(STATUS_COMMIT_PENDING, 1'b0);
++    @(posedge clk);
++    active = u_ring.commit_snapshot;
++    pulse_resync();
++    set_run(1'b1);
++    cycles(250);
++    stop_and_drain();
++  endtask
++
+   // ---------------------------------------------------------------- run control
+ 
+   task automatic finish_run();
+@@ -3000,6 +3276,37 @@
+       test_finished = 1;
+     end
+   end
++
++  // Runs of the long-delay derivative: each carries earlier tests of its kind, within the bench's twelve runs.
++  initial begin
++    wait (test_started);
++    if (test == "long_delays") begin
++      test_known = 1;
++      test_delays();
++      test_idle_config();
++      test_long_delays();
++      test_finished = 1;
++    end
++  end
++
++  initial begin
++    wait (test_started);
++    if (test == "long_resync") begin
++      test_known = 1;
++      test_resync();
++      test_long_resync();
++      test_finished = 1;
++    end
++  end
++
++  initial begin
++    wait (test_started);
++    if (test == "long_resets") begin
++      test_known = 1;
++      test_long_resets();
++      test_finished = 1;
++    end
++  end
+ 
+   initial begin
+     wait (test_started);
+diff -ruN a/tb/brc_tb_pkg.sv b/tb/brc_tb_pkg.sv
+--- a/tb/brc_tb_pkg.sv
++++ b/tb/brc_tb_pkg.sv
+@@ -5,7 +5,7 @@
+ 
+   localparam int TAPS = 6;
+   localparam int LATENCY = 15;
+-  localparam int DRAIN = 96;
++  localparam int DRAIN = 160;
+   localparam int LANES = 8;
+ 
+   // register addresses
+@@ -38,8 +38,8 @@
+     logic [24:0] inc;
+     logic [27:0] modulus;
+     logic [27:0] init;
+-    logic [5:0]  delay_a;
+-    logic [5:0]  delay_b;
++    logic [6:0]  delay_a;
++    logic [6:0]  delay_b;
+     logic [7:0]  offset [2][LANES];
+     logic [9:0]  gain [2][LANES];
+   } config_t;
+@@ -75,7 +75,7 @@
+     if (address == ADDR_COEF_HIGH) return 32'hFFFF_FFFF;
+     if (address == ADDR_INC) return 32'h01FF_FFFF;
+     if (address == ADDR_MODULUS || address == ADDR_INIT) return 32'h0FFF_FFFF;
+-    if (address == ADDR_DELAY) return 32'h0000_3F3F;
++    if (address == ADDR_DELAY) return 32'h0000_7F7F;
+     if (address >= ADDR_OFFSET_A && address < ADDR_GAIN_A) return 32'h0000_00FF;
+     if (address >= ADDR_GAIN_A && address < ADDR_GAIN_B + 8) return 32'h0000_03FF;
+     if (address == ADDR_BANK) return 32'h0000_0001;
+@@ -240,8 +240,8 @@
+     value.inc = 25'h012_3457;
+     value.modulus = 28'h100_0000;
+     value.init = 28'h041_2345;
+-    value.delay_a = 6'(delay_a);
+-    value.delay_b = 6'(delay_b);
++    value.delay_a = 7'(delay_a);
++    value.delay_b = 7'(delay_b);
+     for (int band = 0; band < 2; band++) begin
+       for (int k = 0; k < LANES; k++) begin
+         state = next_random(state);
+diff -ruN a/tb/brc_tb_ring.sv b/tb/brc_tb_ring.sv
+--- a/tb/brc_tb_ring.sv
++++ b/tb/brc_tb_ring.sv
+@@ -141,8 +141,8 @@
+     value.inc = held[ADDR_INC[5:0]][24:0];
+     value.modulus = held[ADDR_MODULUS[5:0]][27:0];
+     value.init = held[ADDR_INIT[5:0]][27:0];
+-    value.delay_a = held[ADDR_DELAY[5:0]][5:0];
+-    value.delay_b = held[ADDR_DELAY[5:0]][13:8];
++    value.delay_a = held[ADDR_DELAY[5:0]][6:0];
++    value.delay_b = held[ADDR_DELAY[5:0]][14:8];
+     for (int k = 0; k < LANES; k++) begin
+       value.offset[0][k] = held[ADDR_OFFSET_A[5:0] + k][7:0];
+       value.offset[1][k] = held[ADDR_OFFSET_B[5:0] + k][7:0];
+diff -uN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -66,11 +66,11 @@
+       "+test=reset_core",
+       "+test=reset_ring",
+       "+test=run_edges",
+-      "+test=resync",
+-      "+test=delays",
++      "+test=long_resync",
++      "+test=long_delays",
+       "+test=programming",
+       "+test=banks",
+-      "+test=idle_config",
++      "+test=long_resets",
+       "+test=saturation",
+       "+test=swap_wrap"
+     ]
