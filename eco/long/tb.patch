@@ -25,7 +25,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      .clk            (clk),
      .ring_clk       (ring_clk),
      .rst_n          (rst_n),
-@@ -222,7 +222,9 @@
+@@ -222,12 +222,13 @@
    // clock gates and delay memory reads: run of the last cycles, newest in bit 0
    logic [GATE_LAST:0] run_trace = '0;
    int          gate_check_from = NEVER;
@@ -36,7 +36,12 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    int          seen_commits = 0;
    int          last_edges [PLACES] = '{default: 0};
    int          last_reads [PLACES] = '{default: 0};
-@@ -821,6 +823,8 @@
+   bit          places_found = 0;
+-  int          small_places [$];
+   int          large_places [$];
+   int          gate_open_cycles = 0;
+   int          gate_closed_cycles = 0;
+@@ -821,6 +822,8 @@
      run_trace = {run_trace[GATE_LAST-1:0], live && run_now};
      if (!live) begin
        gate_check_from = cycle + RESET_GATE_CYCLES;
@@ -45,7 +50,36 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        line_delay[0] = '0;
        line_delay[1] = '0;
      end
-@@ -908,6 +912,18 @@
+@@ -846,15 +849,12 @@
+     bit open;
+     logic [2:0] expected;
+ 
+-    // places of the SRAM models, found once; the models count from time 0
++    // Places of the SRAM models, found once; the models count from time 0. Every SRAM of this design,
++    // the delay lines included, is a 128x64 register file.
+     if (!places_found) begin
+       int found [PLACES];
+       places_found = 1;
+       foreach (found[p]) found[p] = 0;
+-      foreach (fakeregfile_64x64_activity::paths[i]) begin
+-        small_places.push_back(sram_place(fakeregfile_64x64_activity::paths[i]));
+-        found[small_places[i]]++;
+-      end
+       foreach (fakeregfile_128x64_activity::paths[i]) begin
+         large_places.push_back(sram_place(fakeregfile_128x64_activity::paths[i]));
+         found[large_places[i]]++;
+@@ -871,10 +871,6 @@
+       total_edges[p] = 0;
+       total_reads[p] = 0;
+     end
+-    foreach (small_places[i]) begin
+-      total_edges[small_places[i]] += fakeregfile_64x64_activity::edges[i];
+-      total_reads[small_places[i]] += fakeregfile_64x64_activity::reads[i];
+-    end
+     foreach (large_places[i]) begin
+       total_edges[large_places[i]] += fakeregfile_128x64_activity::edges[i];
+       total_reads[large_places[i]] += fakeregfile_128x64_activity::reads[i];
+@@ -908,6 +904,18 @@
        end
      end
  
@@ -64,7 +98,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (c < gate_check_from) return;
      open = |run_trace[GATE_LAST:GATE_FIRST];
      if (open) gate_open_cycles++;
-@@ -1087,7 +1103,7 @@
+@@ -1087,7 +1095,7 @@
      words[ADDR_INC[5:0]] = 32'(value.inc);
      words[ADDR_MODULUS[5:0]] = 32'(value.modulus);
      words[ADDR_INIT[5:0]] = 32'(value.init);
@@ -73,7 +107,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      used[ADDR_INC[5:0]] = 1;
      used[ADDR_MODULUS[5:0]] = 1;
      used[ADDR_INIT[5:0]] = 1;
-@@ -1415,8 +1431,8 @@
+@@ -1415,8 +1423,8 @@
      resync_case();
  
      // resync while idle, then run with band B delayed most
@@ -84,7 +118,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.init = 28'h0ABC_DEF % value.modulus;
      write_held(value);
      commit();
-@@ -1424,8 +1440,8 @@
+@@ -1424,8 +1432,8 @@
      cycles(30);
      resync_case();
  
@@ -95,7 +129,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      pulse_resync();
-@@ -1433,8 +1449,8 @@
+@@ -1433,8 +1441,8 @@
  
      // At DELAY_B = 63 a resync sent just before a commit is still in the delay vector when the copy
      // starts, so it is dropped. acc keeps its value, and the new INIT waits for the next resync.
@@ -106,7 +140,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      set_run(1'b1);
-@@ -1460,8 +1476,8 @@
+@@ -1460,8 +1468,8 @@
      setup(value, 4, 4000);
      set_traffic(90, 90, KIND_RANDOM, KIND_RANDOM);
      foreach (delays[i]) begin
@@ -117,7 +151,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        write_held(value);
        commit();
        pulse_resync();
-@@ -1475,8 +1491,8 @@
+@@ -1475,8 +1483,8 @@
      value.modulus = 28'h0;
      value.inc = 25'h040_0000;
      value.init = 28'h0;
@@ -128,7 +162,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      plan_phases(value.init, 16, value);
-@@ -1501,6 +1517,11 @@
+@@ -1501,6 +1509,11 @@
        '{32'h01FF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFE},
        '{32'h0000_0000, 32'h0040_0000, 32'h0080_0000}
      };
@@ -140,7 +174,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      logic [47:0] flits [$];
      logic [47:0] backs [$];
      int states [$];
-@@ -1512,9 +1533,19 @@
+@@ -1512,9 +1525,19 @@
      end
      write_held(value);
  
@@ -161,7 +195,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) begin
        flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_A + 12'(k), 32'hABCD_EF00));
        flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_B + 12'(k), 32'h5A5A_5A00));
-@@ -1685,7 +1716,7 @@
+@@ -1685,7 +1708,7 @@
    task automatic test_idle_config();
      config_t value;
      config_t other;
@@ -170,7 +204,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      int lengths [4] = '{300, 150, 120, 100};
      value = base_config(0, 0, 7);
      setup(value, 12, 4000);
-@@ -1706,8 +1737,8 @@
+@@ -1706,8 +1729,8 @@
      // a long acquisition through the delay lines, one at delay 0, then back to the longest delay;
      // held words rewritten right after the first copy must stay out of the active configuration
      foreach (delays[i]) begin
@@ -181,7 +215,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        write_held(value);
        commit();
        if (i == 0) begin
-@@ -1825,8 +1856,8 @@
+@@ -1825,8 +1848,8 @@
  
      // a commit raised as the core enters reset, pending across it
      third = second;
@@ -192,7 +226,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) third.gain[1][k] = 10'(300 + 50 * k);
      write_held(third);
      @(posedge clk);
-@@ -1859,8 +1890,8 @@
+@@ -1859,8 +1882,8 @@
      // and lasts some 40 cycles, so the reset is placed about 20 cycles in. The request must stay
      // outstanding and be served once the reset is over.
      fourth = third;
@@ -203,7 +237,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      fourth.init = 28'h0E0_0000;
      for (int k = 0; k < LANES; k++) fourth.offset[0][k] = 8'(3 * k - 10);
      fifth = fourth;
-@@ -1981,8 +2012,8 @@
+@@ -1981,8 +2004,8 @@
      stop_and_drain();
  
      // a commit in flight across a ring reset
@@ -214,7 +248,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.init = 28'h0C0_0000;
      write_held(value);
      ring_write(ADDR_COMMIT, 32'h0);
-@@ -2171,8 +2202,8 @@
+@@ -2171,8 +2194,8 @@
  
      // run falls while a swap waits, with running beats and wrap points left in the band B delay line
      stop_and_drain();
@@ -225,7 +259,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.inc = 25'h002_AAAB;
      value.init = 28'h0;
      write_held(value);
-@@ -2190,8 +2221,8 @@
+@@ -2190,8 +2213,8 @@
      cycles(DRAIN);
  
      // run falls with no running beat left in reach: the swap waits through the drain
@@ -236,7 +270,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      pulse_resync();
-@@ -2207,8 +2238,8 @@
+@@ -2207,8 +2230,8 @@
  
      // A resync in the cycle of a step that wraps on the beat boundary. INC divides the period into whole
      // beats, so every wrap is on a boundary. That wrap never happens, and the swap waits for the next one.
@@ -247,7 +281,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.inc = 25'h001_0000;
      value.init = 28'h0;
      write_held(value);
-@@ -2279,8 +2310,8 @@
+@@ -2279,8 +2302,8 @@
      value.modulus = 28'h0;
      value.inc = 25'h000_0800;
      value.init = 28'h080_0000;
@@ -258,7 +292,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      plan_phases(value.init, 400, value);
-@@ -2615,8 +2646,8 @@
+@@ -2615,8 +2638,8 @@
      stop_and_drain();
  
      // resync in the cycle of a step that would wrap, on a beat boundary and inside a beat
@@ -269,7 +303,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int row = 0; row < 2; row++) begin
        value.inc = row == 0 ? 25'h001_0000 : 25'h000_CCCD;
        value.init = row == 0 ? 28'h0 : 28'h010_0000;
-@@ -2640,8 +2671,8 @@
+@@ -2640,8 +2663,8 @@
      // INC 0, so no wrap comes: run falls with the resync beat still in the band B delay line
      value.inc = 25'h0;
      value.init = 28'h0C1_2345;
@@ -280,7 +314,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      setup_banks(value);
      plan_phases(28'h0, 1, reset_config());
      load_coefficients(0, 21);
-@@ -2696,8 +2727,8 @@
+@@ -2696,8 +2719,8 @@
      // ring reset alone: the resync beat serves the swap and the acknowledge completes inside the reset
      value.inc = 25'h000_28F6;
      value.init = 28'h0;
@@ -291,7 +325,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      setup_banks(value);
      pulse_resync();
      set_run(1'b1);
-@@ -2839,6 +2870,251 @@
+@@ -2839,6 +2862,251 @@
      golden_case("golden_swap");
    endtask
  
@@ -543,7 +577,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // ---------------------------------------------------------------- run control
  
    task automatic finish_run();
-@@ -3000,6 +3276,37 @@
+@@ -3000,6 +3268,37 @@
        test_finished = 1;
      end
    end
