@@ -32,7 +32,7 @@ FRONT_END_PINS = [
     (r"win_valid", "top", 0.0, 0.22),
     (r"clk|rst_n|accept|cfg_\w+|scan_en|scan_in|scan_out", "right", None, None),
 ]
-MACRO_EDGE = {"brc_slice": "top", "brc_fe": "top"}
+MACRO_EDGE = {"brc_slice": "top", "brc_fe": "top", "brc_fe_long": "top"}
 # Upright in back-to-back pairs: R0 (pins on the west edge), then MY (east).
 PAIR_ORIENTS = ("N", "FN")
 MACRO_EDGE_SLACK = 0.05
