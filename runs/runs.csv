@@ -116,3 +116,8 @@ brc_b,drc-cover-3,final,,,,,0,,,"sign-off drc --seed 2 on the release 1.3 steppi
 all,release-layouts-1,check,,,,,,,,"final DEFs of base, B and C against release-5: all OK; fails on an edited and a missing DEF"
 brc,four-state-1,test,,,,,,,,"four-state simulation of the bench's programming test on the base, B and C RTL: sample_data unknown in all 30 valid beats from cycle 1600, from band A coefficient words the test never writes times zero band A samples; passes with the SRAM words started at 0, all ones or random; simulator pessimism, no design fault"
 all,checks-long-1,check,,,,,,,,"make checks-long and checks-long-fast: base commands unchanged word for word under make -n; on the base's release results renamed to brc_long and brc_fe_long, 13 of 13 pass with the base's figures at both grades; with no derivative files 13 of 13 fail to run; placed stage and real layouts not yet run"
+brc_fe_long,brc_fe_long-floorplan-1,global route,10.4,0.0,,0,0,1535.7,10325,"core 34.02 um, no row under the 33.6 um SRAM pair; die 115.824 x 36.180 um; utilization 54.3%, setup at placement +26.3 ps; 6.1% of the die past detailed routing's fill; trial detailed route clean; frozen"
+brc_fe_long,brc_fe_long-floorplan-1,global route,10.2,0.0,,0,0,1536.8,10403,"core 35.10 um; die 112.368 x 37.260 um; utilization 54.3%, setup at placement +23.7 ps; 3.3% past fill; trial detailed route clean"
+brc_fe_long,brc_fe_long-floorplan-1,global route,9.9,0.0,,0,,1521.6,10191,"core 36.18 um, four rows under the pair; die 109.104 x 38.340 um; utilization 53.9%, setup at placement +21.4 ps; 1.8% past fill"
+brc_fe_long,brc_fe_long-floorplan-1,global route,10.7,0.0,,0,,1524.1,10192,"core 38.88 um (the plan's estimate), 14 rows under the pair; die 101.616 x 41.040 um; utilization 54.0%, setup at placement +14.8 ps; 2.1% past fill"
+brc_fe_long,brc_fe_long-floorplan-1,global route,11.8,0.0,,0,,1547.1,10333,"core 41.04 um, 22 rows under the pair; die 96.432 x 43.200 um; utilization 54.5%, setup at placement +28.0 ps; 0.8% past fill"
