@@ -6,6 +6,10 @@
 LONG_FE := brc_fe_long
 CLOCKS_brc_fe_long = clk
 
+# equivalence with the derivative's copy of the RTL, as its synthesis reads
+equiv-synth-brc_fe_long equiv-place-brc_fe_long: RTL_DIR = $(ROOT)/build/eco/src_long/rtl
+equiv-synth-brc_fe_long equiv-place-brc_fe_long: eco-source-long
+
 # views for the long-delay top
 # The top takes them from its own folder, one for each partition stage, as
 # the base top does. Each corner is written in a session of its own.
