@@ -7,6 +7,7 @@ include flow/eco.mk
 include flow/metal.mk
 include flow/long_rtl.mk
 include flow/long_fe.mk
+include flow/long.mk
 
 # Every sign-off run writes under build/so: a whole run in the level's own
 # folder, where the top's configuration and the project's checks read it.
