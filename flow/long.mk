@@ -137,7 +137,7 @@ report-cts-brc_long: cts-brc_long FORCE
 # use of the channels' tracks
 channels-brc_long: place-brc_long FORCE
 	$(LONG_FLOW_MAKE) run RUN_SCRIPT=$(LONG_FLOW_DIR)/brc_long/route_trial.tcl RUN_LOG_NAME_STEM=3_route_trial
-	python3 $(LONG_FLOW_DIR)/brc_long/channel_use.py $(LONG_RESULTS)/3_route_trial.guide $(LONG_RESULTS)/3_route_trial.def \
+	python3 $(LONG_FLOW_DIR)/brc_long/channel_use.py $(LONG_RESULTS)/3_route_trial.guide $(LONG_RESULTS)/3_route_trial.outline \
 	  > $(LONG_REPORTS)/3_channels.rpt
 	@cat $(LONG_REPORTS)/3_channels.rpt
 
