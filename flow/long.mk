@@ -169,3 +169,8 @@ picture-brc_long: report-brc_long FORCE
 
 picture-routed-brc_long: final-brc_long FORCE
 	$(call long_picture,$(LONG_RESULTS)/6_final.def,$(LONG_WORK)/brc_long_routed.png)
+
+# the top's share of the window paths against its budget
+window-budget-brc_long: place-brc_long FORCE
+	$(LONG_FLOW_MAKE) run RUN_SCRIPT=$(LONG_FLOW_DIR)/brc_long/window_budget.tcl RUN_LOG_NAME_STEM=3_window_budget
+	@cat $(LONG_REPORTS)/3_place_window_budget.rpt
