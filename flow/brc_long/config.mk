@@ -27,11 +27,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(BRC_PARTITIONS),$(BRC
 export ADDITIONAL_LIBS = $(foreach p,$(BRC_PARTITIONS),$(BRC_VIEWS)/$(p)_slow.lib)
 
 # floorplan
-# The die is 270 um wide, set by the two slices and the vertical channel.
-# The horizontal channels are the only height that the top can give up to
-# stay near 2:1 around the taller front end.
+# The die is 270 um wide, set by the two slices and the vertical channel, so
+# the horizontal channels are the only height that the top can give up. They
+# are 27 rows (7.29 um), the row nearest the planned 7.4 um, which routed
+# without overflow in the channel trial (run brc_long-channels-1): die
+# 270.000 x 131.220 um.
 export BRC_CHANNEL_X = 12
-export BRC_CHANNEL_Y = 10
+export BRC_CHANNEL_Y = 7.29
 export BRC_WEST_MARGIN = 4.32
 export BRC_DIE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(BRC_FLOW_DIR)/outline.tcl
