@@ -1043,6 +1043,225 @@ net's nearest wire on M2 to M4, and routes new nets whole. A base is
 accepted only when the change closes with its spares within about 10 um of
 the pins that they join.
 
+Long-delay derivative
+---------------------
+
+The next scope's front end leaves more skew between its two bands than 63
+beats can take up. The long-delay derivative is a second design, delivered
+beside the base and its steppings, in which each band's delay runs from 0 to
+127 beats. It is a new tape-out, so it takes the newest function, stepping
+C's, into its RTL rather than as an ECO. The base, stepping B and stepping C
+stay exactly as released in 1.3, with their RTL, scripts, layouts and ten
+configurations. What is seen at the ports is in *Jetty-BRC interface*,
+section "Long-delay derivative".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configurations
+     - Module
+     - Change from release 1.3
+   * - top
+     - ``brc_long``, ``brc_long_fast``
+     - ``brc_long``
+     - stepping C's top with a 128-entry run and resync delay, 7-bit delay
+       fields and a drain of 160 cycles, spares as in the base top
+   * - front end
+     - ``brc_fe_long``, ``brc_fe_long_fast``
+     - ``brc_fe_long``
+     - two ``fakeregfile_128x64`` delay lines in place of the
+       ``fakeregfile_64x64``, 128-entry valid vectors and 7-bit pointers
+   * - tap slice
+     - ``brc_slice``, ``brc_slice_fast``
+     - ``brc_slice``
+     - none, the signed-off layout and views are used as they are
+
+The top keeps the base's instance names (``u_fe``, ``u_slice0`` to
+``u_slice3``), so the base top's flow scripts, which find their objects by
+instance name, serve the derivative unchanged. Module names differ from the
+base's so that the views of both designs can sit in one library. Fourteen
+configurations are signed off at release 1.4. The derivative's four include
+locked limits that differ from the base's in their titles and cell ceilings
+alone, until the outline joins them as a goal on ``die_area_um2``.
+
+Form
+~~~~
+
+The derivative's sources are patches, kept in ``eco/long``, that apply after
+stepping B's and stepping C's patches to a copy of the base's sources, and
+``make eco-source-long`` builds them in ``build/eco/src_long``. So the base,
+stepping B and stepping C build from exactly the files that built release
+1.3, and no stamp of a base stage changes. The derivative's own flow
+settings, constraints and sign-off configurations stand beside the base's,
+under names that carry ``long``. The testbench patch is written from the
+interface section alone, by an engineer other than the RTL's author.
+
+Size
+~~~~
+
+Each band's valid vector in the front end grows from 64 to 128 flops, 128
+more in all, and the front end gains a wider pointer and read multiplexer
+and 94 um2 of SRAM (2 x 8.36 x 5.6 um). From the base front end's 9,651
+placed cells that gives about 9,650 + 350 = 10,000. The top gains 128
+run-delay flops with their read multiplexer and stepping C's function
+(stepping B's ECO alone took 94 cells) on the base top's 9,157 cells of its
+own, so about 9,500 of its own and the 224 spares, about 9,700 in all. The
+locked ceilings are twice these estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate, placed
+     - Ceiling in the limits
+     - Placed
+   * - front end ``brc_fe_long``
+     - about 10,000
+     - 20,000
+     - open (run long-pass-1)
+   * - top ``brc_long``
+     - about 9,500 of its own and 224 spares
+     - 19,400
+     - open (run long-pass-1)
+
+Drain
+~~~~~
+
+The drain must cover the deepest delay line, or the gates would close on a
+beat still in it. A beat accepted in the last running cycle passes 4 stages
+into its delay line, waits up to 127 cycles there and takes 11 more stages
+to the output, 142 cycles in all. The base's 96 cycles covered 78 with 18 to
+spare, and we keep that reserve, so the drain is 160 cycles. The drain
+counter grows from 7 to 8 bits. A gated clock then has an edge at the end of
+cycle c when ``run`` was 1 in one of the cycles c-162 to c-2, and the last
+edge ends 161 cycles after the first cycle with ``run`` low.
+
+The drain also flushes both valid vectors. Beat x is written into its line
+at the edge that ends cycle x + 4, and the last gated edge ends cycle f +
+161 when ``run`` is low from cycle f on, so the beats of cycles f to f + 157
+are written, 158 invalid beats against the 128 entries of each vector. A
+delay raised while idle then reads only invalid entries. The top's run and
+resync vector runs on the ungated clock and is cleared by the core reset and
+by a configuration copy, so it needs no flush.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clock plan is the base's. The six root gates, their enable registers and
+the clock-gating check stay as they are, and only the drain that holds the
+gates open grows. The top's 128 new run-delay flops sit on the ungated clock
+beside the sequencer, as the base's 64 entries do. The front end's SRAM
+clock pins hang on the register tree as in the base. Insertion at most 595
+ps and skew at most 100 ps hold over every register and SRAM clock pin of
+all levels.
+
+The grid keeps the base's structure at both levels. The front end's grid is
+on M1, M2, M5 and M6, with M5 straps across each SRAM's M4 supply bars, and
+the top's has M7 and M8 meshes and M9 straps under the bump pads. The static
+drop is still shared as 2.2% for the top and 0.8% in each partition, with
+each SRAM counted at no less than 2.5 mW reading and 0.2 mW idle. The
+``fakeregfile_128x64`` gives the same energy per edge in its Liberty as the
+``fakeregfile_64x64``, and the front end runs both ports of its SRAMs on the
+core clock, so they draw about the 3.45 mW each of the base front end and
+nothing is added for them. Release 1.3's drops at the fast grade were 0.57%
+in the front end and 1.57% at the top (run release-5), and the derivative's
+are measured at its first sign-off. The 128 flops on the ungated clock add
+about 0.3 mW to the idle power (an estimate), against 2.27 mW idle and 41.55
+mW under full load in the base at 0.889 ns, so the idle share stays near 6%
+of the 15% allowed.
+
+Port budgets
+~~~~~~~~~~~~
+
+The slices' port budgets are those of the signed-off slice and cannot move,
+so the front end's output budgets are set against them as in the base. Each
+partition keeps 20% of the period on its side of a port (188.6 ps, or 178 ps
+at the fast grade), the top's wire 50% (471.5 ps or 444 ps) and 10% is left
+for uncertainty and OCV. The front end's window outputs therefore keep the
+base's budget of 80% of the period outside (754 ps or 711 ps), and the
+windows must reach the slice pins no earlier than the slices' frozen minimum
+of 14 ps, which the top's timing checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Front end port
+     - Budget
+     - Against
+   * - window outputs to the slices
+     - maximum 80% of the period outside, arrival at the slice pins no
+       earlier than 14 ps
+     - the slice's frozen window input budget
+   * - ``rst_n``, ``accept``, ``cfg_*``
+     - minimum from the top's arrivals in ``brc_long`` less 15 ps
+     - open (first placement of ``brc_long``)
+   * - band inputs
+     - maximum from the top's arrivals less 15 ps, minimum 0
+     - open (first placement of ``brc_long``)
+
+The window bus to slices 1 and 3 now starts farther from their window pins,
+about 9 um more, because the front end becomes taller and narrower. The
+top's 444 ps of wire at the fast grade is checked on the first placement of
+``brc_long``, flat timing included.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The top's width is fixed by the two frozen slices and the 12 um vertical
+channel at 270 um. Its height is the two slice rows, the middle row and the
+two horizontal channels, plus 1.08 um at each edge::
+
+    height = 2 x 39.15 + front end die height + 2 x channel + 2.16
+
+The front end's core height is set by its SRAM pair, as in the base, where a
+28 um pair needed a 33.21 um core so that the band-to-east wires could cross
+it on M6 (runs brc_fe-g1 and brc_fe-g3). The same clearance above a 33.6 um
+pair gives 38.81 um, 144 rows or 38.88 um, and a die of 41.04 um. The width
+follows from (macros + 1.21 x synthesized cell area) / 0.54 and comes to
+about 96 to 105 um, so the front end becomes taller and narrower than the
+base's 109.30 x 35.37 um.
+
+With 10 um channels the top is 2 x 39.15 + 41.04 + 2 x 10 + 2.16 = 141.5 um
+high, 1.91:1, short of the 2:1 outline. The base reached 1.99:1 by giving up
+slice rows, which the frozen slices no longer allow. A 2:1 die of 135 um
+would leave the front end a core of 32.4 um, lower than its SRAMs. So the
+horizontal channels are narrowed toward about 7.4 um, which gives a die of
+about 136.4 um and 1.98:1, as far as a global-route trial of ``brc_long``
+shows that the window buses and the other channel wires fit without
+overflow. The outline is frozen at the narrowest channels that route, and
+its die area then joins the derivative's limits (LD-2 in *Design review*).
+The top logic region east of the front end grows with the narrower front
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+     - Run
+   * - front end core, height x width (um)
+     - 38.88 x 96 to 105
+     - open
+     - first placement of ``brc_fe_long``
+   * - front end die (um)
+     - about 41.04 x 100
+     - open
+     - first placement of ``brc_fe_long``
+   * - horizontal channel (um)
+     - toward 7.4, at most 10
+     - open
+     - brc_long-channels-1
+   * - top die (um) and aspect
+     - 270 x about 136.4, 1.98:1
+     - open
+     - brc_long-channels-1
+   * - front end utilization as placed
+     - 54%
+     - open
+     - long-pass-1
+
 Hazards
 -------
 
