@@ -892,9 +892,10 @@ reads invalid before the gates close. A delay raised while idle then reads
 only invalid entries, and no old beat is replayed as valid.
 
 The core is idle in cycle c when ``run`` was 0 in cycles c-161 to c-1 and
-the drain after a core reset is over. BUSY reads 1 until then, so COMMIT is
-refused for 160 cycles after ``run`` falls, plus the lag of BUSY's
-synchronizer, and likewise after a core reset. A swap that still waits when
+the drain after a core reset is over. BUSY reads 1 until the core is idle, plus the lag of its synchronizer,
+so COMMIT is refused up to cycle f+161 and some ring_clk cycles more when
+``run`` is 0 from cycle f on, and likewise for 160 cycles after a core
+reset. A swap that still waits when
 ``run`` falls is served at the latest when the core becomes idle.
 
 Commit and resync
@@ -968,8 +969,9 @@ edge, the acknowledge's synchronizer can resolve late, and then each of these
 edges is one later (R7 and R4). The first read that sees the swap finished is
 therefore the sixth ring_clk edge after the serve, or the seventh, and the
 "five ring_clk cycles" of `Acknowledge and status`_ are met with no edge to
-spare. The core drops its acknowledge within three core cycles of R3, well
-before R4 at either grade, so these counts do not depend on the grade.
+spare. The core drops its acknowledge within four core cycles of R3 (under 4 ns),
+well before R4 at either grade, so these counts do not depend on the
+grade.
 
 The cycle in which ``run`` rises counts as idle. If ``run`` is 1 in cycle r
 and 0 in cycles r-161 to r-1, and the drain after a core reset is over, the
