@@ -925,14 +925,13 @@ serves it in cycle u - 10.
 Counted from input time that is cycle c + 4 + DELAY_B for band B's beat of
 cycle c, so with DELAY_B = 127 the request must be seen by cycle c + 131.
 
-Four points below are stated exactly, for the derivative. Cycle a is the core
-cycle in which the ring_clk edge that executes the BANK flit falls. The core
+Counted from the ring, cycle a is the core cycle in which the ring_clk edge that executes the BANK flit falls. The core
 sees the request from cycle a + 2, or from a + 3 when the request's
 synchronizer resolves late, which can only happen when that ring_clk edge
 falls close to the clk edge that ends cycle a.
 
-Two resync beats in a row, leaving in cycles u and u + 1, take a waiting swap
-as follows:
+Two running resync beats in a row, leaving in cycles u and u + 1, take a
+swap that no earlier beat has served as follows:
 
 .. list-table::
    :header-rows: 1
