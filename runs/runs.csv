@@ -121,3 +121,9 @@ brc_fe_long,brc_fe_long-floorplan-1,global route,10.2,0.0,,0,0,1536.8,10403,"cor
 brc_fe_long,brc_fe_long-floorplan-1,global route,9.9,0.0,,0,,1521.6,10191,"core 36.18 um, four rows under the pair; die 109.104 x 38.340 um; utilization 53.9%, setup at placement +21.4 ps; 1.8% past fill"
 brc_fe_long,brc_fe_long-floorplan-1,global route,10.7,0.0,,0,,1524.1,10192,"core 38.88 um (the plan's estimate), 14 rows under the pair; die 101.616 x 41.040 um; utilization 54.0%, setup at placement +14.8 ps; 2.1% past fill"
 brc_fe_long,brc_fe_long-floorplan-1,global route,11.8,0.0,,0,,1547.1,10333,"core 41.04 um, 22 rows under the pair; die 96.432 x 43.200 um; utilization 54.5%, setup at placement +28.0 ps; 0.8% past fill"
+brc_long,brc_long-channels-1,global route,90.2,0.0,9.0,0,,1423.8,9421,"channels 9.99 um on brc_fe_long's placed views (115.824 x 36.180 um); die 270.000 x 136.620 um (1.98:1); fullest cut along the south channel 49.5%"
+brc_long,brc_long-channels-1,global route,66.7,0.0,8.1,0,,1408.9,9708,"channels 8.64 um; die 270.000 x 133.920 um (2.02:1); south cut 56.2%"
+brc_long,brc_long-channels-1,global route,83.3,0.0,8.3,0,,1404.8,9397,"channels 7.56 um; die 270.000 x 131.760 um (2.05:1); south cut 64.9%"
+brc_long,brc_long-channels-1,global route,92.0,0.0,8.5,0,,1414.9,9460,"channels 7.29 um (27 rows); die 270.000 x 131.220 um (2.06:1); south cut 70.1%; window to slices 1 and 3 at most 196.1 ps against 444.5 ps; frozen"
+brc_long,brc_long-channels-1,global route,100.6,0.0,9.8,0,,1399.0,9161,"channels 6.48 um; die 270.000 x 129.600 um (2.08:1); south cut 77.8%; below the plan's 7.4 um, not taken"
+brc_long,brc_long-channels-1,global route,100.5,0.0,8.2,41,,1406.8,9347,"channels 5.40 um; die 270.000 x 127.440 um (2.12:1); overflow 41 edges on M2, M4 and M6 east of the front end in the south channel"
