@@ -151,10 +151,11 @@ CHECK_NETLISTS = $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_FRONT_END
 
 CHECK_RESULTS = flat/flat_timing flat/clock_tree $(addprefix floorplan/utilization_,$(CHECK_UTILIZATION_LEVELS)) \
   floorplan/channels_$(CHECK_TOP) slvt/slvt_share power/idle_power xcheck/xcheck_rtl xcheck/xcheck_synth \
-  xcheck/xcheck_$(CHECK_STAGE) $(addprefix scan/scan_,$(CHECK_LEVELS)) spares/spare_inventory
+  xcheck/xcheck_$(CHECK_STAGE) $(addprefix scan/scan_,$(CHECK_LEVELS)) spares/spare_inventory \
+  $(addprefix floorplan/pin_sides_,$(CHECK_PIN_LEVELS))
 CHECK_TARGETS = checks-flat-timing checks-clock-tree $(addprefix checks-utilization-,$(CHECK_UTILIZATION_LEVELS)) \
   checks-channels checks-slvt checks-power checks-xcheck-rtl checks-xcheck-synth checks-xcheck-$(CHECK_STAGE) \
-  $(addprefix checks-scan-,$(CHECK_LEVELS)) checks-spares
+  $(addprefix checks-scan-,$(CHECK_LEVELS)) checks-spares $(addprefix checks-pin-sides-,$(CHECK_PIN_LEVELS))
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -254,6 +255,44 @@ $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK
 	$(CHECK_IGNORE)$(call check_run,scan/scan_$*,scan_shift.py) --simulate '$(CHECK_SIMULATE)' --top $* --chains $(CHECK_CHAINS_$*) \
 	  --netlist $(CHECK_SCAN_NETLISTS_$*) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_SCAN_ARGS_$*) \
 	  --out $(CHECKS_OUT)/scan
+
+# pin sides and order against the base's final layouts
+# The derivative's top and front end keep the base's pin plan on a taller
+# die, so edge, order along the edge and layer are compared, not positions.
+# The references are release 1.3's layouts, which check-release-layouts
+# holds to their hashes.
+ifeq ($(CHECK_REVISION),long)
+CHECK_PIN_LEVELS := $(CHECK_TOP) $(CHECK_FRONT_END)
+endif
+CHECK_PIN_REFERENCE_$(CHECK_TOP) = $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
+CHECK_PIN_REFERENCE_$(CHECK_FRONT_END) = $(CHECKS_ROOT)/build/flow/brc_fe/results/asap7/brc_fe/base/6_final.def
+$(addprefix checks-pin-sides-,$(CHECK_PIN_LEVELS)): checks-pin-sides-%:
+	$(CHECK_IGNORE)$(call check_run,floorplan/pin_sides_$*,pin_sides.py) $(call CHECK_DEF,$*) \
+	  --reference $(CHECK_PIN_REFERENCE_$*) --name pin_sides_$* --out $(CHECKS_OUT)/floorplan
+
+# The pin check must fail on the base top's layout with two pins swapped, one
+# pin moved to the east edge, one pin on M6 and the DEF missing, and pass on
+# the layout against itself.
+CHECK_PIN_TEST = $(CHECKS_ROOT)/build/checks/pin-sides-selftest
+CHECK_PIN_BASE = $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
+pin_sides_test = $(CHECK_PY) $(CHECKS_DIR)/pin_sides.py $(CHECK_PIN_TEST)/$(1).def --reference $(CHECK_PIN_BASE) \
+  --name pin_$(1) --out $(CHECK_PIN_TEST)
+.PHONY: checks-pin-sides-selftest
+checks-pin-sides-selftest:
+	@mkdir -p $(CHECK_PIN_TEST)
+	cp $(CHECK_PIN_BASE) $(CHECK_PIN_TEST)/same.def
+	sed -e 's/^    - band_a_data\[0\] + NET band_a_data\[0\] /    - SWAP /' \
+	  -e 's/^    - band_a_data\[1\] + NET band_a_data\[1\] /    - band_a_data[0] + NET band_a_data[0] /' \
+	  -e 's/^    - SWAP /    - band_a_data[1] + NET band_a_data[1] /' $(CHECK_PIN_BASE) > $(CHECK_PIN_TEST)/swapped.def
+	sed '/^    - band_a_data\[0\] /,/FIXED/ s/FIXED ( 42 51372 )/FIXED ( 269958 51372 )/' $(CHECK_PIN_BASE) > $(CHECK_PIN_TEST)/moved.def
+	sed '/^    - band_a_data\[0\] /,/FIXED/ s/LAYER M4 /LAYER M6 /' $(CHECK_PIN_BASE) > $(CHECK_PIN_TEST)/layer.def
+	rm -f $(CHECK_PIN_TEST)/missing.def
+	$(foreach bad,swapped moved layer,! cmp -s $(CHECK_PIN_TEST)/$(bad).def $(CHECK_PIN_BASE) &&) true
+	! $(call pin_sides_test,swapped) && grep -q '"out_of_order": 1,' $(CHECK_PIN_TEST)/pin_swapped.json
+	! $(call pin_sides_test,moved) && grep -q '"on_another_edge": 1,' $(CHECK_PIN_TEST)/pin_moved.json
+	! $(call pin_sides_test,layer) && grep -q '"on_another_layer": 1,' $(CHECK_PIN_TEST)/pin_layer.json
+	! $(call pin_sides_test,missing) && grep -q 'could not run' $(CHECK_PIN_TEST)/pin_missing.json
+	$(call pin_sides_test,same)
 
 # spare cells of the top
 # Sixteen groups: fourteen on the gated leaf, the loop's on the core clock
