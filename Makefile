@@ -142,12 +142,22 @@ PARTITION_LAST_STAGE := final
 TOP_LAST_STAGE := final
 # The partitions' flows run side by side, each in a make of its own, since the
 # stock flow's targets of two designs can't share one make.
-layout:
+.PHONY: layout-base layout-long
+.NOTPARALLEL: layout
+layout: layout-base layout-long
+layout-base:
 	$(foreach level,$(PARTITION_LEVELS),$(MAKE) --no-print-directory $(PARTITION_LAST_STAGE)-$(level) &) wait
 	$(MAKE) --no-print-directory $(addprefix $(PARTITION_LAST_STAGE)-,$(PARTITION_LEVELS))
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(TOP_LAST_STAGE)-brc
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) eco-brc_b
 	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) eco-brc_c
+
+# The long-delay derivative comes after the base, because its top takes the
+# released slice's views and GDS from the base top's build. Its front end
+# runs alone, so that no more than one partition flow holds the cores.
+layout-long:
+	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(PARTITION_LAST_STAGE)-brc_fe_long
+	$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(TOP_LAST_STAGE)-brc_long
 
 # sign-off
 # A whole run of each configuration, then the project's own checks on the
@@ -169,21 +179,51 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_PARTITION_THREADS := 3
 SIGNOFF_TOP_THREADS := 3
 SIGNOFF_TOP_2_THREADS := 6
+
+# the long-delay derivative, release 1.4
+# Its runs go in batches of their own, so that the base's runs keep their
+# share of the cores: the front end's two after the base's partitions, the
+# top's two (about 20 GB together) after the base's tops. Its layout is built
+# inside the recipe, so that a failed one is listed instead of stopping the
+# base's sign-off, and its runs then fail on their inputs. The release bars
+# stay with release 1.3. LONG_SIGNOFF_OPTIONS adds options to the
+# derivative's runs alone.
+LONG_PARTITION_CONFIGS := brc_fe_long brc_fe_long_fast
+LONG_TOP_CONFIGS := brc_long brc_long_fast
+LONG_CONFIGS := $(LONG_PARTITION_CONFIGS) $(LONG_TOP_CONFIGS)
+LONG_OWN_CHECKS := check-place-brc_fe_long check-brc_fe_long checks-long checks-long-fast
+LONG_SIGNOFF_OPTIONS ?=
+SIGNOFF_LONG_THREADS := 6
+
 signoff_passed = [[ "$$(grep '^SIGNOFF ' $(1) | tail -n 1)" == "SIGNOFF PASS "* ]]
+signoff_options = $(if $(filter $(LONG_CONFIGS),$(1)),$(LONG_SIGNOFF_OPTIONS),$(SIGNOFF_OPTIONS))
 # $(call signoff_batch,CONFIGS,THREADS)
 signoff_batch = $(foreach config,$(1),\
-  ( signoff run $(ROOT)/signoff/$(config).toml -j $(2) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(config) \
+  ( signoff run $(ROOT)/signoff/$(config).toml -j $(2) $(call signoff_options,$(config)) --out $(SIGNOFF_OUT)/$(config) \
     > $(SIGNOFF_OUT)/$(config).log 2>&1; \
     $(call signoff_passed,$(SIGNOFF_OUT)/$(config).log) || echo $(config) >> $(SIGNOFF_FAILED) ) &) wait; \
   $(foreach config,$(1),tail -n 1 $(SIGNOFF_OUT)/$(config).log;)
-signoff: layout
+# A line that calls make runs under make -n too, so it lists nothing then.
+SIGNOFF_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_list = $(if $(SIGNOFF_DRY_RUN),true,echo $(1) >> $(SIGNOFF_FAILED))
+# $(call signoff_report,RELEASE,ITEMS): which of ITEMS passed and which failed
+signoff_report = passed=; failed=; \
+  for item in $(2); do if grep -qx "$$item" $(SIGNOFF_FAILED); then failed="$$failed $$item"; else passed="$$passed $$item"; fi; done; \
+  echo "$(1) signed off:$${passed:- none}"; [ -z "$$failed" ] || echo "$(1) not signed off:$$failed";
+
+signoff: layout-base
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory layout-long || $(call signoff_list,layout-long)
 	$(call signoff_batch,$(PARTITION_CONFIGS),$(SIGNOFF_PARTITION_THREADS))
+	$(call signoff_batch,$(LONG_PARTITION_CONFIGS),$(SIGNOFF_LONG_THREADS))
 	$(call signoff_batch,$(TOP_BATCH_1),$(SIGNOFF_TOP_THREADS))
 	$(call signoff_batch,$(TOP_BATCH_2),$(SIGNOFF_TOP_2_THREADS))
-	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || echo $(check) >> $(SIGNOFF_FAILED);)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "not signed off:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
-	echo "signed off: $(CONFIGS) $(OWN_CHECKS)"
+	$(call signoff_batch,$(LONG_TOP_CONFIGS),$(SIGNOFF_LONG_THREADS))
+	$(foreach check,$(OWN_CHECKS) $(LONG_OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || $(call signoff_list,$(check));)
+	@$(call signoff_report,release 1.3,$(CONFIGS) $(OWN_CHECKS)) \
+	$(call signoff_report,release 1.4,$(LONG_CONFIGS) $(LONG_OWN_CHECKS)) \
+	! grep -qx layout-long $(SIGNOFF_FAILED) || echo "release 1.4 layout failed: make layout-long"; \
+	[ ! -s $(SIGNOFF_FAILED) ]
 
 # The base, stepping B and stepping C keep release 1.3's final layouts byte
 # for byte. A missing DEF fails as a mismatch does.
