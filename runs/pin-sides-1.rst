@@ -60,5 +60,13 @@ grades, ``checks CHECK_STAGE=placed``, ``checks-spares-selftest``,
 text before and after the change. ``layout`` gives the same lines once
 sorted, because its partitions' makes print side by side.
 
-Not run: the check on ``brc_long``'s final layout, which does not exist
-yet, and ``CHECK_STAGE=placed`` for the derivative.
+The same check then ran on final layouts that ``make layout-long`` built
+from committed files (run layout-long-1). ``brc_long`` passed on its taller
+die (270.00 x 136.62 um against 270.00 x 135.81 um), and ``brc_fe_long``
+failed on the same 20 east pins. Through ``make checks-pin-sides-brc_fe_long
+CHECK_REVISION=long`` on that front end's sign-off run, the check first
+failed with "could not run: missing DEF" while the base's reference was
+absent from that build, and then with the 20 pins once it was there.
+
+Not run: ``CHECK_STAGE=placed`` for the derivative, and the check on a
+sign-off run of ``brc_long``.
