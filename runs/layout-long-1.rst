@@ -44,6 +44,12 @@ A sign-off run of ``brc_fe_long`` on that layout at ``-j 2`` took 14 min
 
 Its setup slack was 40 ps and its hold slack 8 ps at 0.943 ns.
 
+After the top's outline was frozen, ``make layout-long`` with the same
+thread counts ran again on the main line with this change, in a build that
+held only the copied slice views and GDS and the base's reference DEFs. It
+took 2 min 10 s, and ``brc_long`` came out at 270.00 x 131.22 um, with its
+pins passing.
+
 ``make -n signoff`` and ``make -n layout`` wrote nothing in the build. A
 line that calls make runs under ``make -n`` too, so such lines now list a
 failure only outside ``make -n``. The batches and the final lines were

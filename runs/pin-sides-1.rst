@@ -1,8 +1,8 @@
 pin-sides-1: pin sides and order of the long-delay derivative
 ============================================================
 
-The derivative's top and front end must keep the base's pin plan on a
-taller die. ``make checks-long`` now compares the signal pins of
+The derivative's top and front end must keep the base's pin plan on dies
+of their own size. ``make checks-long`` now compares the signal pins of
 ``brc_long`` and ``brc_fe_long`` with release 1.3's final DEFs of ``brc``
 and ``brc_fe``: same die edge, same order along it, same layers, none
 missing or added. Positions are free.
@@ -61,9 +61,10 @@ text before and after the change. ``layout`` gives the same lines once
 sorted, because its partitions' makes print side by side.
 
 The same check then ran on final layouts that ``make layout-long`` built
-from committed files (run layout-long-1). ``brc_long`` passed on its taller
-die (270.00 x 136.62 um against 270.00 x 135.81 um), and ``brc_fe_long``
-failed on the same 20 east pins. Through ``make checks-pin-sides-brc_fe_long
+from committed files (run layout-long-1). ``brc_long`` passed on a taller
+die (270.00 x 136.62 um against 270.00 x 135.81 um), and again on its
+frozen outline (270.00 x 131.22 um). ``brc_fe_long`` failed on the same 20
+east pins both times. Through ``make checks-pin-sides-brc_fe_long
 CHECK_REVISION=long`` on that front end's sign-off run, the check first
 failed with "could not run: missing DEF" while the base's reference was
 absent from that build, and then with the 20 pins once it was there.

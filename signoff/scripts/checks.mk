@@ -257,8 +257,9 @@ $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK
 	  --out $(CHECKS_OUT)/scan
 
 # pin sides and order against the base's final layouts
-# The derivative's top and front end keep the base's pin plan on a taller
-# die, so edge, order along the edge and layer are compared, not positions.
+# The derivative's top and front end keep the base's pin plan on dies of
+# their own size, so edge, order along the edge and layer are compared, not
+# positions.
 # The references are release 1.3's layouts, which check-release-layouts
 # holds to their hashes.
 ifeq ($(CHECK_REVISION),long)
