@@ -54,6 +54,14 @@ derivative's placer chose another order. The miss stands until the east
 pins are placed in the base's order, or until the rule for that edge is
 changed in the specification.
 
+The specification's rule is the base front end's plan, which holds those
+25 pins to the east edge and says nothing of their order, so the check now
+takes them with ``--any-order`` (``clk``, ``rst_n``, ``accept``, ``cfg_*``
+and ``scan_*``): their edge and layer are still compared, their order is not.
+The band and window pins keep the full comparison. The self-test gained two
+cases on the base top: the swapped pair passes once ``band_a_data*`` is
+free, and the pin moved to the east edge still fails with it free.
+
 ``make -n`` of ``checks``, ``checks-b``, ``checks-c``, each at both
 grades, ``checks CHECK_STAGE=placed``, ``checks-spares-selftest``,
 ``check-metal-only``, ``utilization-final`` and ``signoff`` gives the same

@@ -267,13 +267,17 @@ CHECK_PIN_LEVELS := $(CHECK_TOP) $(CHECK_FRONT_END)
 endif
 CHECK_PIN_REFERENCE_$(CHECK_TOP) = $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
 CHECK_PIN_REFERENCE_$(CHECK_FRONT_END) = $(CHECKS_ROOT)/build/flow/brc_fe/results/asap7/brc_fe/base/6_final.def
+# The base front end's plan holds its control, clock, reset and scan pins to
+# the east edge alone and leaves their order to the pin placer.
+CHECK_PIN_ANY_ORDER_$(CHECK_FRONT_END) = --any-order clk rst_n accept 'cfg_.*' 'scan_.*'
 $(addprefix checks-pin-sides-,$(CHECK_PIN_LEVELS)): checks-pin-sides-%:
 	$(CHECK_IGNORE)$(call check_run,floorplan/pin_sides_$*,pin_sides.py) $(call CHECK_DEF,$*) \
-	  --reference $(CHECK_PIN_REFERENCE_$*) --name pin_sides_$* --out $(CHECKS_OUT)/floorplan
+	  --reference $(CHECK_PIN_REFERENCE_$*) $(CHECK_PIN_ANY_ORDER_$*) --name pin_sides_$* --out $(CHECKS_OUT)/floorplan
 
 # The pin check must fail on the base top's layout with two pins swapped, one
 # pin moved to the east edge, one pin on M6 and the DEF missing, and pass on
-# the layout against itself.
+# the layout against itself. With the swapped pins' order left free it must
+# pass, and with the moved pin's order left free still fail.
 CHECK_PIN_TEST = $(CHECKS_ROOT)/build/checks/pin-sides-selftest
 CHECK_PIN_BASE = $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
 pin_sides_test = $(CHECK_PY) $(CHECKS_DIR)/pin_sides.py $(CHECK_PIN_TEST)/$(1).def --reference $(CHECK_PIN_BASE) \
@@ -294,6 +298,9 @@ checks-pin-sides-selftest:
 	! $(call pin_sides_test,layer) && grep -q '"on_another_layer": 1,' $(CHECK_PIN_TEST)/pin_layer.json
 	! $(call pin_sides_test,missing) && grep -q 'could not run' $(CHECK_PIN_TEST)/pin_missing.json
 	$(call pin_sides_test,same)
+	$(call pin_sides_test,swapped) --any-order 'band_a_data.*' --name pin_swapped_free
+	! $(call pin_sides_test,moved) --any-order 'band_a_data.*' --name pin_moved_free \
+	  && grep -q '"on_another_edge": 1,' $(CHECK_PIN_TEST)/pin_moved_free.json
 
 # spare cells of the top
 # Sixteen groups: fourteen on the gated leaf, the loop's on the core clock

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--reference", required=True, help="the reference layout's DEF")
     parser.add_argument("--name", default="pin_sides")
     parser.add_argument("--show", type=int, default=10, help="differences listed in the notes")
+    parser.add_argument("--any-order", nargs="*", default=[], metavar="PATTERN",
+                        help="pins (regular expressions on the name) held to their edge and layer, not their order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     result = Result(args.name, args.out)
@@ -115,9 +117,12 @@ def main():
                                                 f"reference {'+'.join(reference[name]['layers'])}")
 
     # order along each edge, over the pins on it in both layouts
+    # Pins that the reference's plan only confines to an edge take the pin
+    # placer's order there, so their order is left out.
+    free = [name for name in common if any(re.fullmatch(pattern, name) for pattern in args.any_order)]
     counts = {}
     for edge in EDGES:
-        shared = [name for name in common if pins[name]["edge"] == reference[name]["edge"] == edge]
+        shared = [name for name in common if pins[name]["edge"] == reference[name]["edge"] == edge and name not in free]
         expected = edge_order(reference, edge, shared)
         found = edge_order(pins, edge, shared)
         counts[edge] = len(shared)
@@ -135,6 +140,7 @@ def main():
         if len(items) > args.show:
             result.note(f"{kind}: {len(items) - args.show} more")
     result.figure("pins", len(reference))
+    result.figure("order_free", len(free))
     result.figure("per_edge", counts)
     result.figure("die_um", die)
     result.figure("reference_die_um", reference_die)
@@ -146,7 +152,8 @@ def main():
         listed = ", ".join(f"{len(items)} {kind}" for kind, items in problems.items() if items)
         result.finish(False, f"{listed} of {len(reference)} signal pins ({size})")
     edges = ", ".join(f"{edge} {counts[edge]}" for edge in EDGES)
-    result.finish(True, f"{len(reference)} signal pins on the reference's edges, in its order and on its layers "
+    ordered = f"in its order but {len(free)} whose order is free" if free else "in its order"
+    result.finish(True, f"{len(reference)} signal pins on the reference's edges, {ordered} and on its layers "
                         f"({edges}; {size})")
 
 
