@@ -127,3 +127,7 @@ brc_long,brc_long-channels-1,global route,83.3,0.0,8.3,0,,1404.8,9397,"channels 
 brc_long,brc_long-channels-1,global route,92.0,0.0,8.5,0,,1414.9,9460,"channels 7.29 um (27 rows); die 270.000 x 131.220 um (2.06:1); south cut 70.1%; window to slices 1 and 3 at most 196.1 ps against 444.5 ps; frozen"
 brc_long,brc_long-channels-1,global route,100.6,0.0,9.8,0,,1399.0,9161,"channels 6.48 um; die 270.000 x 129.600 um (2.08:1); south cut 77.8%; below the plan's 7.4 um, not taken"
 brc_long,brc_long-channels-1,global route,100.5,0.0,8.2,41,,1406.8,9347,"channels 5.40 um; die 270.000 x 127.440 um (2.12:1); overflow 41 edges on M2, M4 and M6 east of the front end in the south channel"
+brc_fe_long,long-pass-1-fe,placement,26.3,0.0,-11.6,,,1535.7,9654,"first pass at 889 ps on the frozen outline (die 115.824 x 36.180 um); utilization 54.3%, SLVT 27.7% before recovery; placement, floorplan and scan checks pass; placed netlist equivalent"
+brc_fe_long,long-pass-1-fe,route,12.6,0.0,8.8,0,0,1588.0,10325,"final database and GDS; SLVT 25.0% after recovery; hold +9.9 ps at FF"
+brc_fe_long,long-pass-1-fe,sign-off,40.2,0.0,8.4,0,0,1588.0,10325,"whole run: FAIL on the missing record row alone; again with --record: SIGNOFF PASS; drop 0.39%, 12.36 mW, insertion 127 ps, skew 7.8 ps"
+brc_fe_long_fast,long-pass-1-fe,sign-off,19.8,0.0,8.4,0,0,1588.0,10325,"whole run: FAIL on the missing record row alone; again with --record: SIGNOFF PASS; worst setup the band B gain multiplier; drop 0.41%, 12.84 mW"

@@ -161,6 +161,44 @@ brc_fe_fast,setup_slack_ns,0.020617
 brc_fe_fast,synth_cells,8253
 brc_fe_fast,timed_endpoints,10445
 brc_fe_fast,wire_length_um,70830
+brc_fe_long,bench_cycles,4058
+brc_fe_long,bench_idle_end_ns,3823.4
+brc_fe_long,bench_idle_start_ns,3446.8
+brc_fe_long,bench_latency_cycles,15
+brc_fe_long,bench_load_end_ns,3244.4
+brc_fe_long,bench_load_start_ns,1333.9
+brc_fe_long,bench_samples_per_cycle,8
+brc_fe_long,cell_area_um2,1587.98
+brc_fe_long,core_area_um2,3865.22
+brc_fe_long,die_area_um2,4190.51
+brc_fe_long,excepted_endpoints,0
+brc_fe_long,exceptions,1
+brc_fe_long,hold_slack_ns,0.008358
+brc_fe_long,period_ns,0.943
+brc_fe_long,power_mw,12.3594
+brc_fe_long,setup_slack_ns,0.040162
+brc_fe_long,synth_cells,8703
+brc_fe_long,timed_endpoints,11123
+brc_fe_long,wire_length_um,75521.8
+brc_fe_long_fast,bench_cycles,4058
+brc_fe_long_fast,bench_idle_end_ns,3823.4
+brc_fe_long_fast,bench_idle_start_ns,3446.8
+brc_fe_long_fast,bench_latency_cycles,15
+brc_fe_long_fast,bench_load_end_ns,3244.4
+brc_fe_long_fast,bench_load_start_ns,1333.9
+brc_fe_long_fast,bench_samples_per_cycle,8
+brc_fe_long_fast,cell_area_um2,1587.98
+brc_fe_long_fast,core_area_um2,3865.22
+brc_fe_long_fast,die_area_um2,4190.51
+brc_fe_long_fast,excepted_endpoints,0
+brc_fe_long_fast,exceptions,1
+brc_fe_long_fast,hold_slack_ns,0.008358
+brc_fe_long_fast,period_ns,0.889
+brc_fe_long_fast,power_mw,12.8418
+brc_fe_long_fast,setup_slack_ns,0.019813
+brc_fe_long_fast,synth_cells,8703
+brc_fe_long_fast,timed_endpoints,11123
+brc_fe_long_fast,wire_length_um,75521.8
 brc_slice,bench_cycles,3995
 brc_slice,bench_idle_end_ns,3764
 brc_slice,bench_idle_start_ns,3386.8
