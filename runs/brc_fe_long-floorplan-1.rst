@@ -87,8 +87,9 @@ cells grew by 1.22 from synthesis to placement at the chosen height
 We froze the lowest core, 113.664 x 34.020 um (die 115.824 x 36.180 um,
 4,190.5 um2). The front end is then 5 um lower than the plan's estimate, and
 the long-delay top, whose width of 270 um is fixed by the frozen slices,
-reaches 270 x 136.8 um (1.97:1) with the base's 10 um channels instead of
-narrowing them toward 7.4 um. The front end is 6.5 um wider than the base's,
+is 136.62 um high (1.98:1) even with the base's 10 um channels, where the
+plan had to narrow them toward 7.4 um. The top's channels are then set by
+its own trial (brc_long-channels-1). The front end is 6.5 um wider than the base's,
 so the windows of slices 1 and 3 leave it nearer their slices than in the
 base, and the top logic region east of it is 136.8 um wide. Heights below
 34.02 um leave no room under a 33.6 um SRAM and were not tried. The floorplan

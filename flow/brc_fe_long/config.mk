@@ -23,16 +23,16 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan
-# The growth is the base front end's, and the first placement here gave the
-# same (1535.7 / 1260.3 um2).
+# The growth is the base front end's. The first placement here gave 1.22
+# (1535.7 / 1260.3 um2).
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_GROWTH = 1.21
 # The delay SRAMs (33.6 um upright) stand as one pair near the band inputs,
 # east of the windows of slices 0 and 2, and fill the core's height with no
 # row under them. The wires between the two ends of the core cross the pair
 # on M6, and global routing found room for them from this height up to the
-# 41 um tried (run brc_fe_long-floorplan-1). The lowest core leaves the top
-# its 10 um channels.
+# 41 um tried (run brc_fe_long-floorplan-1). The lowest core leaves the
+# top the most height for its channels.
 export FLOORPLAN_CORE_HEIGHT = 34.02
 export MACRO_PAIR_CENTRES = 0.3
 export FLOORPLAN_MARGIN = 1.08
