@@ -32,7 +32,11 @@ equiv-synth-brc_long: RTL_DIR = $(LONG_SOURCE)/rtl
 # top's folder, whatever the stage, and never written again.
 LONG_FE := brc_fe_long
 LONG_FE_DB = $(call PARTITION_RESULTS,$(LONG_FE))/$(partition_db_$(PARTITION_STAGE)).odb
-LONG_SLICE_VIEWS := $(foreach file,.lef _slow.lib _typ.lib _fast.lib,$(TOP_WORK)/views/final/brc_slice$(file))
+# A build without the final slice, as in CI, copies the base top's views of
+# the placed slice instead (LONG_SLICE_STAGE=place), which the base's early
+# check writes.
+LONG_SLICE_STAGE ?= final
+LONG_SLICE_VIEWS = $(foreach file,.lef _slow.lib _typ.lib _fast.lib,$(TOP_WORK)/views/$(LONG_SLICE_STAGE)/brc_slice$(file))
 # With LONG_FE_STAGES=0 the front end's database is taken as it stands,
 # without running its flow's stages first.
 LONG_FE_STAGES ?= 1
@@ -57,7 +61,7 @@ long-views-brc_slice: FORCE
 	@$(TOP_STAMP) $(LONG_VIEWS)/brc_slice.stamp \
 	  --inputs $(LONG_SLICE_VIEWS) \
 	  --outputs $(foreach file,.lef _slow.lib _typ.lib _fast.lib,$(LONG_VIEWS)/brc_slice$(file)) \
-	  --settings "release views" \
+	  --settings "slice views, $(LONG_SLICE_STAGE)" \
 	  'cp $(LONG_SLICE_VIEWS) $(LONG_VIEWS)/'
 
 views-brc_long: long-views-brc_fe_long long-views-brc_slice
