@@ -50,10 +50,14 @@ signoff_verdict = verdict="$$(grep '^SIGNOFF ' $(1) | tail -n 1)"; \
 # One step after another, in this order: the model, the testbench and its
 # mutants at every level, the testbenches of steppings B and C on their patched
 # copies, the main partition through placement with its checks and
-# equivalence, then the early sign-off of every level.
+# equivalence, then the early sign-off of every level. The long-delay
+# derivative follows with its testbench and mutants at both of its levels, its
+# front end's placement check and the early sign-off of both.
+LONG_LEVELS := brc_fe_long brc_long
 test: model-test $(addprefix function-,$(LEVELS)) function-brc_b function-brc_c \
   place-brc_slice check-place-brc_slice check-brc_slice equiv-place-brc_slice \
-  $(addprefix early-,$(LEVELS))
+  $(addprefix early-,$(LEVELS)) \
+  $(addprefix function-,$(LONG_LEVELS)) check-place-brc_fe_long $(addprefix early-,$(LONG_LEVELS))
 
 # the model, then the patched models of steppings B and C and of the
 # long-delay derivative in their copies
@@ -102,8 +106,17 @@ EARLY_STEPS_brc_fe = report-brc_fe
 EARLY_STEPS_brc = synth-brc
 EARLY_VIEWS_brc = $(MAKE) --no-print-directory PARTITION_STAGE=place views-brc
 EARLY_OPTIONS_brc = -D views=build/flow/brc/views/place
+# The derivative's top takes the base top's views of the placed slice, as a
+# build from scratch has no final slice.
+EARLY_INPUT_brc_fe_long = $(call RESULTS,brc_fe_long)/3_place.def
+EARLY_INPUT_brc_long = $(LONG_SYNTH)/netlist.v
+EARLY_STEPS_brc_fe_long = report-brc_fe_long
+EARLY_STEPS_brc_long = synth-brc_long
+EARLY_VIEWS_brc_long = $(MAKE) --no-print-directory PARTITION_STAGE=place views-brc_slice && \
+  $(MAKE) --no-print-directory PARTITION_STAGE=place LONG_SLICE_STAGE=place views-brc_long
+EARLY_OPTIONS_brc_long = -D views=build/flow/brc_long/views/place
 .SECONDEXPANSION:
-$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_STEPS_$$*) FORCE
+$(addprefix early-,$(LEVELS) $(LONG_LEVELS)): early-%: $$(EARLY_STEPS_$$*) FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	$(EARLY_VIEWS_$*)
 	$(call signoff_run,$*,--early $(EARLY_INPUT_$*) $(EARLY_OPTIONS_$*) --out $(SIGNOFF_OUT)/early-$*,$(SIGNOFF_OUT)/early-$*.log)
