@@ -111,6 +111,7 @@ all,signoff-2,sign-off,2.0,0.0,5.5,0,0,,54668,"make signoff SIGNOFF_OPTIONS=--re
 all,release-5,sign-off,2.0,0.0,5.5,0,0,,54668,"make signoff SIGNOFF_OPTIONS=--release from an empty build of 9f7ce76 in a clone inside the workspace, 60 min: SIGNOFF PASS with release bars and lock at brc_slice, brc_fe, brc, brc_b, brc_c and their _fast configurations; project checks pass on three revisions at both grades; metal-only comparison and both steppings' equivalence pass; final DEFs equal to the working build's; release 1.3 signed off"
 all,views-5,final,,,,,,,,"make in the release-5 clone fast-forwarded to 44297a3 (documents only): build/views/base 74 files, b 75, c 74, base/ and fast/ folders per revision; layout stages skipped; pin order unchanged"
 all,ci-6,test,,,,,,,,".ci/run from a clean clone of 9f7ce76 with an empty HOME: passes in 602 s at low priority beside the release run"
+all,ci-7,test,,,,,,,,".ci/run from a clean clone with an empty HOME, with the long-delay derivative's steps: passes in 790 s, 245 s of them the derivative's, with PNR_THREADS, SYNTH_THREADS and TOP_THREADS at 4 on a host under a load of 15 on 15 cores"
 brc,drc-cover-3,final,,,,,0,,,"sign-off drc --seed on the release 1.3 base top: release draw 76 of 378 windows, seeds 2 and 5 bring 141, each passes with no violation; 41 of the 83 windows with top logic or a partition edge undrawn; seeds found by probes 1-13"
 brc_b,drc-cover-3,final,,,,,0,,,"sign-off drc --seed 2 on the release 1.3 stepping B top: same 37 new windows as on the base, 113 of 378 covered, passes with no violation; 56 of 83 windows with top logic or a partition edge undrawn"
 all,release-layouts-1,check,,,,,,,,"final DEFs of base, B and C against release-5: all OK; fails on an edited and a missing DEF"
