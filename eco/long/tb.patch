@@ -7,16 +7,26 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
  `timescale 1ns/1ps
  
  module brc_tb;
-@@ -26,7 +26,7 @@
+@@ -11,7 +11,6 @@
+   localparam int LANE_LEAD = 11;
+   localparam int STATES = 4;
+   localparam int SERVED_IDLE = 8;
+-  localparam int IDLE_MARGIN = 6;
+   localparam int STATUS_LAG = 45;
+   localparam int ACK_LIMIT = 90;
+   localparam int SWAP_POLLS = 400;
+@@ -26,8 +25,8 @@
    localparam int NEVER = 32'h3fff_ffff;
    localparam int RING_RESET_CYCLES = 8;
    localparam int GATE_FIRST = 2;
 -  localparam int GATE_LAST = 98;
+-  localparam int RESET_GATE_CYCLES = DRAIN + 4;
 +  localparam int GATE_LAST = DRAIN + 2;
-   localparam int RESET_GATE_CYCLES = DRAIN + 4;
++  localparam int RESET_GATE_CYCLES = DRAIN + 2;
    localparam int COPY_GATE_CYCLES = 3;
  
-@@ -50,7 +50,7 @@
+   logic        clk;
+@@ -50,7 +49,7 @@
    logic [11:0] scan_in;
    logic [11:0] scan_out;
  
@@ -25,6 +35,14 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      .clk            (clk),
      .ring_clk       (ring_clk),
      .rst_n          (rst_n),
+@@ -149,6 +148,7 @@
+   int          idle_history [256];
+   bit          modulus_zero_history [256];
+   int          low_cycles;
++  int          idle_from = NEVER;
+   int          input_wraps = 0;
+   int          resync_on_wrap = REPLACE_NONE;
+   bit          hold_on_wrap = 0;
 @@ -222,12 +222,13 @@
    // clock gates and delay memory reads: run of the last cycles, newest in bit 0
    logic [GATE_LAST:0] run_trace = '0;
@@ -41,16 +59,33 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    int          large_places [$];
    int          gate_open_cycles = 0;
    int          gate_closed_cycles = 0;
-@@ -821,6 +822,8 @@
+@@ -808,11 +809,12 @@
+     live_history[cycle & 255] = live;
+     run_pin_history[cycle & 255] = live && run_now;
+     modulus_zero_history[cycle & 255] = active.modulus == '0;
+-    if (!live || run_now) low_cycles = 0;
++    // The core is idle in cycle c when run was 0 in cycles c-161 to c-1, reset cycles included, and the
++    // drain after a core reset is over, from cycle z + 160 for the first cycle z after the reset.
++    if (!live) idle_from = cycle + 1 + DRAIN;
++    idle_history[cycle & 255] = low_cycles > DRAIN && cycle >= idle_from ? 1 : 0;
++    if (live && run_now) low_cycles = 0;
+     else low_cycles++;
+-    if (!live || low_cycles < DRAIN - IDLE_MARGIN) idle_history[cycle & 255] = 0;
+-    else if (low_cycles > DRAIN + IDLE_MARGIN) idle_history[cycle & 255] = 1;
+-    else idle_history[cycle & 255] = 2;
+     for (int k = 0; k < LANES; k++) begin
+       phase_history[cycle & 255][k] = phase_index(acc, active.inc, active.modulus, k);
+     end
+@@ -821,6 +823,8 @@
      run_trace = {run_trace[GATE_LAST-1:0], live && run_now};
      if (!live) begin
        gate_check_from = cycle + RESET_GATE_CYCLES;
 +      if (reset_history[1:0] == 2'b10) reset_open_from = cycle + 3;
-+      reset_open_until = cycle + DRAIN - 4;
++      reset_open_until = cycle + 1 + DRAIN;
        line_delay[0] = '0;
        line_delay[1] = '0;
      end
-@@ -846,15 +849,12 @@
+@@ -846,15 +850,12 @@
      bit open;
      logic [2:0] expected;
  
@@ -68,7 +103,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        foreach (fakeregfile_128x64_activity::paths[i]) begin
          large_places.push_back(sram_place(fakeregfile_128x64_activity::paths[i]));
          found[large_places[i]]++;
-@@ -871,10 +871,6 @@
+@@ -871,10 +872,6 @@
        total_edges[p] = 0;
        total_reads[p] = 0;
      end
@@ -79,12 +114,12 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      foreach (large_places[i]) begin
        total_edges[large_places[i]] += fakeregfile_128x64_activity::edges[i];
        total_reads[large_places[i]] += fakeregfile_128x64_activity::reads[i];
-@@ -908,6 +904,18 @@
+@@ -908,6 +905,18 @@
        end
      end
  
-+    // The gates stay open through a core reset and the drain after it. Both ends are left a few cycles
-+    // for the reset synchronizer.
++    // The gates stay open through a core reset and up to the end of cycle z + 160. The start is left a few
++    // cycles for the reset synchronizer.
 +    if (c >= reset_open_from && c <= reset_open_until) begin
 +      for (int p = 0; p < PLACE_UNKNOWN; p++) begin
 +        per_place = p < PLACE_SLICE ? 1 : 4;
@@ -98,7 +133,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (c < gate_check_from) return;
      open = |run_trace[GATE_LAST:GATE_FIRST];
      if (open) gate_open_cycles++;
-@@ -1087,7 +1095,7 @@
+@@ -1087,7 +1096,7 @@
      words[ADDR_INC[5:0]] = 32'(value.inc);
      words[ADDR_MODULUS[5:0]] = 32'(value.modulus);
      words[ADDR_INIT[5:0]] = 32'(value.init);
@@ -107,7 +142,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      used[ADDR_INC[5:0]] = 1;
      used[ADDR_MODULUS[5:0]] = 1;
      used[ADDR_INIT[5:0]] = 1;
-@@ -1415,8 +1423,8 @@
+@@ -1415,8 +1424,8 @@
      resync_case();
  
      // resync while idle, then run with band B delayed most
@@ -118,7 +153,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.init = 28'h0ABC_DEF % value.modulus;
      write_held(value);
      commit();
-@@ -1424,8 +1432,8 @@
+@@ -1424,8 +1433,8 @@
      cycles(30);
      resync_case();
  
@@ -129,7 +164,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      pulse_resync();
-@@ -1433,8 +1441,8 @@
+@@ -1433,8 +1442,8 @@
  
      // At DELAY_B = 63 a resync sent just before a commit is still in the delay vector when the copy
      // starts, so it is dropped. acc keeps its value, and the new INIT waits for the next resync.
@@ -140,7 +175,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      set_run(1'b1);
-@@ -1460,8 +1468,8 @@
+@@ -1460,8 +1469,8 @@
      setup(value, 4, 4000);
      set_traffic(90, 90, KIND_RANDOM, KIND_RANDOM);
      foreach (delays[i]) begin
@@ -151,7 +186,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        write_held(value);
        commit();
        pulse_resync();
-@@ -1475,8 +1483,8 @@
+@@ -1475,8 +1484,8 @@
      value.modulus = 28'h0;
      value.inc = 25'h040_0000;
      value.init = 28'h0;
@@ -162,7 +197,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      plan_phases(value.init, 16, value);
-@@ -1501,6 +1509,11 @@
+@@ -1501,6 +1510,11 @@
        '{32'h01FF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFE},
        '{32'h0000_0000, 32'h0040_0000, 32'h0080_0000}
      };
@@ -174,7 +209,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      logic [47:0] flits [$];
      logic [47:0] backs [$];
      int states [$];
-@@ -1512,9 +1525,19 @@
+@@ -1512,9 +1526,19 @@
      end
      write_held(value);
  
@@ -195,7 +230,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) begin
        flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_A + 12'(k), 32'hABCD_EF00));
        flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_B + 12'(k), 32'h5A5A_5A00));
-@@ -1685,7 +1708,7 @@
+@@ -1685,7 +1709,7 @@
    task automatic test_idle_config();
      config_t value;
      config_t other;
@@ -204,7 +239,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      int lengths [4] = '{300, 150, 120, 100};
      value = base_config(0, 0, 7);
      setup(value, 12, 4000);
-@@ -1706,8 +1729,8 @@
+@@ -1706,8 +1730,8 @@
      // a long acquisition through the delay lines, one at delay 0, then back to the longest delay;
      // held words rewritten right after the first copy must stay out of the active configuration
      foreach (delays[i]) begin
@@ -215,7 +250,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        write_held(value);
        commit();
        if (i == 0) begin
-@@ -1825,8 +1848,8 @@
+@@ -1825,8 +1849,8 @@
  
      // a commit raised as the core enters reset, pending across it
      third = second;
@@ -226,7 +261,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) third.gain[1][k] = 10'(300 + 50 * k);
      write_held(third);
      @(posedge clk);
-@@ -1859,8 +1882,8 @@
+@@ -1859,8 +1883,8 @@
      // and lasts some 40 cycles, so the reset is placed about 20 cycles in. The request must stay
      // outstanding and be served once the reset is over.
      fourth = third;
@@ -237,7 +272,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      fourth.init = 28'h0E0_0000;
      for (int k = 0; k < LANES; k++) fourth.offset[0][k] = 8'(3 * k - 10);
      fifth = fourth;
-@@ -1981,8 +2004,8 @@
+@@ -1981,8 +2005,8 @@
      stop_and_drain();
  
      // a commit in flight across a ring reset
@@ -248,7 +283,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.init = 28'h0C0_0000;
      write_held(value);
      ring_write(ADDR_COMMIT, 32'h0);
-@@ -2171,8 +2194,8 @@
+@@ -2171,8 +2195,8 @@
  
      // run falls while a swap waits, with running beats and wrap points left in the band B delay line
      stop_and_drain();
@@ -259,7 +294,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.inc = 25'h002_AAAB;
      value.init = 28'h0;
      write_held(value);
-@@ -2190,8 +2213,8 @@
+@@ -2190,8 +2214,8 @@
      cycles(DRAIN);
  
      // run falls with no running beat left in reach: the swap waits through the drain
@@ -270,7 +305,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      pulse_resync();
-@@ -2207,8 +2230,8 @@
+@@ -2207,8 +2231,8 @@
  
      // A resync in the cycle of a step that wraps on the beat boundary. INC divides the period into whole
      // beats, so every wrap is on a boundary. That wrap never happens, and the swap waits for the next one.
@@ -281,7 +316,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.inc = 25'h001_0000;
      value.init = 28'h0;
      write_held(value);
-@@ -2279,8 +2302,8 @@
+@@ -2279,8 +2303,8 @@
      value.modulus = 28'h0;
      value.inc = 25'h000_0800;
      value.init = 28'h080_0000;
@@ -292,7 +327,62 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      plan_phases(value.init, 400, value);
-@@ -2615,8 +2638,8 @@
+@@ -2405,10 +2429,11 @@
+     if (gap) gap_at = start + offsets[0];
+   endtask
+ 
+-  // STATUS in consecutive ring cycles around a serve. SWAP_PENDING falls and SWAP_DONE rises within five
+-  // ring_clk cycles of the serve, because simulation never resolves a synchronizer late, so every read from
+-  // the sixth edge after it must show both.
+-  task automatic check_acknowledge(string name);
++  // STATUS in consecutive ring cycles around a serve. Let R1 be the first ring_clk edge after the clk edge
++  // that ends the serve's cycle. Reads at R1 to R5 show SWAP_PENDING 1 and SWAP_DONE 0, reads from R6 on show
++  // 0 and 1, and ACTIVE_BANK shows the target from R3 on, because simulation never resolves a synchronizer
++  // late. With split, a ring_clk edge must also fall between the serve and the cycle after it.
++  task automatic check_acknowledge(string name, logic target, bit split = 1'b1);
+     logic [47:0] flits [$];
+     logic [47:0] backs [$];
+     int states [$];
+@@ -2416,7 +2441,9 @@
+     bit found;
+     for (int i = 0; i < 10; i++) flits.push_back(make_flit(1'b0, 1'b0, 2'd0, ADDR_STATUS, '0));
+     ring_burst(flits, backs, states);
+-    if (serve_ring_edge < 0 || late_ring_edge != serve_ring_edge + 1) begin
++    if (serve_ring_edge < 0) begin
++      fail($sformatf("%s: the serve's cycle %0d passed before its STATUS reads were planned", name, serve_edge_cycle));
++    end else if (split && late_ring_edge != serve_ring_edge + 1) begin
+       fail($sformatf("%s: no ring_clk edge between the serve and one a cycle later (%0d, %0d)", name,
+                      serve_ring_edge, late_ring_edge));
+     end
+@@ -2425,11 +2452,15 @@
+       edge_index = u_ring.burst_rings[i];
+       if (states[i] != u_ring.RETURNED || !backs[i][FLIT_DONE]) begin
+         fail($sformatf("%s: STATUS read %0d not executed", name, i));
+-      end else if (edge_index < serve_ring_edge && (!backs[i][STATUS_SWAP_PENDING] || backs[i][STATUS_SWAP_DONE])) begin
+-        fail($sformatf("%s: STATUS %h before the serve", name, backs[i][31:0]));
++      end else if (edge_index < serve_ring_edge + 5 && (!backs[i][STATUS_SWAP_PENDING] || backs[i][STATUS_SWAP_DONE])) begin
++        fail($sformatf("%s: STATUS %h at ring_clk edge R%0d of the serve, before R6", name, backs[i][31:0],
++                       edge_index - serve_ring_edge + 1));
+       end else if (edge_index >= serve_ring_edge + 5 && (backs[i][STATUS_SWAP_PENDING] || !backs[i][STATUS_SWAP_DONE])) begin
+-        fail($sformatf("%s: STATUS %h %0d ring_clk edges after the serve", name, backs[i][31:0],
++        fail($sformatf("%s: STATUS %h at ring_clk edge R%0d of the serve", name, backs[i][31:0],
+                        edge_index - serve_ring_edge + 1));
++      end else if (edge_index >= serve_ring_edge + 2 && backs[i][STATUS_ACTIVE_BANK] != target) begin
++        fail($sformatf("%s: STATUS %h at ring_clk edge R%0d of the serve, ACTIVE_BANK not the target %b", name,
++                       backs[i][31:0], edge_index - serve_ring_edge + 1, target));
+       end
+       if (edge_index == serve_ring_edge + 5) found = 1;
+     end
+@@ -2478,7 +2509,7 @@
+     expect_beat(at + 1, {LANES{!old}}, lanes_from(3, old, !old), "example, next beat");
+     expect_beat(at + 2, {LANES{!old}}, {LANES{!old}}, "example, later beat");
+     serve_edge_cycle = at - 10;
+-    check_acknowledge("example");
++    check_acknowledge("example", !old);
+     wait_expected();
+     if (other_differences != 11) fail($sformatf("example: %0d samples differ from stepping B, expected 11",
+                                                 other_differences));
+@@ -2615,8 +2646,8 @@
      stop_and_drain();
  
      // resync in the cycle of a step that would wrap, on a beat boundary and inside a beat
@@ -303,7 +393,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int row = 0; row < 2; row++) begin
        value.inc = row == 0 ? 25'h001_0000 : 25'h000_CCCD;
        value.init = row == 0 ? 28'h0 : 28'h010_0000;
-@@ -2640,8 +2663,8 @@
+@@ -2640,8 +2671,8 @@
      // INC 0, so no wrap comes: run falls with the resync beat still in the band B delay line
      value.inc = 25'h0;
      value.init = 28'h0C1_2345;
@@ -314,7 +404,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      setup_banks(value);
      plan_phases(28'h0, 1, reset_config());
      load_coefficients(0, 21);
-@@ -2696,8 +2719,8 @@
+@@ -2696,8 +2727,8 @@
      // ring reset alone: the resync beat serves the swap and the acknowledge completes inside the reset
      value.inc = 25'h000_28F6;
      value.init = 28'h0;
@@ -325,7 +415,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      setup_banks(value);
      pulse_resync();
      set_run(1'b1);
-@@ -2839,6 +2862,251 @@
+@@ -2839,6 +2870,485 @@
      golden_case("golden_swap");
    endtask
  
@@ -399,8 +489,10 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +
 +  // The resync follows band B through a run delay of up to 127 cycles.
 +  task automatic test_long_resync();
++    int window [4] = '{-127, -126, 39, 40};
 +    config_t value;
 +    logic [27:0] kept;
++    int planned;
 +    value = base_config(0, 127, 25);
 +    value.inc = 25'h023_4567;
 +    value.modulus = 28'h180_0000;
@@ -474,6 +566,27 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    set_run(1'b1);
 +    cycles(200);
 +    stop_and_drain();
++
++    // The window at a commit with DELAY_B = 127 before and after it, the COMMIT flit executing in cycle a:
++    // a resync in cycle a - 127 is kept and loads the INIT in use, one in a - 126 or a + 39 is dropped, and
++    // one in a + 40 is kept and loads the new INIT once the copy is over.
++    foreach (window[i]) begin
++      kept = acc;
++      value.init = 28'((longint'(kept) + 64'h028_0000 * (i + 1)) % longint'(value.modulus));
++      write_held(value);
++      plan_edge(150, planned);
++      resync_at.push_back(planned + window[i]);
++      send_at(make_flit(1'b1, 1'b0, 2'd0, ADDR_COMMIT, '0), planned, $sformatf("COMMIT, resync in a%0d", window[i]));
++      wait_status(STATUS_COMMIT_PENDING, 1'b0);
++      while (cycle <= planned + 41) @(posedge clk);
++      @(posedge clk);
++      active = u_ring.commit_snapshot;
++      if (window[i] == -126 || window[i] == 39) acc = kept;
++      if (window[i] == 40) acc = value.init;
++      set_run(1'b1);
++      cycles(200);
++      stop_and_drain();
++    end
 +  endtask
 +
 +  // Each reset alone in mid-traffic with both delay lines full, and inputs or flits in the first cycle after it.
@@ -574,10 +687,221 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    stop_and_drain();
 +  endtask
 +
++  // The core cycle of a ring_clk edge clear of every clk edge, at least lead cycles ahead
++  task automatic plan_edge(int lead, output int planned);
++    bit clear;
++    int n;
++    @(posedge clk);
++    n = 2;
++    do begin
++      planned = ring_edge_cycle(n, $realtime, clear);
++      n++;
++    end while (!clear || planned < cycle + lead);
++  endtask
++
++  // one flit, executed by the ring_clk edge that falls in core cycle planned
++  task automatic send_at(logic [47:0] flit, int planned, string name);
++    logic [47:0] backs [$];
++    int states [$];
++    bit clear;
++    while (ring_edge_cycle(2, $realtime, clear) < planned) @(posedge clk);
++    ring_burst('{flit}, backs, states);
++    if (u_ring.burst_edges[0] != planned) begin
++      fail($sformatf("%s: flit executed in cycle %0d, planned for %0d", name, u_ring.burst_edges[0], planned));
++    end
++    if (states[0] != u_ring.RETURNED || !backs[0][FLIT_DONE]) fail($sformatf("%s: flit %h refused", name, flit));
++  endtask
++
++  // A serve planned next to a ring_clk edge, so that its acknowledge moves by one edge when the serve comes
++  // a cycle late, or with early, a cycle early
++  task automatic plan_serve(int lead, bit early, output int at);
++    int planned;
++    plan_edge(lead + 1, planned);
++    at = early ? planned : planned - 1;
++    serve_edge_cycle = at;
++  endtask
++
++  // STATUS reads around the planned serve
++  task automatic acknowledge_planned(logic target, bit early, string name);
++    while (cycle < serve_edge_cycle - 12) @(posedge clk);
++    check_acknowledge(name, target, !early);
++  endtask
++
++  // Swaps of the long-delay derivative. With INC 0 no wrap point comes, so a swap is served by a running
++  // resync beat or at idle alone, and band B's delay of 127 puts the resync beat 142 cycles after its input.
++  task automatic test_long_swaps();
++    config_t value;
++    logic old;
++    int planned;
++    int c;
++    int u;
++    int serve_beat;
++    int start;
++    int serve;
++    int first_sampled;
++    int serves_before;
++    bit done;
++    int sent_at;
++    int refusals;
++    string name;
++
++    value = base_config(100, 127, 27);
++    value.inc = 25'h0;
++    value.modulus = 28'h100_0000;
++    value.init = 28'h0C1_2345;
++    setup_banks(value);
++    plan_phases(28'h0, 1, reset_config());
++    load_coefficients(0, 21);
++    load_coefficients(1, 22);
++    set_traffic(100, 100, KIND_RANDOM, KIND_RANDOM);
++    pulse_resync();
++    set_run(1'b1);
++    cycles(200);
++
++    // Two resync beats in a row, leaving in cycles u and u + 1, with the BANK flit in cycle u - 14 to u - 11:
++    // the first beat serves, the first, the second, and neither, when a third resync beat serves.
++    for (int row = 0; row < 4; row++) begin
++      old = active_bank;
++      serves_before = serve_count;
++      name = $sformatf("two resync beats, BANK in cycle u - %0d", 14 - row);
++      plan_edge(150, planned);
++      c = planned - 128 - row;
++      u = c + LATENCY + 127;
++      resync_at.push_back(c);
++      resync_at.push_back(c + 1);
++      if (row == 3) resync_at.push_back(c + 8);
++      serve_beat = row < 2 ? c : row == 2 ? c + 1 : c + 8;
++      if (row < 2) begin
++        expect_beat(u, {LANES{!old}}, {LANES{old}}, name);
++        expect_beat(u + 1, {LANES{!old}}, {LANES{old}}, name);
++      end else if (row == 2) begin
++        expect_beat(u, {LANES{old}}, {LANES{!old}}, name);
++        expect_beat(u + 1, {LANES{!old}}, {LANES{old}}, name);
++      end else begin
++        expect_beat(u, {LANES{old}}, {LANES{!old}}, name);
++        expect_beat(u + 1, {LANES{old}}, {LANES{!old}}, name);
++        expect_beat(u + 8, {LANES{!old}}, {LANES{old}}, name);
++      end
++      serve_edge_cycle = serve_beat + 4 + 127;
++      send_at(make_flit(1'b1, 1'b0, 2'd0, ADDR_BANK, {31'b0, !old}), planned, name);
++      check_acknowledge(name, !old, 1'b0);
++      wait_expected();
++      finish_swap(!old);
++      expect_serve(serves_before, serve_beat, 0, name);
++      cycles(20);
++    end
++    stop_and_drain();
++
++    // The cycle in which run rises is idle: a request first seen then is served before the first running
++    // beat. One first seen a cycle later waits, here through the acquisition, until the core is idle again
++    // in cycle f + 161.
++    for (int row = 0; row < 3; row++) begin
++      old = active_bank;
++      serves_before = serve_count;
++      name = row == 0 ? "request first seen as run rises" : "request first seen a cycle after run rises";
++      plan_edge(20, planned);
++      start = row == 0 ? planned + 2 : planned + 1;
++      run_rise_at = start;
++      expect_beat(start + 2 + LATENCY + 127, {LANES{row == 0 ? !old : old}}, {LANES{row == 0 ? old : !old}}, name);
++      if (row == 0) serve_edge_cycle = start;
++      send_at(make_flit(1'b1, 1'b0, 2'd0, ADDR_BANK, {31'b0, !old}), planned, name);
++      if (row == 0) check_acknowledge(name, !old, 1'b0);
++      wait_expected();
++      run_rise_at = NEVER;
++      if (row == 0) begin
++        set_run(1'b0);
++      end else begin
++        plan_serve(DRAIN + 20, row == 2, serve);
++        run_fall_at = serve - DRAIN - 1;
++        acknowledge_planned(!old, row == 2, name);
++        run_fall_at = NEVER;
++      end
++      finish_swap(!old);
++      expect_serve(serves_before, -1, SERVED_IDLE, name);
++      cycles(DRAIN + 24);
++    end
++
++    // A resync beat lost in a core reset. With run high after the reset the first running beat, z + 2,
++    // serves the request in cycle z + 7; with run low it is served at idle, in cycle z + 160.
++    for (int row = 0; row < 4; row++) begin
++      name = row % 2 == 0 ? "resync beat lost in a core reset, run high after it" :
++                            "resync beat lost in a core reset, run low after it";
++      if (row > 0) begin
++        write_held(value);
++        commit();
++      end
++      if (active_bank) swap(1'b0);
++      pulse_resync();
++      set_run(1'b1);
++      cycles(160);
++      serves_before = serve_count;
++      ring_write(ADDR_BANK, 32'h1);
++      cycles(20);
++      plan_serve(row % 2 == 0 ? 320 : 480, row >= 2, serve);
++      first_sampled = row % 2 == 0 ? serve - 7 : serve - DRAIN;
++      core_release_at = first_sampled - 2;
++      core_reset_at = core_release_at - 270;
++      c = core_reset_at - 30;
++      resync_at.push_back(c);
++      if (row % 2 == 1) run_fall_at = core_reset_at;
++      if (row % 2 == 0) expect_beat(first_sampled + 2 + LATENCY, {LANES{1'b1}}, {LANES{1'b0}}, name);
++      wait_status(STATUS_CORE_RESET, 1'b1);
++      expect_status(status_word(0, 0, 1, 1, 0, 0), 32'h3E, {"in a core reset after ", name});
++      ring_send(make_flit(1'b1, 1'b0, 2'd0, ADDR_BANK, 32'h0), done, sent_at);
++      if (done) fail($sformatf("%s: BANK executed during the core reset", name));
++      acknowledge_planned(1'b1, row >= 2, name);
++      wait_expected();
++      finish_swap(1'b1);
++      expect_serve(serves_before, row % 2 == 0 ? first_sampled + 2 : -1, row % 2 == 0 ? 0 : SERVED_IDLE, name);
++      core_reset_at = NEVER;
++      core_release_at = NEVER;
++      run_fall_at = NEVER;
++      stop_and_drain();
++    end
++
++    // First cycle after a core reset, run low: COMMIT is refused through the drain of 160 cycles, and a
++    // BANK write that the core sees in that drain is served at idle, in cycle z + 160.
++    for (int row = 0; row < 3; row++) begin
++      name = row == 0 ? "COMMIT from the first cycle after a core reset" :
++                        "BANK from the first cycle after a core reset";
++      plan_serve(DRAIN + 30, row == 2, serve);
++      first_sampled = serve - DRAIN;
++      core_release_at = first_sampled - 2;
++      core_reset_at = core_release_at - 10;
++      if (row == 0) serve_edge_cycle = NEVER;
++      while (cycle < first_sampled) @(posedge clk);
++      if (row == 0) begin
++        refusals = 0;
++        do begin
++          ring_send(make_flit(1'b1, 1'b0, 2'd0, ADDR_COMMIT, '0), done, sent_at);
++          refusals++;
++        end while (!done && refusals < 100);
++        if (sent_at < first_sampled + DRAIN - 6) begin
++          fail($sformatf("%s: executed %0d cycles after the reset", name, sent_at - first_sampled));
++        end
++        if (sent_at > first_sampled + DRAIN + 70) begin
++          fail($sformatf("%s: still refused %0d cycles after the reset", name, sent_at - first_sampled));
++        end
++        wait_status(STATUS_COMMIT_PENDING, 1'b0);
++        @(posedge clk);
++        active = u_ring.commit_snapshot;
++      end else begin
++        serves_before = serve_count;
++        ring_write(ADDR_BANK, 32'h1);
++        acknowledge_planned(1'b1, row == 2, name);
++        finish_swap(1'b1);
++        expect_serve(serves_before, -1, SERVED_IDLE, name);
++      end
++      core_reset_at = NEVER;
++      core_release_at = NEVER;
++      cycles(40);
++    end
++  endtask
++
    // ---------------------------------------------------------------- run control
  
    task automatic finish_run();
-@@ -3000,6 +3268,37 @@
+@@ -3000,6 +3510,48 @@
        test_finished = 1;
      end
    end
@@ -609,6 +933,17 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    if (test == "long_resets") begin
 +      test_known = 1;
 +      test_long_resets();
++      test_finished = 1;
++    end
++  end
++
++  initial begin
++    wait (test_started);
++    if (test == "long_swaps") begin
++      test_known = 1;
++      test_swap_wrap();
++      test_swap_resync();
++      test_long_swaps();
 +      test_finished = 1;
 +    end
 +  end
@@ -675,7 +1010,7 @@ diff -ruN a/tb/brc_tb_ring.sv b/tb/brc_tb_ring.sv
 diff -uN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -66,11 +66,11 @@
+@@ -66,13 +66,13 @@
        "+test=reset_core",
        "+test=reset_ring",
        "+test=run_edges",
@@ -688,5 +1023,8 @@ diff -uN a/design.json b/design.json
 -      "+test=idle_config",
 +      "+test=long_resets",
        "+test=saturation",
-       "+test=swap_wrap"
+-      "+test=swap_wrap"
++      "+test=long_swaps"
      ]
+   },
+   "spec": "doc/interface.rst",
