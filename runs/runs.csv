@@ -132,3 +132,4 @@ brc_fe_long,long-pass-1-fe,placement,26.3,0.0,-11.6,,,1535.7,9654,"first pass at
 brc_fe_long,long-pass-1-fe,route,12.6,0.0,8.8,0,0,1588.0,10325,"final database and GDS; SLVT 25.0% after recovery; hold +9.9 ps at FF"
 brc_fe_long,long-pass-1-fe,sign-off,40.2,0.0,8.4,0,0,1588.0,10325,"whole run: FAIL on the missing record row alone; again with --record: SIGNOFF PASS; drop 0.39%, 12.36 mW, insertion 127 ps, skew 7.8 ps"
 brc_fe_long_fast,long-pass-1-fe,sign-off,19.8,0.0,8.4,0,0,1588.0,10325,"whole run: FAIL on the missing record row alone; again with --record: SIGNOFF PASS; worst setup the band B gain multiplier; drop 0.41%, 12.84 mW"
+brc_long,bench-long-1,test,,,,,,,,"derivative bench (eco/long/tb.patch): brc_long 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20; brc_fe_long 15 of 15, 100%, 29 of 30 and 19 of 20; on stepping C's function with the derivative's lines and drain the 5 runs at delays of 64 and above fail, the other 7 pass"
