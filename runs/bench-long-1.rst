@@ -38,7 +38,8 @@ tests beside the new ones, so the run list names the new tests:
      - resync cases at DELAY_B 127 and 64; resync just before a commit at
        127 dropped, 167 cycles before kept; 127 to 0 dropped, 0 to 127 kept;
        the window at a commit with a in a clear ring_clk edge: a - 127 kept,
-       a - 126 and a + 39 dropped, a + 40 kept
+       a - 126 and a + 39 dropped, a + 40 kept; ``run`` rising in the copy,
+       with no beat accepted in cycles a + 2 to a + 40
    * - ``long_resets``
      - ``long_resets``
      - core reset alone with both lines full, ``run`` and ``resync`` in
@@ -132,13 +133,12 @@ also run on the derivative's RTL with spoiled copies of the bench, and each
 of these failed: a serve expected one cycle early or late in z + 7, z + 160
 or f + 161; the BANK flit of each two-resync row a cycle earlier than its
 row (the rows u - 12 and u - 11 fail); each of the four resync window
-decisions inverted.
+decisions inverted; the copy's last unaccepted cycle taken as a + 39 or
+a + 41.
 
 Not checked
 -----------
 
-- ``run`` rising during a commit copy (beats of cycles a + 2 to a + 40 not
-  accepted) has no test: the bench's model has no copy window.
 - The late-synchronizer columns of the section's tables cannot be reached,
   because simulation never resolves a synchronizer late. Every planned
   edge is kept 100 ps clear of the clk edges.

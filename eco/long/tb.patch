@@ -35,15 +35,17 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      .clk            (clk),
      .ring_clk       (ring_clk),
      .rst_n          (rst_n),
-@@ -149,6 +148,7 @@
+@@ -149,6 +148,9 @@
    int          idle_history [256];
    bit          modulus_zero_history [256];
    int          low_cycles;
++  int          copy_from = NEVER;
++  int          copy_to = -1;
 +  int          idle_from = NEVER;
    int          input_wraps = 0;
    int          resync_on_wrap = REPLACE_NONE;
    bit          hold_on_wrap = 0;
-@@ -222,12 +222,13 @@
+@@ -222,12 +224,13 @@
    // clock gates and delay memory reads: run of the last cycles, newest in bit 0
    logic [GATE_LAST:0] run_trace = '0;
    int          gate_check_from = NEVER;
@@ -59,7 +61,16 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    int          large_places [$];
    int          gate_open_cycles = 0;
    int          gate_closed_cycles = 0;
-@@ -808,11 +809,12 @@
+@@ -780,7 +783,7 @@
+     end
+ 
+     run_history = {run_history[1:0], live && run_now};
+-    running = &run_history;
++    running = &run_history && !(cycle >= copy_from && cycle <= copy_to);
+     accepted_history[0][cycle & 255] = running && valid_a;
+     accepted_history[1][cycle & 255] = running && valid_b;
+     beat_history[0][cycle & 255] = (running && valid_a) ? correct_beat(data_a, active, 0) : '0;
+@@ -808,11 +811,12 @@
      live_history[cycle & 255] = live;
      run_pin_history[cycle & 255] = live && run_now;
      modulus_zero_history[cycle & 255] = active.modulus == '0;
@@ -76,7 +87,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) begin
        phase_history[cycle & 255][k] = phase_index(acc, active.inc, active.modulus, k);
      end
-@@ -821,6 +823,8 @@
+@@ -821,6 +825,8 @@
      run_trace = {run_trace[GATE_LAST-1:0], live && run_now};
      if (!live) begin
        gate_check_from = cycle + RESET_GATE_CYCLES;
@@ -85,7 +96,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        line_delay[0] = '0;
        line_delay[1] = '0;
      end
-@@ -846,15 +850,12 @@
+@@ -846,15 +852,12 @@
      bit open;
      logic [2:0] expected;
  
@@ -103,7 +114,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        foreach (fakeregfile_128x64_activity::paths[i]) begin
          large_places.push_back(sram_place(fakeregfile_128x64_activity::paths[i]));
          found[large_places[i]]++;
-@@ -871,10 +872,6 @@
+@@ -871,10 +874,6 @@
        total_edges[p] = 0;
        total_reads[p] = 0;
      end
@@ -114,7 +125,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      foreach (large_places[i]) begin
        total_edges[large_places[i]] += fakeregfile_128x64_activity::edges[i];
        total_reads[large_places[i]] += fakeregfile_128x64_activity::reads[i];
-@@ -908,6 +905,18 @@
+@@ -908,6 +907,18 @@
        end
      end
  
@@ -133,7 +144,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (c < gate_check_from) return;
      open = |run_trace[GATE_LAST:GATE_FIRST];
      if (open) gate_open_cycles++;
-@@ -1087,7 +1096,7 @@
+@@ -1087,7 +1098,7 @@
      words[ADDR_INC[5:0]] = 32'(value.inc);
      words[ADDR_MODULUS[5:0]] = 32'(value.modulus);
      words[ADDR_INIT[5:0]] = 32'(value.init);
@@ -142,7 +153,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      used[ADDR_INC[5:0]] = 1;
      used[ADDR_MODULUS[5:0]] = 1;
      used[ADDR_INIT[5:0]] = 1;
-@@ -1415,8 +1424,8 @@
+@@ -1415,8 +1426,8 @@
      resync_case();
  
      // resync while idle, then run with band B delayed most
@@ -153,7 +164,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.init = 28'h0ABC_DEF % value.modulus;
      write_held(value);
      commit();
-@@ -1424,8 +1433,8 @@
+@@ -1424,8 +1435,8 @@
      cycles(30);
      resync_case();
  
@@ -164,7 +175,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      pulse_resync();
-@@ -1433,8 +1442,8 @@
+@@ -1433,8 +1444,8 @@
  
      // At DELAY_B = 63 a resync sent just before a commit is still in the delay vector when the copy
      // starts, so it is dropped. acc keeps its value, and the new INIT waits for the next resync.
@@ -175,7 +186,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      set_run(1'b1);
-@@ -1460,8 +1469,8 @@
+@@ -1460,8 +1471,8 @@
      setup(value, 4, 4000);
      set_traffic(90, 90, KIND_RANDOM, KIND_RANDOM);
      foreach (delays[i]) begin
@@ -186,7 +197,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        write_held(value);
        commit();
        pulse_resync();
-@@ -1475,8 +1484,8 @@
+@@ -1475,8 +1486,8 @@
      value.modulus = 28'h0;
      value.inc = 25'h040_0000;
      value.init = 28'h0;
@@ -197,7 +208,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      plan_phases(value.init, 16, value);
-@@ -1501,6 +1510,11 @@
+@@ -1501,6 +1512,11 @@
        '{32'h01FF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFE},
        '{32'h0000_0000, 32'h0040_0000, 32'h0080_0000}
      };
@@ -209,7 +220,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      logic [47:0] flits [$];
      logic [47:0] backs [$];
      int states [$];
-@@ -1512,9 +1526,19 @@
+@@ -1512,9 +1528,19 @@
      end
      write_held(value);
  
@@ -230,7 +241,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) begin
        flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_A + 12'(k), 32'hABCD_EF00));
        flits.push_back(make_flit(1'b1, 1'b0, 2'd0, ADDR_OFFSET_B + 12'(k), 32'h5A5A_5A00));
-@@ -1685,7 +1709,7 @@
+@@ -1685,7 +1711,7 @@
    task automatic test_idle_config();
      config_t value;
      config_t other;
@@ -239,7 +250,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      int lengths [4] = '{300, 150, 120, 100};
      value = base_config(0, 0, 7);
      setup(value, 12, 4000);
-@@ -1706,8 +1730,8 @@
+@@ -1706,8 +1732,8 @@
      // a long acquisition through the delay lines, one at delay 0, then back to the longest delay;
      // held words rewritten right after the first copy must stay out of the active configuration
      foreach (delays[i]) begin
@@ -250,7 +261,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        write_held(value);
        commit();
        if (i == 0) begin
-@@ -1825,8 +1849,8 @@
+@@ -1825,8 +1851,8 @@
  
      // a commit raised as the core enters reset, pending across it
      third = second;
@@ -261,7 +272,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int k = 0; k < LANES; k++) third.gain[1][k] = 10'(300 + 50 * k);
      write_held(third);
      @(posedge clk);
-@@ -1859,8 +1883,8 @@
+@@ -1859,8 +1885,8 @@
      // and lasts some 40 cycles, so the reset is placed about 20 cycles in. The request must stay
      // outstanding and be served once the reset is over.
      fourth = third;
@@ -272,7 +283,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      fourth.init = 28'h0E0_0000;
      for (int k = 0; k < LANES; k++) fourth.offset[0][k] = 8'(3 * k - 10);
      fifth = fourth;
-@@ -1981,8 +2005,8 @@
+@@ -1981,8 +2007,8 @@
      stop_and_drain();
  
      // a commit in flight across a ring reset
@@ -283,7 +294,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.init = 28'h0C0_0000;
      write_held(value);
      ring_write(ADDR_COMMIT, 32'h0);
-@@ -2171,8 +2195,8 @@
+@@ -2171,8 +2197,8 @@
  
      // run falls while a swap waits, with running beats and wrap points left in the band B delay line
      stop_and_drain();
@@ -294,7 +305,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.inc = 25'h002_AAAB;
      value.init = 28'h0;
      write_held(value);
-@@ -2190,8 +2214,8 @@
+@@ -2190,8 +2216,8 @@
      cycles(DRAIN);
  
      // run falls with no running beat left in reach: the swap waits through the drain
@@ -305,7 +316,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      pulse_resync();
-@@ -2207,8 +2231,8 @@
+@@ -2207,8 +2233,8 @@
  
      // A resync in the cycle of a step that wraps on the beat boundary. INC divides the period into whole
      // beats, so every wrap is on a boundary. That wrap never happens, and the swap waits for the next one.
@@ -316,7 +327,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      value.inc = 25'h001_0000;
      value.init = 28'h0;
      write_held(value);
-@@ -2279,8 +2303,8 @@
+@@ -2279,8 +2305,8 @@
      value.modulus = 28'h0;
      value.inc = 25'h000_0800;
      value.init = 28'h080_0000;
@@ -327,7 +338,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      write_held(value);
      commit();
      plan_phases(value.init, 400, value);
-@@ -2405,10 +2429,11 @@
+@@ -2405,10 +2431,11 @@
      if (gap) gap_at = start + offsets[0];
    endtask
  
@@ -343,7 +354,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      logic [47:0] flits [$];
      logic [47:0] backs [$];
      int states [$];
-@@ -2416,7 +2441,9 @@
+@@ -2416,7 +2443,9 @@
      bit found;
      for (int i = 0; i < 10; i++) flits.push_back(make_flit(1'b0, 1'b0, 2'd0, ADDR_STATUS, '0));
      ring_burst(flits, backs, states);
@@ -354,7 +365,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        fail($sformatf("%s: no ring_clk edge between the serve and one a cycle later (%0d, %0d)", name,
                       serve_ring_edge, late_ring_edge));
      end
-@@ -2425,11 +2452,15 @@
+@@ -2425,11 +2454,15 @@
        edge_index = u_ring.burst_rings[i];
        if (states[i] != u_ring.RETURNED || !backs[i][FLIT_DONE]) begin
          fail($sformatf("%s: STATUS read %0d not executed", name, i));
@@ -373,7 +384,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
        end
        if (edge_index == serve_ring_edge + 5) found = 1;
      end
-@@ -2478,7 +2509,7 @@
+@@ -2478,7 +2511,7 @@
      expect_beat(at + 1, {LANES{!old}}, lanes_from(3, old, !old), "example, next beat");
      expect_beat(at + 2, {LANES{!old}}, {LANES{!old}}, "example, later beat");
      serve_edge_cycle = at - 10;
@@ -382,7 +393,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      wait_expected();
      if (other_differences != 11) fail($sformatf("example: %0d samples differ from stepping B, expected 11",
                                                  other_differences));
-@@ -2615,8 +2646,8 @@
+@@ -2615,8 +2648,8 @@
      stop_and_drain();
  
      // resync in the cycle of a step that would wrap, on a beat boundary and inside a beat
@@ -393,7 +404,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      for (int row = 0; row < 2; row++) begin
        value.inc = row == 0 ? 25'h001_0000 : 25'h000_CCCD;
        value.init = row == 0 ? 28'h0 : 28'h010_0000;
-@@ -2640,8 +2671,8 @@
+@@ -2640,8 +2673,8 @@
      // INC 0, so no wrap comes: run falls with the resync beat still in the band B delay line
      value.inc = 25'h0;
      value.init = 28'h0C1_2345;
@@ -404,7 +415,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      setup_banks(value);
      plan_phases(28'h0, 1, reset_config());
      load_coefficients(0, 21);
-@@ -2696,8 +2727,8 @@
+@@ -2696,8 +2729,8 @@
      // ring reset alone: the resync beat serves the swap and the acknowledge completes inside the reset
      value.inc = 25'h000_28F6;
      value.init = 28'h0;
@@ -415,7 +426,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      setup_banks(value);
      pulse_resync();
      set_run(1'b1);
-@@ -2839,6 +2870,485 @@
+@@ -2839,6 +2872,505 @@
      golden_case("golden_swap");
    endtask
  
@@ -587,6 +598,26 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +      cycles(200);
 +      stop_and_drain();
 +    end
++
++    // Run rises during the copy. Beats of cycles a + 2 to a + 40 are not accepted, and a resync in a + 41
++    // starts the new configuration's acquisition at once.
++    value.delay_a = 7'd64;
++    value.init = 28'((longint'(acc) + 64'h044_0000) % longint'(value.modulus));
++    write_held(value);
++    plan_edge(20, planned);
++    copy_from = planned + 2;
++    copy_to = planned + 40;
++    run_rise_at = planned + 10;
++    resync_at.push_back(planned + 41);
++    send_at(make_flit(1'b1, 1'b0, 2'd0, ADDR_COMMIT, '0), planned, "COMMIT with run rising in the copy");
++    while (cycle < copy_from) @(posedge clk);
++    active = u_ring.held_config();
++    wait_status(STATUS_COMMIT_PENDING, 1'b0);
++    run_rise_at = NEVER;
++    cycles(250);
++    stop_and_drain();
++    copy_from = NEVER;
++    copy_to = -1;
 +  endtask
 +
 +  // Each reset alone in mid-traffic with both delay lines full, and inputs or flits in the first cycle after it.
@@ -901,7 +932,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // ---------------------------------------------------------------- run control
  
    task automatic finish_run();
-@@ -3000,6 +3510,48 @@
+@@ -3000,6 +3532,48 @@
        test_finished = 1;
      end
    end
