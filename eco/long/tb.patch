@@ -35,8 +35,12 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      .clk            (clk),
      .ring_clk       (ring_clk),
      .rst_n          (rst_n),
-@@ -149,6 +148,9 @@
-   int          idle_history [256];
+@@ -146,9 +145,12 @@
+   bit          resync_history [256];
+   bit          live_history [256];
+   bit          run_pin_history [256];
+-  int          idle_history [256];
++  bit          idle_history [256];
    bit          modulus_zero_history [256];
    int          low_cycles;
 +  int          copy_from = NEVER;
@@ -61,6 +65,35 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    int          large_places [$];
    int          gate_open_cycles = 0;
    int          gate_closed_cycles = 0;
+@@ -401,7 +404,7 @@
+     last_serve_where = where;
+     last_serve_beat = where == SERVED_IDLE ? -1 : ib;
+     if (where == SERVED_IDLE) begin
+-      if (idle_history[(request_cycle + 3) & 255] == 1) served_idle_seen++;
++      if (idle_history[(request_cycle + 3) & 255]) served_idle_seen++;
+       else served_idle_waited++;
+       return;
+     end
+@@ -465,7 +468,7 @@
+     int lane_time;
+     int ib;
+     int seen;
+-    int idle;
++    bit idle;
+     bit live_now;
+     bit beat_running;
+     int beat_wrap;
+@@ -534,8 +537,8 @@
+       bit serve;
+       bit may_wait;
+       bank = live_now ? state_bank[s] : 1'b0;
+-      serve = state_waiting[s] && seen != 0 && (beat_takes || idle != 0);
+-      may_wait = !serve || seen == 1 || (!beat_takes && idle == 2);
++      serve = state_waiting[s] && seen != 0 && (beat_takes || idle);
++      may_wait = !serve || seen == 1;
+       if (serve) begin
+         option_state[options] = s;
+         option_waiting[options] = 0;
 @@ -780,7 +783,7 @@
      end
  
@@ -78,7 +111,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 +    // The core is idle in cycle c when run was 0 in cycles c-161 to c-1, reset cycles included, and the
 +    // drain after a core reset is over, from cycle z + 160 for the first cycle z after the reset.
 +    if (!live) idle_from = cycle + 1 + DRAIN;
-+    idle_history[cycle & 255] = low_cycles > DRAIN && cycle >= idle_from ? 1 : 0;
++    idle_history[cycle & 255] = low_cycles > DRAIN && cycle >= idle_from;
 +    if (live && run_now) low_cycles = 0;
      else low_cycles++;
 -    if (!live || low_cycles < DRAIN - IDLE_MARGIN) idle_history[cycle & 255] = 0;
