@@ -410,7 +410,7 @@ index 0000000..b91f9c3
 +      "+test=banks",
 +      "+test=long_resets",
 +      "+test=saturation",
-+      "+test=swap_wrap"
++      "+test=long_swaps"
 +    ],
 +    "instance": "dut.u_fe"
 +  },
