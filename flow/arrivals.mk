@@ -31,17 +31,26 @@ arrivals_libs = $(foreach vt,$(ARRIVALS_VTS),\
 # shares the base's partitions and views.
 ARRIVALS_TOP ?= brc
 ARRIVALS_SO := $(ARRIVALS_BUILD)/so
-ARRIVALS_TOP_RESULTS := $(ARRIVALS_BUILD)/flow/$(ARRIVALS_TOP)/results/asap7/brc/base
-ARRIVALS_VIEWS := $(ARRIVALS_BUILD)/flow/brc/views/final
+
+# levels of the long-delay derivative
+# ARRIVALS_TOP=brc_long takes its top, front end, views and flow results, with
+# the base's slice. The base's tops keep their command as it was, so the
+# derivative's level options are added only for it.
+ARRIVALS_LONG := $(filter brc_long,$(ARRIVALS_TOP))
+ARRIVALS_DESIGN := $(if $(ARRIVALS_LONG),brc_long,brc)
+ARRIVALS_FRONT_END := $(if $(ARRIVALS_LONG),brc_fe_long,brc_fe)
+ARRIVALS_LEVELS := $(if $(ARRIVALS_LONG), --top $(ARRIVALS_DESIGN) --front-end $(ARRIVALS_FRONT_END) --slice brc_slice)
+ARRIVALS_TOP_RESULTS := $(ARRIVALS_BUILD)/flow/$(ARRIVALS_TOP)/results/asap7/$(ARRIVALS_DESIGN)/base
+ARRIVALS_VIEWS := $(ARRIVALS_BUILD)/flow/$(ARRIVALS_DESIGN)/views/final
 
 .PHONY: port-arrivals
 port-arrivals:
-	python3 -B $(ARRIVALS_FLOW_DIR)/port_arrivals.py --pnr $(PNR_EXE) --threads $(ARRIVALS_THREADS) \
+	python3 -B $(ARRIVALS_FLOW_DIR)/port_arrivals.py --pnr $(PNR_EXE) --threads $(ARRIVALS_THREADS)$(ARRIVALS_LEVELS) \
 	  $(foreach corner,$(ARRIVALS_CORNERS),$(foreach lib,$(call arrivals_libs,$(corner)),--libs $(corner)=$(lib))) \
-	  --netlist brc=$(ARRIVALS_SO)/$(ARRIVALS_TOP)/layout/final.v \
-	  $(foreach level,brc_fe brc_slice,--netlist $(level)=$(ARRIVALS_SO)/$(level)/layout/final.v) \
-	  --spef brc=$(ARRIVALS_TOP_RESULTS)/6_final.spef \
-	  $(foreach level,brc_fe brc_slice,--spef '$(level)=$(ARRIVALS_SO)/$(level)/parasitics/{corner}.spef') \
+	  --netlist $(ARRIVALS_DESIGN)=$(ARRIVALS_SO)/$(ARRIVALS_TOP)/layout/final.v \
+	  $(foreach level,$(ARRIVALS_FRONT_END) brc_slice,--netlist $(level)=$(ARRIVALS_SO)/$(level)/layout/final.v) \
+	  --spef $(ARRIVALS_DESIGN)=$(ARRIVALS_TOP_RESULTS)/6_final.spef \
+	  $(foreach level,$(ARRIVALS_FRONT_END) brc_slice,--spef '$(level)=$(ARRIVALS_SO)/$(level)/parasitics/{corner}.spef') \
 	  --views $(ARRIVALS_VIEWS) --constraints $(ARRIVALS_ROOT)/constraints \
 	  --corners $(ARRIVALS_CORNERS) --modes $(ARRIVALS_MODES) --guard-ps $(ARRIVALS_GUARD_PS) \
 	  --out $(ARRIVALS_OUT)

@@ -11,19 +11,19 @@ import subprocess
 import sys
 from pathlib import Path
 
-TOP = "brc"
 VIEW_CORNERS = {"FF": "fast", "SS": "slow", "TT": "typ"}
 
-# Port groups of each partition as its constraints set their budgets, with
-# the clock that each counts from. Clock pins are in no group.
+# Port groups of the front end and of the slice as their constraints set
+# their budgets, with the clock that each counts from. Clock pins are in no
+# group. The levels' names come from the command line.
 GROUPS = {
-    "brc_fe": [
+    "front_end": [
         ("band", "clk", ["band_a_*", "band_b_*"]),
         ("control", "clk", ["rst_n", "accept", "cfg_*"]),
         ("scan_in", "clk", ["scan_in*"]),
         ("scan_en", "clk", ["scan_en"]),
     ],
-    "brc_slice": [
+    "slice": [
         ("windows", "clk", ["win_*"]),
         ("lane_addr", "clk", ["lane_addr*"]),
         ("rst_n", "clk", ["rst_n"]),
@@ -32,14 +32,14 @@ GROUPS = {
         ("scan_en", "clk", ["scan_en"]),
     ],
 }
-CLOCK_PINS = {"brc_fe": ["clk"], "brc_slice": ["clk", "ring_clk"]}
+CLOCK_PINS = {"front_end": ["clk"], "slice": ["clk", "ring_clk"]}
 
 # Groups whose budget is proposed in each mode. In shift the registers
 # launch every other group exactly as in the functional mode.
 PROPOSED = {"func": None, "shift": {"scan_en", "scan_in"}}
 # The front end's band inputs come straight from the top's band pins, so
 # they also get a maximum.
-WITH_MAXIMUM = {("brc_fe", "band")}
+WITH_MAXIMUM = {("front_end", "band")}
 
 
 def fail(message):
@@ -56,11 +56,11 @@ def pairs(entries, what):
     return found
 
 
-def group_of(level, port):
-    for name, clock, patterns in GROUPS[level]:
+def group_of(args, level, port):
+    for name, clock, patterns in GROUPS[args.roles[level]]:
         if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
             return name, clock
-    if any(fnmatch.fnmatchcase(port, clock) for clock in CLOCK_PINS[level]):
+    if any(fnmatch.fnmatchcase(port, clock) for clock in CLOCK_PINS[args.roles[level]]):
         return None, None
     fail(f"{level} input {port} is in no port group")
 
@@ -137,27 +137,30 @@ def measure(args, sessions, mode, corner):
     for level in levels:
         stem = f"{level}_{mode}_{corner}"
         rows = sessions.run(stem, libs, [args.netlists[level]], level, [(".", args.spef_of(level, corner))],
-                            constraints / f"{level}_{mode}.sdc", True, probes=CLOCK_PINS[level], ports=True)
+                            constraints / f"{level}_{mode}.sdc", True, probes=CLOCK_PINS[args.roles[level]],
+                            ports=True)
         alone[level] = {"references": references_of(rows, stem), "probes": rows_of(rows, "probe"),
                         "ports": rows_of(rows, "port")}
 
     # the top with the partitions' views, as its own sign-off sees it
     views = [str(Path(args.views) / f"{level}_{VIEW_CORNERS[corner]}.lib") for level in levels]
-    clock_pins = [f"{block}/{pin}" for block, level in args.blocks.items() for pin in CLOCK_PINS[level]]
-    stem = f"{TOP}_views_{mode}_{corner}"
-    rows = sessions.run(stem, libs + views, [args.netlists[TOP]], TOP, [(".", args.spef_of(TOP, corner))],
-                        constraints / f"{TOP}_{mode}.sdc", True, probes=clock_pins, blocks=args.blocks)
+    clock_pins = [f"{block}/{pin}" for block, level in args.blocks.items() for pin in CLOCK_PINS[args.roles[level]]]
+    stem = f"{args.top}_views_{mode}_{corner}"
+    rows = sessions.run(stem, libs + views, [args.netlists[args.top]], args.top,
+                        [(".", args.spef_of(args.top, corner))], constraints / f"{args.top}_{mode}.sdc", True,
+                        probes=clock_pins, blocks=args.blocks)
     top = {"references": references_of(rows, stem), "probes": rows_of(rows, "probe"), "pins": rows_of(rows, "pin")}
 
     # the flat design
     picks = [f"{block}/{alone[level]['references'][clock]['pin']}"
              for block, level in args.blocks.items() for clock in alone[level]["references"]]
     top_picks = [row["pin"] for row in top["references"].values()]
-    spef = [(".", args.spef_of(TOP, corner))] + [(block, args.spef_of(level, corner)) for block, level in args.blocks.items()]
+    spef = [(".", args.spef_of(args.top, corner))] + \
+        [(block, args.spef_of(level, corner)) for block, level in args.blocks.items()]
     stem = f"flat_{mode}_{corner}"
-    rows = sessions.run(stem, libs, [args.netlists[level] for level in levels] + [args.netlists[TOP]], TOP, spef,
-                        constraints / f"{TOP}_{mode}.sdc", False, probes=clock_pins + picks + top_picks,
-                        blocks=args.blocks)
+    rows = sessions.run(stem, libs, [args.netlists[level] for level in levels] + [args.netlists[args.top]],
+                        args.top, spef, constraints / f"{args.top}_{mode}.sdc", False,
+                        probes=clock_pins + picks + top_picks, blocks=args.blocks)
     flat = {"probes": rows_of(rows, "probe"), "pins": rows_of(rows, "pin")}
     unlaunched = {row["pin"] for row in rows if row["kind"] == "pin" and row["clock"] == "-"}
 
@@ -196,7 +199,7 @@ def measure(args, sessions, mode, corner):
                       {pin for pin in unlaunched if pin.startswith(f"{block}/")})
         for pin in pins:
             port = pin[len(block) + 1:]
-            group, clock = group_of(level, port)
+            group, clock = group_of(args, level, port)
             if group is None:
                 continue
             if (pin, clock) not in flat["pins"]:
@@ -240,7 +243,7 @@ def measure(args, sessions, mode, corner):
                 "inside_hold_buffers": row["inside_hold_buffers"],
             })
     references = {level: {clock: row["pin"] for clock, row in alone[level]["references"].items()} for level in levels}
-    references[TOP] = {clock: row["pin"] for clock, row in top["references"].items()}
+    references[args.top] = {clock: row["pin"] for clock, row in top["references"].items()}
     return measured, references
 
 
@@ -248,7 +251,7 @@ def number(value, digits=1):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def summarize(measured, corners, modes, blocks):
+def summarize(measured, corners, modes, blocks, roles):
     """Statistics per mode, corner, level, group and instance, with the slices also taken together."""
     keys = {}
     for entry in measured:
@@ -257,7 +260,8 @@ def summarize(measured, corners, modes, blocks):
         if sum(1 for level in blocks.values() if level == entry["level"]) > 1:
             keys.setdefault(base + ("all",), []).append(entry)
     order = {name: index for index, name in enumerate(corners + modes)}
-    group_order = {(level, name): index for level, groups in GROUPS.items() for index, (name, _, _) in enumerate(groups)}
+    group_order = {(level, name): index for level, role in roles.items()
+                   for index, (name, _, _) in enumerate(GROUPS[role])}
     instance_order = {name: index for index, name in enumerate(list(blocks) + ["all"])}
     summary = []
     for key in sorted(keys, key=lambda k: (order[k[0]], k[2], group_order[(k[2], k[3])], instance_order[k[4]], order[k[1]])):
@@ -281,14 +285,14 @@ def summarize(measured, corners, modes, blocks):
     return summary
 
 
-def propose(measured, guard, blocks):
+def propose(measured, guard, blocks, roles):
     """A minimum per group from the earliest arrival over every corner and instance, less the guard, and a maximum for the band inputs."""
     proposals = []
     for mode, groups in PROPOSED.items():
-        for level, entries in GROUPS.items():
+        for level, role in roles.items():
             if level not in blocks.values():
                 continue
-            for group, _, _ in entries:
+            for group, _, _ in GROUPS[role]:
                 if groups is not None and group not in groups:
                     continue
                 chosen = [entry for entry in measured
@@ -302,7 +306,7 @@ def propose(measured, guard, blocks):
                     "min_budget_ps": math.floor(earliest["min_ps"] - guard),
                     "latest_ps": None, "latest_at": "-", "max_budget_ps": None,
                 }
-                if (level, group) in WITH_MAXIMUM:
+                if (role, group) in WITH_MAXIMUM:
                     latest = max(chosen, key=lambda entry: entry["max_ps"])
                     proposal.update({
                         "latest_ps": latest["max_ps"], "latest_at": f"{latest['corner']} {latest['instance']}/{latest['pin']}",
@@ -373,9 +377,11 @@ def main():
                         help="LEVEL=SPEF, where {corner} in the name stands for the corner")
     parser.add_argument("--views", required=True, help="folder of the partitions' Liberty views, LEVEL_fast.lib and so on")
     parser.add_argument("--constraints", required=True, help="folder of LEVEL_MODE.sdc")
-    parser.add_argument("--blocks", nargs="+", default=["u_fe=brc_fe", "u_slice0=brc_slice", "u_slice1=brc_slice",
-                                                        "u_slice2=brc_slice", "u_slice3=brc_slice"],
-                        help="INSTANCE=LEVEL for each partition instance")
+    parser.add_argument("--top", default="brc", help="the top level")
+    parser.add_argument("--front-end", default="brc_fe", help="the front end's level")
+    parser.add_argument("--slice", default="brc_slice", help="the tap slice's level")
+    parser.add_argument("--blocks", nargs="+",
+                        help="INSTANCE=LEVEL for each partition instance, by default u_fe and u_slice0 to u_slice3")
     parser.add_argument("--corners", nargs="+", default=["FF", "SS", "TT"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--typical-only", nargs="*", default=["fakeregfile_*"])
@@ -386,14 +392,22 @@ def main():
     args.libs = pairs(args.libs, "--libs")
     args.netlists = {key: values[-1] for key, values in pairs(args.netlist, "--netlist").items()}
     spefs = {key: values[-1] for key, values in pairs(args.spef, "--spef").items()}
+    if args.front_end == args.slice:
+        fail(f"the front end and the slice are both {args.slice}")
+    args.roles = {args.front_end: "front_end", args.slice: "slice"}
+    if args.blocks is None:
+        args.blocks = [f"u_fe={args.front_end}"] + [f"u_slice{index}={args.slice}" for index in range(4)]
     args.blocks = {key: values[-1] for key, values in pairs(args.blocks, "--blocks").items()}
+    strays = sorted(set(args.blocks.values()) - set(args.roles))
+    if strays:
+        fail(f"--blocks names {strays[0]}, which is neither --front-end nor --slice")
     args.spef_of = lambda level, corner: spefs[level].replace("{corner}", corner)
     for corner in args.corners:
         if corner not in args.libs:
             fail(f"no libraries for corner {corner}")
         if corner not in VIEW_CORNERS:
             fail(f"no partition view for corner {corner}")
-    for level in [TOP] + list(set(args.blocks.values())):
+    for level in [args.top] + list(set(args.blocks.values())):
         if level not in args.netlists or level not in spefs:
             fail(f"no netlist or SPEF for {level}")
     inputs = list(args.netlists.values()) + [f for files in args.libs.values() for f in files]
@@ -401,7 +415,7 @@ def main():
     inputs += [Path(args.views) / f"{level}_{VIEW_CORNERS[corner]}.lib"
                for level in set(args.blocks.values()) for corner in args.corners]
     inputs += [Path(args.constraints) / f"{level}_{mode}.sdc"
-               for level in [TOP] + list(set(args.blocks.values())) for mode in args.modes]
+               for level in [args.top] + list(set(args.blocks.values())) for mode in args.modes]
     missing = [str(path) for path in inputs if not Path(path).is_file()]
     if missing:
         fail(f"missing input {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
@@ -418,8 +432,8 @@ def main():
             references[(mode, corner)] = picks
             print(f"port_arrivals: {mode} {corner}: {len(entries)} pins", flush=True)
 
-    summary = summarize(measured, args.corners, args.modes, args.blocks)
-    proposals = propose(measured, args.guard_ps, args.blocks)
+    summary = summarize(measured, args.corners, args.modes, args.blocks, args.roles)
+    proposals = propose(measured, args.guard_ps, args.blocks, args.roles)
     write_table(out / "pins.tsv", measured,
                 ["mode", "corner", "instance", "group", "pin", "clock", "start", "min_ps", "max_ps",
                  "view_min_ps", "view_max_ps", "arrival_min_ps", "arrival_max_ps", "driver_min_ps",
