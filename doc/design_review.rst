@@ -445,10 +445,12 @@ high. The test names are those of the derivative's testbench.
        7 bits, takes the drain and last-edge figures from that section,
        moves the unused-bit case to bits 7 and 15, and checks the DELAY
        read-back at 64 and 127.
-     - ``delays_long``, ``drain_long``, ``resync_long``, ``reset_core``,
-       ``reset_ring`` and every other test of the derivative's testbench on
-       ``brc_long``'s RTL and netlist, and the unchanged testbench on the
-       base, stepping B and stepping C
+     - the derivative's testbench runs ``long_delays``, ``long_resync``,
+       ``long_resets``, ``long_swaps`` and ``programming`` (DELAY read-back
+       at 64 and 127, unused bits 7 and 15) with its other runs, on
+       ``brc_long``'s and ``brc_fe_long``'s RTL and in sign-off's gate-level
+       runs (run bench-long-1, runs long-pass-1), and the unchanged
+       testbench on the base, stepping B and stepping C (``make test``)
    * - LD-2
      - The outline was called about 2:1, but the plan's own figures give
        2 x 39.15 + 41.04 + 2 x 10 + 2.16 = 141.5 um by 270 um, 1.91:1. With
@@ -473,5 +475,5 @@ high. The test names are those of the derivative's testbench.
      - low
      - The plan quotes the locked ceilings and estimates the top at about
        9,500 cells of its own and 224 spares.
-     - run long-pass-1 (the project's cell check on the first placements of
-       ``brc_fe_long`` and ``brc_long``)
+     - runs long-pass-1 (sign-off's cell counts against the locked ceilings
+       on the first layouts of ``brc_fe_long`` and ``brc_long``)
