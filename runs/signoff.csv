@@ -199,6 +199,46 @@ brc_fe_long_fast,setup_slack_ns,0.019813
 brc_fe_long_fast,synth_cells,8703
 brc_fe_long_fast,timed_endpoints,11123
 brc_fe_long_fast,wire_length_um,75521.8
+brc_long,bench_cycles,4058
+brc_long,bench_idle_end_ns,3823.4
+brc_long,bench_idle_start_ns,3446.8
+brc_long,bench_latency_cycles,15
+brc_long,bench_load_end_ns,3244.4
+brc_long,bench_load_start_ns,1333.9
+brc_long,bench_samples_per_cycle,8
+brc_long,cell_area_um2,1443.71
+brc_long,core_area_um2,34278.2
+brc_long,die_area_um2,35429.4
+brc_long,excepted_endpoints,3588
+brc_long,exceptions,13
+brc_long,hold_slack_ns,0.00888
+brc_long,max_delays_ns,14.943
+brc_long,period_ns,0.943
+brc_long,power_mw,71.6517
+brc_long,setup_slack_ns,0.120551
+brc_long,synth_cells,6658
+brc_long,timed_endpoints,9958
+brc_long,wire_length_um,101768
+brc_long_fast,bench_cycles,4058
+brc_long_fast,bench_idle_end_ns,3823.4
+brc_long_fast,bench_idle_start_ns,3446.8
+brc_long_fast,bench_latency_cycles,15
+brc_long_fast,bench_load_end_ns,3244.4
+brc_long_fast,bench_load_start_ns,1333.9
+brc_long_fast,bench_samples_per_cycle,8
+brc_long_fast,cell_area_um2,1443.71
+brc_long_fast,core_area_um2,34278.2
+brc_long_fast,die_area_um2,35429.4
+brc_long_fast,excepted_endpoints,3588
+brc_long_fast,exceptions,13
+brc_long_fast,hold_slack_ns,0.00888
+brc_long_fast,max_delays_ns,14.889
+brc_long_fast,period_ns,0.889
+brc_long_fast,power_mw,73.9847
+brc_long_fast,setup_slack_ns,0.066551
+brc_long_fast,synth_cells,6658
+brc_long_fast,timed_endpoints,9958
+brc_long_fast,wire_length_um,101768
 brc_slice,bench_cycles,3995
 brc_slice,bench_idle_end_ns,3764
 brc_slice,bench_idle_start_ns,3386.8
