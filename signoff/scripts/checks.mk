@@ -149,6 +149,12 @@ CHECK_POWER_SPEF_ARGS = --spef .:$(CHECK_TOP_SPEF) \
 endif
 CHECK_NETLISTS = $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_FRONT_END)) $(CHECK_NETLIST_brc_slice)
 
+# the derivative's pins against the base's (see the pin check below); set
+# here, since the targets' list is expanded where the rule stands
+ifeq ($(CHECK_REVISION),long)
+CHECK_PIN_LEVELS := $(CHECK_TOP) $(CHECK_FRONT_END)
+endif
+
 CHECK_RESULTS = flat/flat_timing flat/clock_tree $(addprefix floorplan/utilization_,$(CHECK_UTILIZATION_LEVELS)) \
   floorplan/channels_$(CHECK_TOP) slvt/slvt_share power/idle_power xcheck/xcheck_rtl xcheck/xcheck_synth \
   xcheck/xcheck_$(CHECK_STAGE) $(addprefix scan/scan_,$(CHECK_LEVELS)) spares/spare_inventory \
@@ -262,9 +268,6 @@ $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK
 # positions.
 # The references are release 1.3's layouts, which check-release-layouts
 # holds to their hashes.
-ifeq ($(CHECK_REVISION),long)
-CHECK_PIN_LEVELS := $(CHECK_TOP) $(CHECK_FRONT_END)
-endif
 CHECK_PIN_REFERENCE_$(CHECK_TOP) = $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
 CHECK_PIN_REFERENCE_$(CHECK_FRONT_END) = $(CHECKS_ROOT)/build/flow/brc_fe/results/asap7/brc_fe/base/6_final.def
 # The base front end's plan holds its control, clock, reset and scan pins to
