@@ -1119,11 +1119,11 @@ locked ceilings are twice these estimates.
    * - front end ``brc_fe_long``
      - about 10,000
      - 20,000
-     - open (run long-pass-1)
+     - 9,654 as placed, 10,325 in the final layout (run long-pass-1)
    * - top ``brc_long``
      - about 9,500 of its own and 224 spares
      - 19,400
-     - open (run long-pass-1)
+     - 10,193 of its own and 224 spares, 10,417 (run long-pass-1)
 
 Drain
 ~~~~~
@@ -1195,10 +1195,12 @@ of 14 ps, which the top's timing checks.
      - the slice's frozen window input budget
    * - ``rst_n``, ``accept``, ``cfg_*``
      - minimum from the top's arrivals in ``brc_long`` less 15 ps
-     - open (first placement of ``brc_long``)
+     - still the base's 24 ps; the first pass's earliest arrival is 32.6 ps
+       at FF, so 17 ps would keep the guard (run long-port-budgets-1)
    * - band inputs
      - maximum from the top's arrivals less 15 ps, minimum 0
-     - open (first placement of ``brc_long``)
+     - still the base's 407 ps and 0; latest 385.1 ps at SS, earliest
+       5.8 ps at FF (run long-port-budgets-1)
 
 The window bus to slices 1 and 3 now starts farther from their window pins,
 about 9 um more, because the front end becomes taller and narrower. The
@@ -1243,24 +1245,35 @@ end.
      - Run
    * - front end core, height x width (um)
      - 38.88 x 96 to 105
-     - open
-     - first placement of ``brc_fe_long``
+     - 34.020 x 113.664
+     - brc_fe_long-floorplan-1
    * - front end die (um)
      - about 41.04 x 100
-     - open
-     - first placement of ``brc_fe_long``
+     - 36.180 x 115.824, 4,190.5 um2
+     - brc_fe_long-floorplan-1
    * - horizontal channel (um)
      - toward 7.4, at most 10
-     - open
+     - 7.29 (27 rows)
      - brc_long-channels-1
    * - top die (um) and aspect
      - 270 x about 136.4, 1.98:1
-     - open
+     - 270.000 x 131.220, 35,429.4 um2, 2.06:1
      - brc_long-channels-1
    * - front end utilization as placed
      - 54%
-     - open
-     - long-pass-1
+     - 54.3%
+     - brc_fe_long-floorplan-1, long-pass-1
+
+The trials came out lower than this derivation. Every front end core from
+34.02 um up routed without overflow, because a 33.6 um SRAM has room for
+525 M6 tracks over it against the base pair's 437, enough for the
+east-bound wires with no row under the pair. We froze the lowest, which
+gives the top the most room. With that front end, 10 um channels already
+give 1.98:1, and the channels still went down toward 7.4 um as far as they
+routed, as LD-2 asks: 27 rows (7.29 um) routed without overflow, and 6.48 um
+did too, while 5.40 um overflowed. The outline is frozen at 7.29 um
+channels, 2.06:1, with 4% less area than at 10 um. Its die area joins the
+derivative's limits as a goal once the limits are locked with it.
 
 Hazards
 -------
