@@ -1269,10 +1269,11 @@ The trials came out lower than this derivation. Every front end core from
 525 M6 tracks over it against the base pair's 437, enough for the
 east-bound wires with no row under the pair. We froze the lowest, which
 gives the top the most room. With that front end, 10 um channels already
-give 1.98:1, and the channels still went down toward 7.4 um as far as they
-routed, as LD-2 asks: 27 rows (7.29 um) routed without overflow, and 6.48 um
-did too, while 5.40 um overflowed. The outline is frozen at 7.29 um
-channels, 2.06:1, with 4% less area than at 10 um. Its die area joins the
+give 1.98:1. The channels still went down to the plan's 7.4 um, as LD-2
+asks, and routed without overflow there, at 27 rows (7.29 um). We went no
+further than that target, although a trial at 6.48 um routed too and one at
+5.40 um overflowed. The outline is frozen at 7.29 um channels, 2.06:1, with
+4% less area than at 10 um. Its die area joins the
 derivative's limits as a goal once the limits are locked with it.
 
 Hazards
