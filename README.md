@@ -22,6 +22,12 @@ B's instances and every mask of stepping B but M1 to M4 and V1 to V3, and
 each revision has one layout, closed at the fast grade's 0.889 ns and signed
 off at both grades.
 
+A long-delay derivative is under way for release 1.4. It is a second
+design beside the three revisions, with a top `brc_long`, a front end
+`brc_fe_long` and the same slices, in which each band's delay runs from 0 to
+127 beats, and it takes stepping C's function into its RTL. Its first full
+pass is laid out and signed off (see [Long-delay derivative](#long-delay-derivative-release-14-work-in-progress)).
+
 <img src="doc/figures/brc_routed.png" width="560" alt="routed top level">
 
 The routed top level of the base (run release-5): four tap slices in the
@@ -86,7 +92,11 @@ HOME (run ci-6). The release run's layouts are byte for byte those of the
 working build's whole sign-off (run signoff-2), which recorded the figures.
 The commits after 9f7ce76 change documents, records, pictures, the DRC
 coverage script (`flow/drc_cover.py`, which reads top windows too), the pin order
-table's header and the tools' notes.
+table's header and the tools' notes, and add the long-delay derivative
+beside the three revisions. None of them changes a file that a stage of the
+three revisions reads: `make layout` at commit e6b0c3b skipped every stage,
+135 stamps with the derivative's, and `make check-release-layouts` holds the five final
+DEFs to release-5's hashes (runs/release-layouts-1.rst, long-pass-1.rst).
 
 Release 1.2 is commit 66a770b (run release-4), release 1.1 commit 862a32b
 and release 1.0 commit 9896668; each stays rebuildable from its commit. The
@@ -150,9 +160,21 @@ Open and known weaknesses:
   minimum-area marks at those points, which sign-off's routing check reads
   on the spliced layout, where branch and old wire are one shape.
 - Writing stepping C's testbench from the interface brought up four points
-  where its stepping C section leaves room (runs/brc_c-trial-1.rst).
-  SWAP_DONE reaches the ring within the stated five ring_clk cycles with no
-  edge to spare.
+  where its stepping C section leaves room (runs/brc_c-trial-1.rst). The
+  derivative's section, which has stepping C's function, now states each
+  exactly and its testbench tests them (runs/bench-long-1.rst); stepping C's
+  own section stays as released. SWAP_DONE reaches the ring within the
+  stated five ring_clk cycles with no edge to spare: the first STATUS read
+  that sees a swap finished executes at the sixth ring_clk edge after the
+  serve, or the seventh when a synchronizer resolves late. One of the four
+  points was recorded wrongly: the cycle in which `run` rises counts as
+  idle, and a request first seen one cycle later waits for the first wrap
+  point, so the outputs can differ.
+- The interface's commit rule on a resync ("less than DELAY_B cycles before
+  [the copy] starts") is loose at its edges. The RTL drops a resync from
+  DELAY_B + 2 cycles before the first copy cycle and keeps one in the copy's
+  last two cycles. The base's page stays as released; the derivative's
+  section gives the exact window counted from the COMMIT flit.
 - The four-state simulator fails the `programming` test on every revision
   with unknown samples: the test reads band A coefficient words that it
   never writes against zero band A samples, and a four-state product of 0
@@ -178,6 +200,78 @@ Open and known weaknesses:
   net, so the flat timing check reads the flow's own final SPEF of the top.
 - SRAM timing and power rest on a typical-only model, so the figures that
   depend on them are estimates.
+
+## Long-delay derivative (release 1.4, work in progress)
+
+The next scope's front end skews its bands by more than 63 beats, so the
+derivative widens `DELAY_A` and `DELAY_B` to 7 bits (bits 6:0 and 14:8 of
+the DELAY word) and holds each band in a 128-word `fakeregfile_128x64`
+delay line. The top's run and resync delay is 128 entries deep, and the
+drain after `run` falls or a core reset ends is 160 cycles, so that the
+gates never close on a beat still in a line. Everything else is stepping
+C's function. Its sources are patches in `eco/long/`, applied after stepping
+B's and C's (`make eco-source-long`, into `build/eco/src_long`), so the three
+revisions build from the same files as before. *Jetty-BRC interface*,
+section "Long-delay derivative", specifies it, and *Jetty-BRC plan*, section
+"Long-delay derivative", derives its floorplan.
+
+<img src="doc/figures/brc_long_routed.png" width="560" alt="routed long-delay top">
+
+The routed long-delay top (run long-pass-1), on its frozen outline of
+270.000 x 131.220 um: the front end is lower and wider than the base's, and
+the horizontal channels are 7.29 um.
+
+The first full pass is in run long-pass-1, at commit e6b0c3b: both new
+levels from RTL to GDS at 0.889 ns, one whole sign-off run of each of the
+four configurations, which all give SIGNOFF PASS (run with `--record`, so
+the record check wrote its rows rather than comparing), and the project's
+checks on the derivative, 15 of 15 at both grades.
+
+| Figure | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
+|---|---|---|---|---|
+| Setup at SS | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | front end +40.2 ps, top +120.6 ps, flat +73.4 ps | +19.8, +66.6 ps, flat +19.4 ps | long-pass-1 |
+| Hold | no negative slack | front end +8.4 ps, top +8.9 ps; flat +8.4 ps at FF, +14.2 at TT, +22.1 at SS | the same | long-pass-1 |
+| Insertion and skew at SS | 595 ps, 100 ps | 234 and 43 ps over 9,665 sinks | the same tree | long-pass-1 |
+| Workload power at the top | reported | 71.65 mW | 73.98 mW | long-pass-1 |
+| Idle standard-cell power | at most 15% | 6.4% (2.562 of 40.110 mW) | 6.2% (2.620 of 42.477 mW) | long-pass-1 |
+| SLVT share | at most 28% at every level | top 5.1%, front end 25.0%, slice 7.1%, all 10.0% | the same | long-pass-1 |
+| Static drop | top 2.2%, each partition 0.8% | top 1.60%, front end 0.39% | 1.65%, 0.41% | long-pass-1 |
+| Front end utilization | 54% as placed | 54.3% | the same | long-pass-1 |
+| Outline | top about 2:1 | front end 115.824 x 36.180 um (4,190.5 um2); top 270.000 x 131.220 um (35,429.4 um2, 2.06:1), channels 7.29 and 11.95 um | the same | brc_fe_long-floorplan-1, brc_long-channels-1 |
+| Pins | the base's sides and order | top as the base's; front end as the base's, its east control pins on their edge in the placer's order | the same | long-pass-1, pin-sides-1 |
+| Size | ceilings 20,000 front end, 19,400 top | front end 10,325; top 10,417 (10,193 of its own and 224 spares); 56,378 cells in all | the same | long-pass-1 |
+| Throughput, latency at zero delay | 8 samples a cycle, at most 17 cycles | 8.000, 15 | the same | long-pass-1 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 100%; front end 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same | long-pass-1, bench-long-1 |
+
+The front end's outline came from five core heights, every one of which
+routed globally without overflow, and the lowest was frozen
+(runs/brc_fe_long-floorplan-1.rst). With it, 10 um channels would already
+give 1.98:1; the channels were still narrowed to about 7.4 um as the design
+review's LD-2 asks, and routed there (runs/brc_long-channels-1.rst).
+
+Open on the derivative:
+
+- The outline's die area is not yet a goal among the locked limits, and
+  release 1.4 waits for it.
+- The four runs were made with `--record`; a plain run has not yet compared
+  against the recorded rows.
+- Each top run draws 76 of the die's 378 DRC windows, as on the base's tops.
+- Four input groups arrive less than the project's 15 ps guard after their
+  minimum budgets in `brc_long`: the front end's band (5.8 ps) and control
+  inputs (8.6 ps), and the slice's windows (6.2 ps) and write bus (14.6 ps),
+  at FF (runs/long-port-budgets-1.rst). The front end still carries the base
+  front end's budgets, and the slice's are frozen.
+- The top places about 700 cells more of its own than the plan's estimate
+  of 9,500, within its ceiling.
+- Three mutants survive that no stimulus at the ports can tell apart: the
+  delay SRAM's write clock inverted, at both levels, and band B's write
+  pointer resetting to 2 in the front end (runs/bench-long-1.rst).
+- The testbench's tables of outcomes when a synchronizer resolves late are
+  derived from the RTL; simulation never resolves one late.
+- No pending row is listed: the project's testbench folder carries none,
+  and every run passed without one.
+- Not yet run on the derivative: the hand-off views, `make hold-correlation`
+  and `make slack-groups`.
 
 ## Building and testing
 
@@ -214,7 +308,7 @@ the machine.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of every level, one module per file (the base revision) |
-| `eco/` | stepping B's RTL, model and testbench patches, and the step that applies them to a copy; `eco/c/` stepping C's patches and its metal change script |
+| `eco/` | stepping B's RTL, model and testbench patches, and the step that applies them to a copy; `eco/c/` stepping C's patches and its metal change script; `eco/long/` the long-delay derivative's RTL, model and testbench patches |
 | `tb/` | the self-checking testbench and the SRAM models |
 | `model/` | the reference model, its self-test and the golden case generator |
 | `tests/cases/` | golden vectors written by `model/make_cases.py` |
