@@ -126,7 +126,12 @@ Open
   ring_clk cycles" as from the sixth ring edge after the serve, which the
   RTL meets with no edge to spare; whether the cycle in which ``run`` rises
   counts as idle (the outputs are the same either way); and a resync beat
-  lost in a core reset can only be seen indirectly.
+  lost in a core reset can only be seen indirectly. The parenthesis on the
+  third point is wrong: the cycle in which ``run`` rises counts as idle, and
+  a request first seen one cycle later waits for the first wrap point, so
+  the outputs can differ. The long-delay derivative's interface section,
+  which has stepping C's function, states all four points exactly, and its
+  testbench tests them (run bench-long-1).
 - The four-state simulator fails the ``programming`` test with unknown
   outputs on the base, stepping B and stepping C alike; sign-off runs the
   bench in Verilator, where it passes. The cause is the simulator's
