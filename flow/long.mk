@@ -178,3 +178,17 @@ picture-routed-brc_long: final-brc_long FORCE
 window-budget-brc_long: place-brc_long FORCE
 	$(LONG_FLOW_MAKE) run RUN_SCRIPT=$(LONG_FLOW_DIR)/brc_long/window_budget.tcl RUN_LOG_NAME_STEM=3_window_budget
 	@cat $(LONG_REPORTS)/3_place_window_budget.rpt
+
+# placement check, after global and after detailed placement, with the
+# top's die margin as its core margin
+long_place_check = $(LONG_FLOW_MAKE) run OPENROAD_EXE=$(OPEN_ROAD) RUN_SCRIPT=$(PLACE_CHECK) \
+  RUN_LOG_NAME_STEM=$(firstword $(subst ., ,$(1)))_check CHECK_DEF=$(LONG_RESULTS)/$(1) \
+  CHECK_CORE_MARGIN='$$(BRC_DIE_MARGIN)'
+check-place-brc_long: report-brc_long FORCE
+	@$(STAMP) $(LONG_WORK)/place_def.stamp \
+	  --inputs $(LONG_RESULTS)/3_3_place_gp.odb \
+	  --outputs $(LONG_RESULTS)/3_3_place_gp.odb.def \
+	  --settings "global placement DEF" \
+	  '$(LONG_FLOW_MAKE) 3_3_place_gp.odb.def'
+	$(call long_place_check,3_3_place_gp.odb.def)
+	$(call long_place_check,3_place.def)
