@@ -109,6 +109,14 @@ Figures
      - the same runs' bench
      - 90%; 26 of 30, 14 of 20
 
+The top's own first pass (run long-pass-1-top) ran the same two sign-off
+runs on the same layout before the front end's runs had been recorded, and
+failed only its levels and record checks, with the same timing, drop and
+power. Its clock figures from the flow's own script (``make
+clocks-brc_long``), 250.7 ps of insertion and 52.1 ps of skew, read higher
+than the project's check on sign-off's netlists and parasitics (234 and 43
+ps); the two were not reconciled, and both are well within the limits.
+
 The whole derivative places 56,378 cells (four slices of 8,909, the front
 end's 10,325 and the top's 10,417), with 18 SRAMs.
 
