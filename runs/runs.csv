@@ -136,3 +136,4 @@ brc_long,bench-long-1,test,,,,,,,,"derivative bench (eco/long/tb.patch): brc_lon
 all,long-port-budgets-1,final,,,,,,,,"make port-arrivals ARRIVALS_TOP=brc_long on the derivative's first pass (die 270.00 x 131.22 um), base commands unchanged under make -n; earliest at FF: fe band 5.8 (min 0), fe control 32.6 (24), windows 20.2 (14), lanes 31.6 (11), slice rst_n 28.4 (10), write bus 14.6 (0) ps, every group at or above its minimum, four under the 15 ps guard; band max 385.1 (407); to hold the guard fe control would go to 17 ps and band to -10 ps; slice frozen; outputs and flat slack not measured"
 brc_long,long-pass-1-top,sign-off,66.6,0.0,8.9,0,0,1443.7,10417,"first pass at 0.889 ns on the frozen outline (270.000 x 131.220 um) with brc_fe_long's first final views and the release slice; 10,193 own cells, 208 spares and 16 ties; base grade setup +120.6 ps; drop 1.60/1.65%; insertion 250.7 ps, skew 52.1 ps over all levels; both grades fail only levels (the front end's run without its record row) and record"
 brc_long,long-pass-1,signoff,66.6,0.0,8.9,0,0,1443.7,10417,"first full pass in the working build at 0.889 ns (+120.6 ps at 0.943 ns): four configurations SIGNOFF PASS with --record, checks-long 15 of 15 at both grades; flat +19.4 / +73.4 ps"
+all,ci-8,test,,,,,,,,".ci/run from a clean clone of eea4422 with an empty HOME, default thread counts: passes in 650 s, the derivative's model, bench, mutants, placement check and early sign-off included"
