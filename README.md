@@ -225,7 +225,10 @@ The first full pass is in run long-pass-1, at commit e6b0c3b: both new
 levels from RTL to GDS at 0.889 ns, one whole sign-off run of each of the
 four configurations, which all give SIGNOFF PASS (run with `--record`, so
 the record check wrote its rows rather than comparing), and the project's
-checks on the derivative, 15 of 15 at both grades.
+checks on the derivative, 15 of 15 at both grades. `make test` runs the
+derivative's model, testbench and mutants and its early sign-off too, and
+`.ci/run` passes from a clean clone of eea4422 with an empty HOME in 650 s
+(run ci-8).
 
 | Figure | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
 |---|---|---|---|---|
