@@ -126,7 +126,7 @@ Failing and open, by class
 No sign-off check and no project check fails on this pass. What stays open:
 
 - Record. The four runs wrote ``runs/signoff.csv`` with ``--record`` and
-  did not compare against it; the next plain run compares.
+  did not compare against it. Run signoff-3 later compared, and passed.
 - DRC coverage. Each top run draws 76 of the die's 378 windows, as on the
   base's tops (runs drc-cover-2, drc-cover-3); no seeded run was made on
   ``brc_long``. The front end's runs draw its whole die.

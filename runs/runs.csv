@@ -137,3 +137,4 @@ all,long-port-budgets-1,final,,,,,,,,"make port-arrivals ARRIVALS_TOP=brc_long o
 brc_long,long-pass-1-top,sign-off,66.6,0.0,8.9,0,0,1443.7,10417,"first pass at 0.889 ns on the frozen outline (270.000 x 131.220 um) with brc_fe_long's first final views and the release slice; 10,193 own cells, 208 spares and 16 ties; base grade setup +120.6 ps; drop 1.60/1.65%; insertion 250.7 ps, skew 52.1 ps over all levels; both grades fail only levels (the front end's run without its record row) and record"
 brc_long,long-pass-1,signoff,66.6,0.0,8.9,0,0,1443.7,10417,"first full pass in the working build at 0.889 ns (+120.6 ps at 0.943 ns): four configurations SIGNOFF PASS with --record, checks-long 15 of 15 at both grades; flat +19.4 / +73.4 ps"
 all,ci-8,test,,,,,,,,".ci/run from a clean clone of eea4422 with an empty HOME, default thread counts: passes in 650 s, the derivative's model, bench, mutants, placement check and early sign-off included"
+all,signoff-3,signoff,,,,,,,,"make signoff from an empty build of a clean clone of 6460fb6: 85 min, exit 0; fourteen configurations SIGNOFF PASS (the derivative's record compared), every own check of both releases passes, seven final DEFs as before"

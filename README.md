@@ -225,7 +225,11 @@ The first full pass is in run long-pass-1, at commit e6b0c3b: both new
 levels from RTL to GDS at 0.889 ns, one whole sign-off run of each of the
 four configurations, which all give SIGNOFF PASS (run with `--record`, so
 the record check wrote its rows rather than comparing), and the project's
-checks on the derivative, 15 of 15 at both grades. `make test` runs the
+checks on the derivative, 15 of 15 at both grades. A whole `make signoff`
+from an empty build of a clean clone of 6460fb6 then rebuilt every layout
+byte for byte and passed all fourteen configurations and every check of
+both releases in 85 minutes, the derivative's runs comparing their recorded
+figures (run signoff-3). `make test` runs the
 derivative's model, testbench and mutants and its early sign-off too, and
 `.ci/run` passes from a clean clone of eea4422 with an empty HOME in 650 s
 (run ci-8).
@@ -256,8 +260,6 @@ Open on the derivative:
 
 - The outline's die area is not yet a goal among the locked limits, and
   release 1.4 waits for it.
-- The four runs were made with `--record`; a plain run has not yet compared
-  against the recorded rows.
 - Each top run draws 76 of the die's 378 DRC windows, as on the base's tops.
 - Four input groups arrive less than the project's 15 ps guard after their
   minimum budgets in `brc_long`: the front end's band (5.8 ps) and control
