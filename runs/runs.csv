@@ -138,3 +138,4 @@ brc_long,long-pass-1-top,sign-off,66.6,0.0,8.9,0,0,1443.7,10417,"first pass at 0
 brc_long,long-pass-1,signoff,66.6,0.0,8.9,0,0,1443.7,10417,"first full pass in the working build at 0.889 ns (+120.6 ps at 0.943 ns): four configurations SIGNOFF PASS with --record, checks-long 15 of 15 at both grades; flat +19.4 / +73.4 ps"
 all,ci-8,test,,,,,,,,".ci/run from a clean clone of eea4422 with an empty HOME, default thread counts: passes in 650 s, the derivative's model, bench, mutants, placement check and early sign-off included"
 all,signoff-3,signoff,,,,,,,,"make signoff from an empty build of a clean clone of 6460fb6: 85 min, exit 0; fourteen configurations SIGNOFF PASS (the derivative's record compared), every own check of both releases passes, seven final DEFs as before"
+all,ci-9,test,,,,,,,,".ci/run from a clean clone of aaf10e5 with an empty HOME, default thread counts: passes in 543 s"

@@ -231,8 +231,8 @@ byte for byte and passed all fourteen configurations and every check of
 both releases in 85 minutes, the derivative's runs comparing their recorded
 figures (run signoff-3). `make test` runs the
 derivative's model, testbench and mutants and its early sign-off too, and
-`.ci/run` passes from a clean clone of eea4422 with an empty HOME in 650 s
-(run ci-8).
+`.ci/run` passes from a clean clone of aaf10e5 with an empty HOME in 543 s
+(run ci-9).
 
 | Figure | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
 |---|---|---|---|---|
