@@ -11,3 +11,5 @@ acquisition ASIC. Its documents are:
 - *Design review*, the review's findings and the tests that cover them
 - *Jetty-BRC integration*, the hand-off views, the pin order, the supplies,
   the power figures and the constraints that the chip must honour
+- `Release notes <releases.rst>`_, each release with its commit and run,
+  what it changed and what stays open

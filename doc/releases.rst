@@ -1,0 +1,297 @@
+Release notes
+=============
+
+Jetty-BRC is released as one whole ``make signoff`` from an empty build of a
+clean clone of one commit, and each release stays rebuildable from its
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 68
+
+   * - Release
+     - Commit
+     - Run
+     - Content
+   * - 1.0
+     - 9896668
+     - release-2
+     - The base and stepping B, signed off at 1.06 GHz
+   * - 1.1
+     - 862a32b
+     - release-3
+     - The partitions' hold buffers recovered, with the RTL and testbench of
+       release 1.0
+   * - 1.2
+     - 66a770b
+     - release-4
+     - Every level closed at the fast grade's 0.889 ns and signed off at
+       both grades
+   * - 1.3
+     - 9f7ce76
+     - release-5
+     - Spare cells in the base top, stepping B rerun on it, and stepping C,
+       a metal-only change of stepping B
+   * - 1.4
+     - not yet
+     -
+     - The long-delay derivative ``brc_long`` beside the three revisions
+
+The RTL is frozen at commit 2493196 (see *Jetty-BRC plan*, section "RTL
+freeze"). Stepping B's RTL is the patch in ``eco/``, and stepping C's is the
+patch in ``eco/c/`` on top of it. The testbench, its SRAM models, the golden
+cases and stepping B's testbench patch are the locked copies, unchanged
+since release 1.0. Stepping C's testbench patch is the project's own.
+
+Long-delay derivative
+---------------------
+
+The next scope's front end skews its bands by more than 63 beats, so the
+derivative widens ``DELAY_A`` and ``DELAY_B`` to 7 bits (bits 6:0 and 14:8
+of the DELAY word) and holds each band in a 128-word ``fakeregfile_128x64``
+delay line. The top's run and resync delay is 128 entries deep, and the
+drain after ``run`` falls or a core reset ends is 160 cycles, so that the
+gates never close on a beat still in a line. Everything else is stepping
+C's function. The top is ``brc_long`` and the front end ``brc_fe_long``, and
+the tap slices are the base's as signed off. The sources are patches in
+``eco/long/``, applied after stepping B's and C's (``make eco-source-long``,
+into ``build/eco/src_long``), so the three revisions build from the same
+files as before. *Jetty-BRC interface*, section "Long-delay derivative",
+specifies it, and *Jetty-BRC plan*, section "Long-delay derivative", derives
+its floorplan.
+
+.. figure:: figures/brc_long_routed.png
+   :width: 560px
+   :alt: routed long-delay top
+
+   The routed long-delay top (run long-pass-1), on its frozen outline of
+   270.000 x 131.220 um. The front end is lower and wider than the base's,
+   and the horizontal channels are 7.29 um.
+
+First pass
+~~~~~~~~~~
+
+The first full pass is in run long-pass-1, at commit e6b0c3b. Both new
+levels were built from RTL to GDS at 0.889 ns, and one whole sign-off run of
+each of the four configurations (brc_fe_long and brc_long, each with
+``_fast``) gave SIGNOFF PASS. These runs used ``--record``, so the record
+check wrote its rows rather than comparing them. The project's checks on
+the derivative passed, 15 of 15 at both grades. A whole ``make signoff``
+from an empty build of a clean clone of 6460fb6 then rebuilt every layout
+byte for byte and passed all fourteen configurations and every check of
+both releases in 85 minutes, with the derivative's runs comparing their
+recorded figures (run signoff-3). ``make test`` runs the derivative's model,
+testbench and mutants and its early sign-off too, and ``.ci/run`` passes
+from a clean clone of aaf10e5 with an empty HOME in 543 s (run ci-9). The
+figures are in the targets table of the README, in the rows marked
+"long-delay".
+
+The front end's outline came from five core heights, every one of which
+routed globally without overflow, and the lowest was frozen (run
+brc_fe_long-floorplan-1). With it, 10 um channels would already give a
+1.98:1 top. We still narrowed the channels to about 7.4 um, as the design
+review's LD-2 asks, and routed there (run brc_long-channels-1). The frozen
+outlines' areas (4,190.5 um2 for the front end and 35,429.4 um2 for the top)
+have since been locked as die-area goals of at most 4,195 and 35,450 um2.
+
+Open on the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The die area was not a goal among the locked limits at the first pass,
+  and release 1.4 waited for it. The goals are now locked (front end at most
+  4,195 um2, top at most 35,450 um2), but they were added after run
+  signoff-3, so no sign-off run has checked them yet.
+- Each top run draws 76 of the die's 378 DRC windows, as on the base's
+  tops.
+- Four input groups arrive less than the project's 15 ps guard after their
+  minimum budgets in ``brc_long``, at FF: the front end's band (5.8 ps) and
+  control inputs (8.6 ps), and the slice's windows (6.2 ps) and write bus
+  (14.6 ps) (run long-port-budgets-1). The front end still carries the base
+  front end's budgets, and the slice's are frozen.
+- The top places about 700 cells more of its own than the plan's estimate
+  of 9,500, within its ceiling.
+- Three mutants survive that no stimulus at the ports can tell apart: the
+  delay SRAM's write clock inverted, at both levels, and band B's write
+  pointer resetting to 2 in the front end (run bench-long-1).
+- The testbench's tables of outcomes when a synchronizer resolves late are
+  derived from the RTL, because simulation never resolves one late.
+- No pending row is listed. The project's testbench folder carries none,
+  and every run passed without one.
+- The hand-off views, ``make hold-correlation`` and ``make slack-groups``
+  have not been run on the derivative.
+
+Spare cells and stepping C
+--------------------------
+
+Release 1.3 adds the spare cells to the base top and stepping C, the first
+metal-only change. In one ``make signoff SIGNOFF_OPTIONS=--release`` from an
+empty build of commit 9f7ce76 (run release-5, 60 minutes), the installed
+``signoff`` command gives SIGNOFF PASS with the release bars and the lock
+check at all ten configurations, with no pending row. The project's checks
+pass on the three revisions at both grades, and so do stepping C's
+metal-only comparison with stepping B and the equivalence of both
+steppings' netlists with their RTL. ``make`` builds the hand-off views of
+the three revisions (run views-5), and ``.ci/run`` passes from a clean clone
+of the same commit with an empty HOME (run ci-6). The release run's layouts
+are byte for byte those of the working build's whole sign-off (run
+signoff-2), which recorded the figures.
+
+The commits after 9f7ce76 change documents, records, pictures, the DRC
+coverage script (``flow/drc_cover.py``, which reads top windows too), the
+pin order table's header and the tools' notes, and add the long-delay
+derivative beside the three revisions. None of them changes a file that a
+stage of the three revisions reads. ``make layout`` at commit e6b0c3b
+skipped every stage (135 stamps with the derivative's), and ``make
+check-release-layouts`` holds the five final DEFs to release-5's hashes
+(runs release-layouts-1 and long-pass-1).
+
+What release 1.3 changed:
+
+- The base top gets sixteen spare groups after its first global placement
+  (``flow/brc/spares.tcl``). Fourteen stand on a 7 by 2 grid over the top's
+  logic east of the front end, one at the centre of the sequencer-to-lane
+  loop and one at the ring node, each of thirteen LVT cells and a tie.
+  Inputs are tied low, outputs left open and gates dont_touch, flops are on
+  their region's clock and chain, and every spare is fixed once legalized.
+  The project's spare check gives the inventory (run spares-1). Stepping B
+  is rerun on the new base by its own script and keeps every spare.
+- Stepping C gets an interface section with its case table, an RTL patch (a
+  resync flag beside ``wrap_boundary``, joined where the swap flags choose
+  the bank from registers alone), a model patch, and a testbench patch
+  written from the interface section with a directed test for each case.
+  ``make test`` runs the benches and mutants of steppings B and C on their
+  patched copies.
+- Stepping C's layout is a scripted metal-only stage on stepping B's final
+  database (``eco/c/metal.tcl``, ``flow/metal/``). The change moves nine
+  pins onto three spares, and the router works in a scratch design that
+  holds every other net as special wiring, so only the touched nets get new
+  wire, on M2 to M4 (run brc_c-trial-1). The project's metal-only
+  comparison shows the same instances and changes only in M1 to M4 and V1
+  to V3 (run metal-only-2), and sign-off's ``frozen`` check of ``brc_c``
+  holds the base layers and V4 to M9 to stepping B's.
+- The top's setup loss in release 1.2 came from the slice's new input
+  budgets, which moved the top's placement, and appeared in the top's
+  repair after the tree. The grid played no part (run top-setup-loss-1).
+- Every DRC window of both partition dies is now drawn by recorded seed
+  runs without a violation (run drc-cover-2). The tops' windows are not
+  (see below). ``make hold-correlation`` compares like with like and exits
+  0 on the release layouts (run hold-correlation-3).
+
+.. figure:: figures/brc_c_metal.png
+   :width: 560px
+   :alt: stepping C's change
+
+   Stepping C's change (run release-5): the three spares that it uses
+   (red), the other spares (green) and the nets on the used spares' pins.
+
+Open on the three revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Stepping B's and C's flat margin at 0.889 ns is +2.0 ps, against +20.1 ps
+  in sign-off. The flow's timer is 5 to 6 ps pessimistic on that cone, as
+  measured in release 1.2. A repair limited to failing paths after the
+  top's tree gave stepping B far more reserve on release 1.2's layout but
+  lost 13 to 15 ps on an earlier one (run top-setup-loss-1), so it was not
+  taken.
+- Sign-off's DRC has not read every window of the tops. A top's run draws
+  76 of its 378 windows, the same 76 on all three layouts and both grades.
+  Further recorded seeds, each without a violation, brought the base top to
+  141 windows and stepping B's to 113, and stepping C has only its release
+  draw of 76. Of the 83 windows of a layout that hold top logic or a
+  partition's edge, 41 stay undrawn on the base and 56 on stepping B. The
+  top's own cells hold no HB cell and no other barred cell but the
+  platform's fill, and every window inside the partitions is drawn by the
+  partitions' own runs (run drc-cover-2). What stays unread is the top's
+  own logic and its wiring over and at the partitions' edges (run
+  drc-cover-3). Each seeded top run takes about 33 minutes on two threads.
+  This item is open.
+- The metal change's routing step hides each branch's landing point from
+  the held wire of its own net in the scratch design. The router then
+  reports minimum-area marks at those points, which sign-off's routing
+  check reads on the spliced layout, where branch and old wire are one
+  shape.
+- Writing stepping C's testbench from the interface brought up four points
+  where its stepping C section leaves room (run brc_c-trial-1). The
+  derivative's section, which has stepping C's function, now states each
+  exactly and its testbench tests them (run bench-long-1). Stepping C's own
+  section stays as released. SWAP_DONE reaches the ring within the stated
+  five ring_clk cycles with no edge to spare. The first STATUS read that
+  sees a swap finished executes at the sixth ring_clk edge after the serve,
+  or the seventh when a synchronizer resolves late. One of the four points
+  was recorded wrongly. The cycle in which ``run`` rises counts as idle, and
+  a request first seen one cycle later waits for the first wrap point, so
+  the outputs can differ.
+- The interface's commit rule on a resync ("less than DELAY_B cycles before
+  [the copy] starts") is loose at its edges. The RTL drops a resync from
+  DELAY_B + 2 cycles before the first copy cycle and keeps one in the
+  copy's last two cycles. The base's page stays as released, and the
+  derivative's section gives the exact window counted from the COMMIT flit.
+- The four-state simulator fails the ``programming`` test on every revision
+  with unknown samples. The test reads band A coefficient words that it
+  never writes against zero band A samples, and a four-state product of 0
+  and an unknown word is unknown. The design and the bench are right, and
+  the test passes once the SRAM words start from any known value. Sign-off
+  runs the bench in Verilator, where it passes (run four-state-1).
+- The design is well under the requirements' estimate of about 125,000
+  cells. At TAPS = 6, the largest allowed, the block places 54,668 cells,
+  224 of them spares: a slice 8,909 against 24,000, the front end 9,651
+  against 20,000 and the top 9,381 (9,157 of its own) against 9,000.
+  Nothing was added or cut to reach a size.
+- Two port budgets keep less than the 15 ps guard over the arrivals that
+  set them: the front end's control inputs 13.6 ps and the slice's lane
+  addresses 14.9 ps (run port-budgets-3, on release 1.2's layouts).
+- One mutant survives, in the front end (brc_fe 94, band B's delay line
+  write pointer resets to 2). No stimulus at the ports can tell it apart,
+  and the design review's mutant notes give the argument. Sign-off's own
+  proof does not replace it, so it stands as a survivor within the bar (19
+  of 20).
+- The testbench does not check that the top's own clock gate closes, since
+  that gate drives no SRAM and changes nothing at the ports. No mutant of
+  the draw sits on it.
+- The top's SPEF written by sign-off leaves the partition pins out of each
+  net, so the flat timing check reads the flow's own final SPEF of the top.
+- SRAM timing and power rest on a typical-only model, so the figures that
+  depend on them are estimates.
+
+Earlier figures
+---------------
+
+Release 1.2's figures (commit 66a770b, run release-4) stand beside release
+1.3's targets table for comparison. They are at 1.06 GHz unless the row says
+fast, and "B" marks stepping B where it differs from the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Release 1.2
+   * - Core clock, setup at SS
+     - +24.4 ps slice, +31.6 ps front end, +104.7 ps top, B +72.0 ps, and
+       fast +50.7, B +18.0, flat B +3.4 ps
+   * - Hold, worst corner
+     - +6.0 ps slice, +5.5 ps front end, +9.2 ps top, B +6.7 ps
+   * - Ring clock and scan shift
+     - shift setup slack +1.51, +1.39, +3.94 ns
+   * - Port budgets
+     - met, port-register spread 7.2 ps
+   * - Insertion delay, skew
+     - 228 and 43 ps
+   * - Workload power at the top
+     - 70.69 mW, B 70.70 mW
+   * - Idle standard-cell power
+     - 5.7%
+   * - SLVT share
+     - 9.7%
+   * - Partition utilization, channels, outlines, pins, layers, drop
+     - the same as release 1.3 (partitions not laid out again)
+   * - Throughput, trigger alignment
+     - 8.000, 15 cycles
+   * - Size
+     - 54,335 cells (top 9,048)
+   * - Spare cells, stepping C change
+     - none
+   * - Stepping B change
+     - 93 cells added
+   * - Coverage, mutants
+     - 100%, the same mutant counts, B 30/30 and 20/20
