@@ -91,11 +91,25 @@ def pad_columns(supplies):
     return sorted(columns)
 
 
-def table(def_file):
+def pins_by_edge(def_file):
     die, pins, supplies = read_def(def_file)
     by_edge = {edge: [] for edge in EDGE_ORDER}
     for pin in pins:
         by_edge[edge_of(pin, die)].append(pin)
+    for edge in EDGE_ORDER:
+        vertical = edge in ("west", "east")
+        by_edge[edge].sort(key=lambda pin: pin["y"] if vertical else pin["x"])
+    return die, by_edge, supplies
+
+
+def pin_sequence(def_file):
+    """Every pin's edge, name and layer in order along the edges, without positions."""
+    die, by_edge, supplies = pins_by_edge(def_file)
+    return [f"{edge} {pin['name']} {pin['layer']}" for edge in EDGE_ORDER for pin in by_edge[edge]]
+
+
+def table(def_file):
+    die, by_edge, supplies = pins_by_edge(def_file)
 
     lines = [
         f"The die is {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um. Positions are the pin centres along",
@@ -113,7 +127,7 @@ def table(def_file):
     ]
     for edge in EDGE_ORDER:
         vertical = edge in ("west", "east")
-        ordered = sorted(by_edge[edge], key=lambda pin: pin["y"] if vertical else pin["x"])
+        ordered = by_edge[edge]
         if not ordered:
             continue
         for index, run in enumerate(runs(ordered)):
@@ -159,7 +173,18 @@ def main():
     parser.add_argument("def_files", nargs="+", metavar="def_file",
                         help="final DEF of each revision; all must give the same table")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--order-of", metavar="def_file",
+                        help="another design's final DEF whose pins must have the same names, edges, order and layers")
     args = parser.parse_args()
+
+    # A second design on another die keeps the first one's pins, so only the
+    # positions along the edges may differ.
+    if args.order_of:
+        wanted = pin_sequence(args.order_of)
+        found = pin_sequence(args.def_files[0])
+        if found != wanted:
+            diff = difflib.unified_diff(wanted, found, args.order_of, args.def_files[0], lineterm="")
+            sys.exit("pin order differs between the designs:\n" + "\n".join(diff))
 
     # Revisions share one table, so any difference in a pin, its layer or
     # place, or in the pads stops here.
