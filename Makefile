@@ -245,7 +245,9 @@ RELEASE_LAYOUTS := $(ROOT)/runs/release-1.3-layouts.sha256
 check-release-layouts:
 	cd $(ROOT)/build/flow && sha256sum --strict -c $(RELEASE_LAYOUTS)
 
-# hand-off views of the three revisions, in build/views/base, b and c
+# hand-off views of the three revisions, in build/views/base, b and c, and
+# of the long-delay derivative, in build/views/long
 include flow/views.mk
+include flow/views_long.mk
 .NOTPARALLEL: views
-views: views-base views-b views-c pin-order
+views: views-base views-b views-c views-long pin-order pin-order-long
