@@ -20,7 +20,8 @@ Hand-off views
 final stage, builds stepping B on the base top and stepping C on stepping B,
 and writes the views of each revision into a folder of its own,
 ``build/views/base``, ``build/views/b`` and ``build/views/c``. Each folder is
-complete. The partitions are the same in every revision, so their files are
+complete. The long-delay derivative's views follow in ``build/views/long``
+(see `Long-delay derivative`_). The partitions are the same in every revision, so their files are
 equal in the three folders, and only the top's files differ. Every file is named after its level (``brc``, ``brc_fe``,
 ``brc_slice``). The table lists the top's files, and each partition has the
 same set under its own name.
@@ -505,3 +506,122 @@ passes, its netlist is proved equal to its RTL, the metal-only comparison
 lists only M1 to M4 and V1 to V3, and the spare check finds every used spare
 within 10 um of the nearest pin of each net that it joins. Spares that the
 change leaves free keep their ties.
+
+Long-delay derivative
+---------------------
+
+The long-delay derivative is a second block, ``brc_long``, delivered beside
+the three revisions for scope front ends whose two bands are skewed by more
+than 63 beats. It has stepping C's function with a band delay of 0 to 127
+beats. Its front end is ``brc_fe_long``, and its four tap slices are the
+base's ``brc_slice`` as released. The module and cell names differ from the
+base's, so the views of both designs can sit in one library. The ports,
+their budgets, the clocks, the resets and the supplies are those of the base,
+and its SDC files differ from the base's in their title lines alone. Its
+registers and timing are specified in *Jetty-BRC interface*, section
+"Long-delay derivative". For chip integration it differs from stepping C as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping C
+     - Long-delay derivative
+   * - top cell and die
+     - ``brc``, 270.000 x 135.810 um
+     - ``brc_long``, 270.000 x 131.220 um
+   * - front end and die
+     - ``brc_fe``, 109.296 x 35.370 um
+     - ``brc_fe_long``, 115.824 x 36.180 um
+   * - delay SRAMs in the front end
+     - two ``fakeregfile_64x64``
+     - two ``fakeregfile_128x64``
+   * - DELAY word (0x804)
+     - DELAY_A in bits 5:0, DELAY_B in 13:8, 0 to 63 beats
+     - DELAY_A in bits 6:0, DELAY_B in 14:8, 0 to 127 beats
+   * - latency from band input to sample output
+     - 15 cycles, plus the band's delay, at most 78
+     - 15 cycles, plus the band's delay, at most 142
+   * - drain after ``run`` falls (0 from cycle f on) and after a core reset
+     - 96 cycles, last gated edge at the end of cycle f+97
+     - 160 cycles, last gated edge at the end of cycle f+161
+   * - views
+     - ``build/views/c``
+     - ``build/views/long``
+
+Software must know which design it drives, because a DELAY write means
+different delays in the two. A write of 0x0000_4040 sets both delays to 64
+in the derivative and to 0 in the base, where bits 6 and 14 are unused. The
+block has no register that tells the designs apart.
+
+After ``run`` falls the gated clocks keep running for the 160 cycles of the
+drain, 64 cycles more than in the base, so that no beat is left in a
+127-beat delay line. BUSY reads 1 and COMMIT is refused until the drain is
+over, plus the lag of the status synchronizer. The idle standard-cell power
+of the derivative's first pass was 6.4% of full load at 0.943 ns and 6.2% at
+0.889 ns (run signoff-3). The other measured figures on this page (clock
+tree, static drop, scan chains and the power of the levels) are the base's
+and do not carry over.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` also writes ``build/views/long``, with the same kinds of files as a
+revision's folder for ``brc_long`` and ``brc_fe_long``: the GDS, database,
+DEF and netlist, three SPEF copies, the LEF, a ``base/`` and a ``fast/``
+folder with both modes' SDC and the SS, TT and FF timing models, the four
+sign-off configurations of the derivative with the files that they include,
+``brc_long_pin_order.inc``, ``commit`` and ``SHA256SUMS``. The slice's own
+files are release 1.3's and are not repeated there, so the chip takes them
+from ``build/views/base``. The slice's GDS is already merged into
+``brc_long.gds``. The top's timing models are written from its final
+database in one session for each corner, over the front end's final models
+and the slice's released ones.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps every pin of the base with the same name, edge, order
+and layer. Its die is 4.59 um lower, so the west and east pins sit 1.9 to
+2.7 um lower than in the base, and the bump pad rows, which are centred on
+the die, sit 2.295 um lower. The south pins are where the base has them.
+``make pin-order-long``, which the default target runs, writes the table
+below from the final DEF of ``brc_long`` with ``doc/pin_order.py``, and
+stops unless every pin's name, edge, order and layer equal those in the
+base's final DEF.
+
+.. include:: pin_order_long.inc
+
+SRAM power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 18 SRAMs of the derivative are ``fakeregfile_128x64``. As for the base,
+the specification counts each at no less than 2.5 mW while it reads and
+0.2 mW while it idles, and sign-off counts each at its average over the
+workload, which must be at least 2.5 mW. The figures below come from the
+whole sign-off runs of the first pass (run signoff-3) and are estimates,
+because the SRAM Liberty is typical only.
+
+.. list-table:: SRAMs, each
+   :header-rows: 1
+
+   * - SRAM
+     - In the block
+     - Clocks
+     - Counted at 0.943 / 0.889 ns (mW)
+     - Run
+   * - ``fakeregfile_128x64``
+     - 16, four in each slice
+     - read port on ``clk``, write port on ``ring_clk``
+     - 2.57 / 2.64 (2.07 / 2.14 by its Liberty, plus 0.5), as in the base
+     - ``brc_slice``
+   * - ``fakeregfile_128x64``
+     - 2, the delay lines in the front end
+     - both ports on ``clk``
+     - 3.57 / 3.71, by its Liberty
+     - ``brc_fe_long``
+
+The delay lines clock both ports every core cycle, so they need no addition.
+The whole block came to 71.65 mW at 0.943 ns and 73.98 mW at 0.889 ns on
+the same runs.

@@ -155,7 +155,7 @@ Open:
 |---|---|
 | `make test` | The CI test: model self-tests (base and patched), testbench and mutants at every level, the testbenches and mutants of steppings B and C on their patched copies, the slice through placement with its checks and equivalence, early sign-off of every level; then the long-delay derivative's testbench and mutants at brc_fe_long and brc_long, brc_fe_long's placement check, and the early sign-off of both |
 | `make signoff` | The three revisions from RTL to GDS at every level (the base layout with its spares, the stepping B ECO on it, the stepping C metal change on B), then the long-delay derivative's front end and top (`make layout-long`), a whole sign-off run of the ten configurations of release 1.3 (brc_slice, brc_fe, brc, brc_b and brc_c at 1.06 GHz, and the same with `_fast` at 1.125 GHz) and the derivative's four (brc_fe_long and brc_long, each with `_fast`), then the project's own checks on every revision at both grades, stepping C's metal-only comparison and both steppings' equivalence. `SIGNOFF_OPTIONS=--release` adds the release bars to the runs of release 1.3, and `LONG_SIGNOFF_OPTIONS` adds options to the derivative's. The last lines list what each release has signed off and what it has not, and the command fails while anything is not |
-| `make` | The hand-off views of each revision, in `build/views/base`, `build/views/b` and `build/views/c`, with a folder of constraints and timing views for each grade |
+| `make` | The hand-off views of each revision, in `build/views/base`, `build/views/b` and `build/views/c`, and of the long-delay derivative's brc_long and brc_fe_long in `build/views/long`, each with a folder of constraints and timing views for each grade, and the pin tables of both designs (`doc/pin_order.inc`, `doc/pin_order_long.inc`) |
 | `make checks`, `make checks-b`, `make checks-c`, `make checks-long`, and each with `-fast` | The project's own checks on a signed-off build, for each revision and grade, the spare inventory among them, and for the derivative its pins against the base's |
 | `make check-metal-only`, `make checks-spares-selftest`, `make check-metal-only-selftest`, `make checks-pin-sides-selftest` | Stepping C's instances and GDS masks against stepping B's, and the spare, metal-only and pin checks on spoiled copies, where they must fail |
 | `make equiv-brc_b`, `make equiv-brc_c` | Each stepping's final netlist proved equal to its patched RTL |
