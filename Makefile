@@ -204,7 +204,8 @@ SIGNOFF_TOP_2_THREADS := 6
 LONG_PARTITION_CONFIGS := brc_fe_long brc_fe_long_fast
 LONG_TOP_CONFIGS := brc_long brc_long_fast
 LONG_CONFIGS := $(LONG_PARTITION_CONFIGS) $(LONG_TOP_CONFIGS)
-LONG_OWN_CHECKS := check-place-brc_fe_long check-place-brc_long check-brc_fe_long checks-long checks-long-fast
+LONG_OWN_CHECKS := check-place-brc_fe_long check-place-brc_long check-brc_fe_long checks-long checks-long-fast \
+  equiv-brc_fe_long equiv-brc_long
 LONG_SIGNOFF_OPTIONS ?=
 SIGNOFF_LONG_THREADS := 6
 

@@ -25,6 +25,13 @@ LONG_THREADS ?= $(TOP_THREADS)
 CLOCKS_brc_long = clk ring_clk
 equiv-synth-brc_long: RTL_DIR = $(LONG_SOURCE)/rtl
 
+# equivalence of the final netlist with the derivative's RTL
+# The partitions are compared at their pins, as the top sees them.
+equiv-brc_long: RTL_DIR = $(LONG_SOURCE)/rtl
+equiv-brc_long: final-brc_long eco-source-long FORCE
+	$(call equivalence,brc_long,$(RTL),$(LONG_RESULTS)/6_final.v,$(CLOCKS_brc_long),$(LONG_WORK)/equiv,--scan --boxes $(LONG_PARTITIONS))
+	@tail -n 1 $(LONG_WORK)/equiv.log
+
 # partition views
 # The front end's views are written from its database at PARTITION_STAGE,
 # each corner in a session of its own, as for the base. The slice is the

@@ -10,6 +10,12 @@ CLOCKS_brc_fe_long = clk
 equiv-synth-brc_fe_long equiv-place-brc_fe_long: RTL_DIR = $(ROOT)/build/eco/src_long/rtl
 equiv-synth-brc_fe_long equiv-place-brc_fe_long: eco-source-long
 
+# equivalence of the final netlist, with its scan chains
+equiv-brc_fe_long: RTL_DIR = $(ROOT)/build/eco/src_long/rtl
+equiv-brc_fe_long: final-brc_fe_long eco-source-long FORCE
+	$(call equivalence,$(LONG_FE),$(RTL),$(call RESULTS,$(LONG_FE))/6_final.v,$(CLOCKS_brc_fe_long),$(BUILD)/$(LONG_FE)/equiv,--scan)
+	@tail -n 1 $(BUILD)/$(LONG_FE)/equiv.log
+
 # views for the long-delay top
 # flow/long.mk writes them into the top's own folder. This name keeps the
 # base top's pattern rule from writing them into the base's folder.
