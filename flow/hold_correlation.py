@@ -61,11 +61,16 @@ def compare(reference, other, prefix="", ports_apart=False):
     return {kind: figures(values) for kind, values in by_class.items()}, unmatched
 
 
-def signoff_worst(so_dir, level, mode, corner):
-    report = so_dir / level / "report.json"
+def signoff_worst(so_dir, config, mode, corner, period_ps=None):
+    report = so_dir / config / "report.json"
     if not report.is_file():
         return None
-    value = json.load(open(report)).get("figures", {}).get(f"hold_slack_{mode}_{corner}_ns")
+    figures = json.load(open(report)).get("figures", {})
+    if period_ps is not None:
+        period = figures.get("period_clk_ns", figures.get("period_ns"))
+        if period is None or abs(1000.0 * period - period_ps) > 0.5:
+            sys.exit(f"hold_correlation: {report} was timed at a core period of {period} ns, not {period_ps:g} ps")
+    value = figures.get(f"hold_slack_{mode}_{corner}_ns")
     return None if value is None else 1000.0 * value
 
 
@@ -77,12 +82,16 @@ def main():
     parser.add_argument("--blocks", nargs="+", required=True, help="INSTANCE=LEVEL")
     parser.add_argument("--flow-results", nargs="+", required=True, help="LEVEL=FOLDER of the flow's final layout")
     parser.add_argument("--top", default="brc")
+    parser.add_argument("--signoff-configs", nargs="*", default=[],
+                        help="LEVEL=CONFIGURATION of sign-off's run, where it is not the level's name")
+    parser.add_argument("--period-ps", type=float, help="core period of the sessions, which sign-off's runs must have")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     tables = Path(args.tables)
     so_dir = Path(args.signoff)
     blocks = dict(entry.split("=", 1) for entry in args.blocks)
+    configs = dict(entry.split("=", 1) for entry in args.signoff_configs)
     rows = []
     notes = []
 
@@ -91,7 +100,7 @@ def main():
     for entry in args.flow_results:
         level, folder = entry.split("=", 1)
         flow_db = Path(folder) / "6_final.odb"
-        signoff_def = so_dir / level / "layout" / "final.def"
+        signoff_def = so_dir / configs.get(level, level) / "layout" / "final.def"
         if not flow_db.is_file() or not signoff_def.is_file():
             notes.append(f"{level}: MISSING {flow_db if not flow_db.is_file() else signoff_def}")
         elif flow_db.stat().st_mtime > signoff_def.stat().st_mtime:
@@ -121,7 +130,7 @@ def main():
 
                 # this worst against sign-off's own
                 ours = min(slack for slack, _, _ in signoff.values())
-                theirs = signoff_worst(so_dir, level, mode, corner)
+                theirs = signoff_worst(so_dir, configs.get(level, level), mode, corner, args.period_ps)
                 flow_worst = min(slack for slack, _, _ in flow.values())
                 if theirs is None:
                     notes.append(f"{level} {mode} {corner}: MISSING sign-off's figure; here {ours:+.2f} ps")
