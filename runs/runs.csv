@@ -139,3 +139,4 @@ brc_long,long-pass-1,signoff,66.6,0.0,8.9,0,0,1443.7,10417,"first full pass in t
 all,ci-8,test,,,,,,,,".ci/run from a clean clone of eea4422 with an empty HOME, default thread counts: passes in 650 s, the derivative's model, bench, mutants, placement check and early sign-off included"
 all,signoff-3,signoff,,,,,,,,"make signoff from an empty build of a clean clone of 6460fb6: 85 min, exit 0; fourteen configurations SIGNOFF PASS (the derivative's record compared), every own check of both releases passes, seven final DEFs as before"
 all,ci-9,test,,,,,,,,".ci/run from a clean clone of aaf10e5 with an empty HOME, default thread counts: passes in 543 s"
+all,equiv-long-1,final,,,,,,,,"make equiv-brc_fe_long and equiv-brc_long on the first pass (long-pass-1): both netlists equal to the derivative's RTL in 6 s and 34 s on 4 threads; one NAND2 made a NOR2 fails each"
