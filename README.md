@@ -154,16 +154,16 @@ Open:
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: model self-tests (base and patched), testbench and mutants at every level, the testbenches and mutants of steppings B and C on their patched copies, the slice through placement with its checks and equivalence, early sign-off of every level; then the long-delay derivative's testbench and mutants at brc_fe_long and brc_long, brc_fe_long's placement check, and the early sign-off of both |
-| `make signoff` | The three revisions from RTL to GDS at every level (the base layout with its spares, the stepping B ECO on it, the stepping C metal change on B), then the long-delay derivative's front end and top (`make layout-long`), a whole sign-off run of the ten configurations of release 1.3 (brc_slice, brc_fe, brc, brc_b and brc_c at 1.06 GHz, and the same with `_fast` at 1.125 GHz) and the derivative's four (brc_fe_long and brc_long, each with `_fast`), then the project's own checks on every revision at both grades, stepping C's metal-only comparison and both steppings' equivalence. `SIGNOFF_OPTIONS=--release` adds the release bars to the runs of release 1.3, and `LONG_SIGNOFF_OPTIONS` adds options to the derivative's. The last lines list what each release has signed off and what it has not, and the command fails while anything is not |
+| `make signoff` | The three revisions from RTL to GDS at every level (the base layout with its spares, the stepping B ECO on it, the stepping C metal change on B), then the long-delay derivative's front end and top (`make layout-long`), a whole sign-off run of the ten configurations of release 1.3 (brc_slice, brc_fe, brc, brc_b and brc_c at 1.06 GHz, and the same with `_fast` at 1.125 GHz) and the derivative's four (brc_fe_long and brc_long, each with `_fast`), then the project's own checks on every revision at both grades, stepping C's metal-only comparison, and the equivalence of both steppings and of the derivative's two levels. `SIGNOFF_OPTIONS=--release` adds the release bars to the runs of release 1.3, and `LONG_SIGNOFF_OPTIONS` adds options to the derivative's. The last lines list what each release has signed off and what it has not, and the command fails while anything is not |
 | `make` | The hand-off views of each revision, in `build/views/base`, `build/views/b` and `build/views/c`, and of the long-delay derivative's brc_long and brc_fe_long in `build/views/long`, each with a folder of constraints and timing views for each grade, and the pin tables of both designs (`doc/pin_order.inc`, `doc/pin_order_long.inc`) |
 | `make checks`, `make checks-b`, `make checks-c`, `make checks-long`, and each with `-fast` | The project's own checks on a signed-off build, for each revision and grade, the spare inventory among them, and for the derivative its pins against the base's |
 | `make check-metal-only`, `make checks-spares-selftest`, `make check-metal-only-selftest`, `make checks-pin-sides-selftest` | Stepping C's instances and GDS masks against stepping B's, and the spare, metal-only and pin checks on spoiled copies, where they must fail |
-| `make equiv-brc_b`, `make equiv-brc_c` | Each stepping's final netlist proved equal to its patched RTL |
+| `make equiv-brc_b`, `make equiv-brc_c`, `make equiv-brc_fe_long`, `make equiv-brc_long` | Each stepping's final netlist proved equal to its patched RTL, and each of the derivative's levels to the derivative's RTL |
 | `make picture-brc_c` | The close-up of stepping C's change with its spares |
 | `make hold-report-LEVEL`, `make hold-ends-LEVEL` | A partition's hold buffers by endpoint class, and its hold slack after global routing against the final layout |
-| `make hold-correlation`, `make port-arrivals` | Hold slack of the flow against sign-off's and the flat hierarchy's, and the top's arrivals at the partitions' inputs, on a signed-off build |
+| `make hold-correlation`, `make port-arrivals` | Hold slack of the flow against sign-off's and the flat hierarchy's, and the top's arrivals at the partitions' inputs, on a signed-off build. `CORRELATION_REVISION=long` takes the derivative, and `CORRELATION_PERIOD_PS=943` or `889` the sign-off runs of that grade |
 | `make utilization-final` | Each partition's utilization in its final layout, by the script of the utilization check |
-| `make slack-groups SLACK_BUILD=DIR SLACK_PERIOD_PS=889` | Setup at SS and hold at FF at every endpoint of a signed-off build, at a given core period, each level alone and flat, and the failing endpoints grouped by register |
+| `make slack-groups SLACK_BUILD=DIR SLACK_PERIOD_PS=889` | Setup at SS and hold at FF at every endpoint of a signed-off build, at a given core period, each level alone and flat, and the failing endpoints grouped by register. `SLACK_REVISION=long` takes the derivative |
 
 `.ci/run` installs what the build needs and runs `make test`. The build
 writes under `build/`, which may be a link to a larger disk. Stepping B's
