@@ -113,8 +113,11 @@ Open on the derivative
 - Three mutants survive that no stimulus at the ports can tell apart: the
   delay SRAM's write clock inverted, at both levels, and band B's write
   pointer resetting to 2 in the front end (run bench-long-1).
-- The testbench's tables of outcomes when a synchronizer resolves late are
-  derived from the RTL, because simulation never resolves one late.
+- The testbench simulates the interface's late-synchronizer outcomes by
+  moving a ring_clk edge onto a clk edge, and each matches (run
+  late-sync-1). That way cannot make ACTIVE_BANK and the acknowledge
+  resolve late apart from each other (R7 with R3, or R6 with R4), which
+  stays unsimulated.
 - No pending row is listed. The project's testbench folder carries none,
   and every run passed without one.
 - The hand-off views, ``make hold-correlation`` and ``make slack-groups``
