@@ -33,21 +33,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Every port has a register within 20% of the period on this side, so the
 # other 80% (the port budget below) stands outside. Where the top delivers
-# less or more, the budget is the top's own arrival at FF or SS in its final
-# layout, with 15 ps to spare (run port-budgets-3).
+# less or more, the budget is the long top's own arrival at FF or SS in its
+# final layout, with 15 ps to spare (run long-port-budgets-1).
 set port_budget [expr {round(0.8 * $core_period)}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # band inputs, straight from the top's band pins (330 ps there)
+# The earliest reaches its pin 5.8 ps after this side's clock at FF, so the
+# minimum is below zero. The latest came at 400.8 ps at SS in the top's
+# second layout (run long-port-budgets-2).
 set band_inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data*}]
-set_input_delay {*}$core -max 407 $band_inputs
-set_input_delay {*}$core -min 0 $band_inputs
+set_input_delay {*}$core -max 416 $band_inputs
+set_input_delay {*}$core -min -10 $band_inputs
 
 # control and configuration from the top's registers
 set control_inputs [get_ports {rst_n accept cfg_valid cfg_addr* cfg_data*}]
 set_input_delay {*}$core -max $port_budget $control_inputs
-set_input_delay {*}$core -min 24 $control_inputs
+set_input_delay {*}$core -min 17 $control_inputs
 
 # scan chain inputs
 set scan_inputs [get_ports {scan_in*}]

@@ -22,14 +22,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data* scan_en scan_in*}]
+set inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 8000 $inputs
 set_input_delay {*}$core -min 0 $inputs
+
+# band inputs, with the functional mode's minimum
+set band_inputs [get_ports {band_a_valid band_a_data* band_b_valid band_b_data*}]
+set_input_delay {*}$core -max 8000 $band_inputs
+set_input_delay {*}$core -min -10 $band_inputs
 
 # control from the top's registers, as in functional mode
 set control_inputs [get_ports {rst_n accept cfg_valid cfg_addr* cfg_data*}]
 set_input_delay {*}$core -max 8000 $control_inputs
-set_input_delay {*}$core -min 24 $control_inputs
+set_input_delay {*}$core -min 17 $control_inputs
 
 set outputs [get_ports {win_valid win_a* win_b* scan_out*}]
 set_output_delay {*}$core -max 8000 $outputs
