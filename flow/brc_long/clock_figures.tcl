@@ -1,9 +1,14 @@
 # Core clock insertion and skew over the registers of all levels, at SS
-# Every figure is a late arrival. The top's registers count by their own
+# The first figures are late arrivals. The top's registers count by their own
 # clock pins. A partition's registers count as the late arrival at its clock
-# pin plus the shortest and the longest clock tree path of its slow view.
+# pin plus the shortest and the longest clock tree path of its slow view,
+# which carry no derate and take the earliest and the latest sink inside.
 # This is the base top's script with the partitions' masters taken from
 # BRC_PARTITION_MASTERS, since the derivative's front end is brc_fe_long.
+# The last line takes the top's registers and the partition pins midway
+# between early and late arrival instead, as the clock tree check does, so it
+# estimates the figure handed to chip integration. It reads about 1.5 ps more
+# skew than that check, because a view gives no midway path inside.
 
 foreach lib $::env(BRC_CLOCK_LIBS) {
   read_liberty $lib
@@ -57,11 +62,13 @@ set report [open $::env(BRC_CLOCK_REPORT) w]
 
 # the top's own registers
 set arrivals {}
+set middles {}
 foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "is_clock == 1"] {
   if {[get_property [get_property $pin instance] ref_name] in $::env(BRC_PARTITION_MASTERS)} {
     continue
   }
   lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  lappend middles [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 set arrivals [lsort -real -index 0 $arrivals]
 set top_early [lindex $arrivals 0 0]
@@ -72,6 +79,9 @@ foreach arrival [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
 }
 set all_early $top_early
 set all_late $top_late
+set middles [lsort -real $middles]
+set middle_early [lindex $middles 0]
+set middle_late [lindex $middles end]
 
 # the partitions' leaves
 foreach inst {u_fe u_slice0 u_slice1 u_slice2 u_slice3} {
@@ -85,6 +95,11 @@ foreach inst {u_fe u_slice0 u_slice1 u_slice2 u_slice3} {
     [get_full_name $pin] $pin_late [get_property $pin slew_max_rise] $inner_early $inner_late $leaf_early $leaf_late]
   set all_early [expr {min($all_early, $leaf_early)}]
   set all_late [expr {max($all_late, $leaf_late)}]
+  set pin_middle [expr {([get_property $pin arrival_min_rise] + $pin_late) / 2}]
+  set middle_early [expr {min($middle_early, $pin_middle + $inner_early)}]
+  set middle_late [expr {max($middle_late, $pin_middle + $inner_late)}]
 }
 puts $report [format "all levels: insertion %.1f ps, skew %.1f ps" $all_late [expr {$all_late - $all_early}]]
+puts $report [format "all levels, midway between early and late: insertion %.1f ps, skew %.1f ps" \
+  $middle_late [expr {$middle_late - $middle_early}]]
 close $report
