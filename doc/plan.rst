@@ -1103,11 +1103,82 @@ Size
 Each band's valid vector in the front end grows from 64 to 128 flops, 128
 more in all, and the front end gains a wider pointer and read multiplexer
 and 94 um2 of SRAM (2 x 8.36 x 5.6 um). From the base front end's 9,651
-placed cells that gives about 9,650 + 350 = 10,000. The top gains 128
-run-delay flops with their read multiplexer and stepping C's function
-(stepping B's ECO alone took 94 cells) on the base top's 9,157 cells of its
-own, so about 9,500 of its own and the 224 spares, about 9,700 in all. The
-locked ceilings are twice these estimates.
+placed cells that gives about 9,650 + 350 = 10,000.
+
+The top's first estimate, about 9,500 cells of its own, counted the 128 new
+run-delay flops but little of the logic round them, and it took stepping
+C's function at the size of stepping B's ECO. Synthesis of the derivative
+gives 6,658 cells of the top's own against the base top's 5,746 (6,663
+and 5,751 with the five partition instances). We found
+each change's share by synthesizing the derivative's RTL again with that
+change alone undone (the run delay back to 64 entries, the drain back to 96
+cycles), and stepping C's share from stepping C's own RTL:
+
+.. list-table:: Growth of the top's own cells in synthesis
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Cells
+   * - Stepping B and C function (swap at a wrap or a resync beat,
+       ``SWAP_DONE``)
+     - +3
+     - +168
+   * - Run and resync delay from 64 to 128 entries: the entries, their
+       write enables, the 2-bit 128-to-1 read multiplexer and the wider
+       pointer
+     - +129
+     - +688
+   * - Drain counter from 96 to 160 cycles
+     - +1
+     - +1
+   * - 7-bit delay fields in the configuration and ring registers
+     - +3
+     - +55
+   * - Total
+     - +136
+     - +912
+
+The run delay is the main item. Its flops are 129 of the 688 cells, and the
+read multiplexer and write enables take about 4.4 cells per entry. Placement,
+the clock tree and repair then add about as many cells as on the base top,
+3,535 against 3,411. The difference is mostly slew, load and wire-length
+buffers:
+
+.. list-table:: The top's own cells as placed (run long-pass-1)
+   :header-rows: 1
+
+   * - Class
+     - Base top
+     - ``brc_long``
+   * - Synthesized logic, after resizing and remapping
+     - 5,790
+     - 6,675
+   * - Rebuffering
+     - 1,970
+     - 1,958
+   * - Slew and load repair
+     - 568
+     - 663
+   * - Wire-length repair
+     - 343
+     - 401
+   * - Port buffers
+     - 258
+     - 280
+   * - Hold buffers
+     - 156
+     - 138
+   * - Clock tree buffers
+     - 72
+     - 78
+   * - Own cells
+     - 9,157
+     - 10,193
+
+So the top is now estimated at about 10,200 cells of its own and 224 spares,
+about 10,400 in all. The locked ceilings stay. They are twice the front
+end's estimate and 1.9 times the top's.
 
 .. list-table::
    :header-rows: 1
@@ -1121,7 +1192,7 @@ locked ceilings are twice these estimates.
      - 20,000
      - 9,654 as placed, 10,325 in the final layout (run long-pass-1)
    * - top ``brc_long``
-     - about 9,500 of its own and 224 spares
+     - about 10,200 of its own and 224 spares
      - 19,400
      - 10,193 of its own and 224 spares, 10,417 (run long-pass-1)
 
