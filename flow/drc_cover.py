@@ -372,6 +372,7 @@ def main():
     # runs in order
     first = {}
     failed = []
+    clean = set()
     for index, run in enumerate(args.runs, 1):
         result = read_run(run, grid)
         added = [window for window in grid.all() if window in result["windows"] and window not in first]
@@ -379,6 +380,8 @@ def main():
             first[window] = index
         if result["status"] != "pass":
             failed.append(run.name)
+        elif result["violations"] == 0:
+            clean.update(result["windows"])
         print(f"{index:2d} {run.name}: drc {result['status']}, {result['violations']} violations, "
               f"{result['seconds']} s, {len(result['windows'])} windows, {len(added)} new, "
               f"{len(first)} of {len(grid.all())} covered")
@@ -397,10 +400,25 @@ def main():
         print(f"   y{row} {marks}")
 
     missing = [window for window in grid.all() if window not in first]
+    contents = window_contents(grid, *layouts) if args.lef and (missing or blocks) else None
+
+    # On a top, the windows by what they hold, and how many of each a run
+    # drew and passed without a violation
+    if blocks:
+        print("windows by kind: total, drawn by a passing run without violations")
+        kinds = {}
+        for window in grid.all():
+            kinds.setdefault(category(contents[window]), []).append(window)
+        for kind_name, windows in sorted(kinds.items()):
+            print(f"   {kind_name:26s} {len(windows):4d} {sum(window in clean for window in windows):4d}")
+        wanted = [window for window in grid.all()
+                  if category(contents[window]) in ("top logic", "top logic, partition edge", "partition edge")]
+        print(f"top logic or a partition edge: {sum(window in clean for window in wanted)} of {len(wanted)} "
+              f"windows drawn without a violation")
+
     if missing:
         print("missing: " + " ".join(name(window) for window in missing))
         if args.lef:
-            contents = window_contents(grid, *layouts)
             for window in missing:
                 text = describe_window(contents[window]) if blocks else describe(contents[window]["top"])
                 print(f"   {name(window):6s} {text}")

@@ -215,3 +215,31 @@ check-place-brc_long: report-brc_long FORCE
 	  '$(LONG_FLOW_MAKE) 3_3_place_gp.odb.def'
 	$(call long_place_check,3_3_place_gp.odb.def)
 	$(call long_place_check,3_place.def)
+
+# seeded DRC runs of the top and the windows that they cover
+# Sign-off's drc check draws 76 of the top's 378 windows, and a seed draws
+# others. Each seed gets a run of its own, one after another, and the cover
+# reads those runs with the whole runs of both grades. A seed list holds for
+# one layout only, since the draw depends on the layout as well.
+LONG_DRC_SEEDS ?= 2 1
+LONG_DRC_THREADS ?= 2
+LONG_DRC_OUT ?= $(LONG_ROOT)/build/so
+LONG_DRC_RUNS ?= $(LONG_DRC_OUT)/brc_long $(LONG_DRC_OUT)/brc_long_fast \
+  $(foreach seed,$(LONG_DRC_SEEDS),$(LONG_DRC_OUT)/drc-brc_long-seed$(seed))
+LONG_DRC_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL SRAM,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(foreach p,$(LONG_PARTITIONS),$(LONG_VIEWS)/$(p).lef)
+
+drc-seeds-brc_long: FORCE
+	@mkdir -p $(LONG_DRC_OUT)
+	@cd $(LONG_ROOT) && failed=; for seed in $(LONG_DRC_SEEDS); do \
+	  log=$(LONG_DRC_OUT)/drc-brc_long-seed$$seed.log; \
+	  signoff run signoff/brc_long.toml --only drc --seed $$seed -j $(LONG_DRC_THREADS) \
+	    --out $(LONG_DRC_OUT)/drc-brc_long-seed$$seed > $$log 2>&1; \
+	  echo "seed $$seed: $$(grep '^SIGNOFF ' $$log | tail -n 1)"; \
+	  grep -q '^SIGNOFF PARTIAL ' $$log || failed="$$failed $$seed"; \
+	done; [ -z "$$failed" ] || { echo "drc not passed with seeds$$failed"; exit 1; }
+
+drc-cover-brc_long: FORCE
+	python3 $(LONG_FLOW_DIR)/drc_cover.py $(LONG_DRC_RUNS) --lef $(LONG_DRC_LEFS) \
+	  --block $(foreach p,$(LONG_PARTITIONS),$(p)=$(call PARTITION_RESULTS,$(p))/6_final.def)
