@@ -61,6 +61,8 @@ late arrival at the latest flop, 16.4 ps above the midway point, which is
 half its 32.9 ps spread between early and late. Without the derates that
 spread is still 9.5 ps, because the timer takes the low end of each Liberty
 pin capacitance range for early arrivals and the high end for late ones.
+With the ranges taken out of a copy of the buffer library, early and late
+arrival at the slice's first clock buffers became equal.
 
 For the earliest sink the flow adds a late pin arrival (119.9 ps) to a path
 inside that is an early arrival without derate (78.7 ps), 198.6 ps in all.
