@@ -102,7 +102,10 @@ Open on the derivative
   4,195 um2, top at most 35,450 um2), but they were added after run
   signoff-3, so no sign-off run has checked them yet.
 - Each top run draws 76 of the die's 378 DRC windows, as on the base's
-  tops.
+  tops. On the first pass, seeds 2 and 10 brought the windows with top
+  logic or a partition edge that passing runs drew to 87 of 118 (run
+  drc-cover-long-1), and the final layouts need seeds of their own. The
+  front end's runs draw 36 of its 48 windows, and it has had no seeded run.
 - Four input groups arrive less than the project's 15 ps guard after their
   minimum budgets in ``brc_long``, at FF: the front end's band (5.8 ps) and
   control inputs (8.6 ps), and the slice's windows (6.2 ps) and write bus
