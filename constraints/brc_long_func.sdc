@@ -101,11 +101,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# slice inputs in the flow
-# The slices' minimums count from their registers in flat timing, which the
-# top's repair does not see. In the flow only, every slice input gets a
-# minimum delay that keeps it the guard of 15 ps after the slice's minimum,
-# derived from one routed layout by flow/brc_long/slice_guard.py.
-if { [info exists ::env(BRC_SLICE_GUARD)] } {
-  source $::env(BRC_SLICE_GUARD)
+# partition inputs in the flow
+# The partitions' minimums count from their registers in flat timing, which
+# the top's repair does not see. In the flow only, every input of a
+# partition gets a minimum delay that keeps it the guard of 15 ps after the
+# partition's minimum, derived from one routed layout by
+# flow/brc_long/partition_guard.py.
+if { [info exists ::env(BRC_PARTITION_GUARD)] } {
+  source $::env(BRC_PARTITION_GUARD)
 }

@@ -89,7 +89,7 @@ LONG_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # hooks of the base top, by path
 LONG_HOOK_DIR := $(TOP_FLOW_DIR)/brc
-LONG_GUARD := $(LONG_FLOW_DIR)/brc_long/slice_guard.tcl
+LONG_GUARD := $(LONG_FLOW_DIR)/brc_long/partition_guard.tcl
 LONG_FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(addprefix $(LONG_HOOK_DIR)/,outline.tcl floorplan.tcl pins.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(LONG_GUARD)
 LONG_PLACE_HOOKS = $(PNR_SETTINGS) $(addprefix $(LONG_HOOK_DIR)/,post_global_place.tcl spares.tcl gates.tcl scan_stitch.tcl post_detail_place.tcl) $(TOP_FLOW_DIR)/place_repair.tcl
 LONG_CTS_HOOKS = $(addprefix $(LONG_HOOK_DIR)/,cts.tcl post_cts.tcl) $(TOP_FLOW_DIR)/post_cts.tcl $(PNR_TREE_SETTINGS) $(LONG_SDC) $(LONG_GUARD)
@@ -187,20 +187,20 @@ window-budget-brc_long: place-brc_long FORCE
 	$(LONG_FLOW_MAKE) run RUN_SCRIPT=$(LONG_FLOW_DIR)/brc_long/window_budget.tcl RUN_LOG_NAME_STEM=3_window_budget
 	@cat $(LONG_REPORTS)/3_place_window_budget.rpt
 
-# the slices' guard for the top's repair
-# From the routed top's hold slack at every slice input and the flat arrivals
+# the partitions' guard for the top's repair
+# From the routed top's hold slack at every partition input and the flat arrivals
 # there (make port-arrivals ARRIVALS_TOP=brc_long), on a signed-off build:
-#   make slice-guard-brc_long GUARD_ARRIVALS=DIR/pins.tsv GUARD_RUN=NAME
-# It writes flow/brc_long/slice_guard.tcl, which is committed.
-slice-slack-brc_long: final-brc_long FORCE
-	$(LONG_FLOW_MAKE) run RUN_SCRIPT=$(LONG_FLOW_DIR)/brc_long/slice_pin_slack.tcl RUN_LOG_NAME_STEM=6_slice_pin_slack
-	@wc -l $(LONG_REPORTS)/6_slice_pin_slack.tsv
+#   make partition-guard-brc_long GUARD_ARRIVALS=DIR/pins.tsv GUARD_RUN=NAME
+# It writes flow/brc_long/partition_guard.tcl, which is committed.
+partition-slack-brc_long: final-brc_long FORCE
+	$(LONG_FLOW_MAKE) run RUN_SCRIPT=$(LONG_FLOW_DIR)/brc_long/partition_pin_slack.tcl RUN_LOG_NAME_STEM=6_partition_pin_slack
+	@wc -l $(LONG_REPORTS)/6_partition_pin_slack.tsv
 
 GUARD_ARRIVALS ?= $(LONG_ROOT)/build/arrivals/pins.tsv
-slice-guard-brc_long: slice-slack-brc_long FORCE
-	@test -n "$(GUARD_RUN)" || { echo "slice-guard-brc_long: name the run with GUARD_RUN"; exit 1; }
-	python3 -B $(LONG_FLOW_DIR)/brc_long/slice_guard.py --arrivals $(GUARD_ARRIVALS) \
-	  --slack $(LONG_REPORTS)/6_slice_pin_slack.tsv --source $(GUARD_RUN) --out $(LONG_GUARD)
+partition-guard-brc_long: partition-slack-brc_long FORCE
+	@test -n "$(GUARD_RUN)" || { echo "partition-guard-brc_long: name the run with GUARD_RUN"; exit 1; }
+	python3 -B $(LONG_FLOW_DIR)/brc_long/partition_guard.py --arrivals $(GUARD_ARRIVALS) \
+	  --slack $(LONG_REPORTS)/6_partition_pin_slack.tsv --source $(GUARD_RUN) --out $(LONG_GUARD)
 
 # placement check, after global and after detailed placement, with the
 # top's die margin as its core margin

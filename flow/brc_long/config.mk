@@ -13,8 +13,8 @@ export SYNTH_NETLIST_FILES = $(BRC_NETLIST)
 export SDC_FILE            = $(BRC_SDC)
 export FLOW_SDC            = $(BRC_SDC)
 export SCAN_EN_FREE        = 1
-# the slices' input minimums with the guard, for the flow's repair alone
-export BRC_SLICE_GUARD    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/slice_guard.tcl
+# the partitions' input minimums with the guard, for the flow's repair alone
+export BRC_PARTITION_GUARD := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/partition_guard.tcl
 
 # partitions
 BRC_PARTITIONS = brc_fe_long brc_slice
