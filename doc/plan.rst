@@ -1245,38 +1245,90 @@ of the 15% allowed.
 Port budgets
 ~~~~~~~~~~~~
 
-The slices' port budgets are those of the signed-off slice and cannot move,
-so the front end's output budgets are set against them as in the base. Each
-partition keeps 20% of the period on its side of a port (188.6 ps, or 178 ps
-at the fast grade), the top's wire 50% (471.5 ps or 444 ps) and 10% is left
-for uncertainty and OCV. The front end's window outputs therefore keep the
-base's budget of 80% of the period outside (754 ps or 711 ps), and the
-windows must reach the slice pins no earlier than the slices' frozen minimum
-of 14 ps, which the top's timing checks.
+The shares of the base hold: each partition keeps 20% of the period on its
+side of a port (188.6 ps, or 178 ps at the fast grade), the top's wire 50%
+and 10% is left for uncertainty and OCV. Sign-off holds every partition
+output to a maximum of at least 80% of the period outside and a minimum of
+at most 0. The minimums are set as in the base, from the long top's own
+earliest arrival at FF less the guard of 15 ps, and a group that arrives
+earlier than its minimum plus the guard needs either a lower minimum (front
+end) or a later arrival (slices, whose budgets are frozen).
+
+The first pass left four groups short of the guard (run
+long-port-budgets-1): the front end's band inputs (5.8 ps over a minimum of
+0) and control inputs (8.6 ps over 24 ps), the slices' windows (6.2 ps over
+14 ps) and their coefficient write bus (14.6 ps over 0). The narrower
+channels shortened the window wires to slices 0 and 2, and those slices are
+clocked up to 12 ps after the front end.
 
 .. list-table::
    :header-rows: 1
 
-   * - Front end port
+   * - Group
      - Budget
-     - Against
-   * - window outputs to the slices
-     - maximum 80% of the period outside, arrival at the slice pins no
-       earlier than 14 ps
-     - the slice's frozen window input budget
-   * - ``rst_n``, ``accept``, ``cfg_*``
-     - minimum from the top's arrivals in ``brc_long`` less 15 ps
-     - still the base's 24 ps; the first pass's earliest arrival is 32.6 ps
-       at FF, so 17 ps would keep the guard (run long-port-budgets-1)
-   * - band inputs
-     - maximum from the top's arrivals less 15 ps, minimum 0
-     - still the base's 407 ps and 0; latest 385.1 ps at SS, earliest
-       5.8 ps at FF (run long-port-budgets-1)
+     - How the guard is kept
+   * - front end band inputs
+     - minimum -10 ps (was 0), maximum 416 ps (was 407)
+     - the top's hold repair, which asks for the minimum plus the guard;
+       the maximum is the latest arrival at SS plus the guard
+   * - front end ``rst_n``, ``accept``, ``cfg_*``
+     - minimum 17 ps (was 24)
+     - the top's hold repair, as above
+   * - slice windows, lane addresses, ``rst_n``, write bus
+     - the slice's frozen minimums (14, 11, 10 and 0 ps)
+     - the top's hold repair, as above
+   * - front end window outputs
+     - maximum 80% of the period outside, minimum 0
+     - unchanged
 
-The window bus to slices 1 and 3 now starts farther from their window pins,
-about 9 um more, because the front end becomes taller and narrower. The
-top's 444 ps of wire at the fast grade is checked on the first placement of
-``brc_long``, flat timing included.
+The windows could have been held back at their source instead, with
+minimum output budgets on ``brc_fe_long``. We tried it and dropped it,
+because it costs setup at the fast grade. To reach slices 0 and 2 at 29 ps,
+their windows have to leave the front end at 58 ps after its clock, against
+45.5 ps at the earliest, so a minimum of -50 ps. The front end's repair
+then had to pad 220 of the 224 outputs of those slices by up to 12.5 ps at
+FF. Because a window output's only path is register, buffer and pin, the
+same cells delay it at SS, where the outputs have only 20% of the period.
+The worst window output's setup slack at 0.889 ns fell from +29.2 ps to
++0.75 ps, and hold repair stopped 12.9 ps short because setup repair could
+not win the slack back. Giving the windows 30% of the period inside would
+make room, but sign-off refuses an output maximum under 80% outside.
+
+The top has the room instead. Its windows reach the slices by 345.7 ps at
+SS against their 711 ps, so hold delay in the channels costs nothing that
+matters. Its repair sees the slices through their timing models, whose hold
+checks are not the slices' minimums, so in the flow alone every slice input
+gets a minimum delay (``flow/brc_long/partition_guard.tcl``). At each pin
+the model's hold slack and the flat arrival's margin over the minimum differ
+by an offset that belongs to the slice and its model (10 to 51 ps over the
+812 pins, within 8.6 ps between the same pin of different slices, and
+within 5 ps between two top layouts). The minimum delay is that offset plus
+the guard and 3 ps of allowance, less the 7 ps that the repair keeps
+anyway. The constraints that sign-off reads do not hold it.
+
+The front end's own minimums alone did not hold the guard either. Each band
+input runs from its top pin through one buffer to the front end, and its
+earliest arrival moved with that buffer's placement, 5.8, 11.5 and 2.2 ps
+in three top layouts against the new minimum of -10 ps. So the same table
+covers the front end's inputs. It is generated by ``make
+partition-guard-brc_long`` from the third layout, whose front end is the
+final one, and holds 971 pins.
+
+With both changes every input group of every partition arrives at least
+15 ps after its minimum at FF (run long-port-budgets-2, which gives the
+figures). The top's repair placed about 580 hold buffers more than in the
+first pass. Setup at the fast grade moved from +66.6 to +61.1 ps at the top,
+on the top's own lane-step adder and not on a partition path, from +19.8 to
++19.1 ps in the front end and from +19.4 to +19.0 ps flat. The band inputs'
+hold delay lengthens them at SS too, so their latest arrival, 411.0 ps,
+keeps only 5.0 ps of the guard under the maximum of 416 ps. The front end
+captures them with over 180 ps to spare, so a later layout can raise that
+maximum.
+
+The window bus to slices 1 and 3 starts farther from their window pins than
+in the base, about 9 um more, because the front end is taller and narrower.
+The top's 444 ps of wire at the fast grade is checked on the first
+placement of ``brc_long``, flat timing included.
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~

@@ -168,18 +168,18 @@ brc_fe_long,bench_latency_cycles,15
 brc_fe_long,bench_load_end_ns,3244.4
 brc_fe_long,bench_load_start_ns,1333.9
 brc_fe_long,bench_samples_per_cycle,8
-brc_fe_long,cell_area_um2,1587.98
+brc_fe_long,cell_area_um2,1572.12
 brc_fe_long,core_area_um2,3865.22
 brc_fe_long,die_area_um2,4190.51
 brc_fe_long,excepted_endpoints,0
 brc_fe_long,exceptions,1
-brc_fe_long,hold_slack_ns,0.008358
+brc_fe_long,hold_slack_ns,0.007706
 brc_fe_long,period_ns,0.943
-brc_fe_long,power_mw,12.3594
-brc_fe_long,setup_slack_ns,0.040162
+brc_fe_long,power_mw,12.2766
+brc_fe_long,setup_slack_ns,0.030886
 brc_fe_long,synth_cells,8703
 brc_fe_long,timed_endpoints,11123
-brc_fe_long,wire_length_um,75521.8
+brc_fe_long,wire_length_um,75334.2
 brc_fe_long_fast,bench_cycles,4058
 brc_fe_long_fast,bench_idle_end_ns,3823.4
 brc_fe_long_fast,bench_idle_start_ns,3446.8
@@ -187,18 +187,18 @@ brc_fe_long_fast,bench_latency_cycles,15
 brc_fe_long_fast,bench_load_end_ns,3244.4
 brc_fe_long_fast,bench_load_start_ns,1333.9
 brc_fe_long_fast,bench_samples_per_cycle,8
-brc_fe_long_fast,cell_area_um2,1587.98
+brc_fe_long_fast,cell_area_um2,1572.12
 brc_fe_long_fast,core_area_um2,3865.22
 brc_fe_long_fast,die_area_um2,4190.51
 brc_fe_long_fast,excepted_endpoints,0
 brc_fe_long_fast,exceptions,1
-brc_fe_long_fast,hold_slack_ns,0.008358
+brc_fe_long_fast,hold_slack_ns,0.007706
 brc_fe_long_fast,period_ns,0.889
-brc_fe_long_fast,power_mw,12.8418
-brc_fe_long_fast,setup_slack_ns,0.019813
+brc_fe_long_fast,power_mw,12.7565
+brc_fe_long_fast,setup_slack_ns,0.019122
 brc_fe_long_fast,synth_cells,8703
 brc_fe_long_fast,timed_endpoints,11123
-brc_fe_long_fast,wire_length_um,75521.8
+brc_fe_long_fast,wire_length_um,75334.2
 brc_long,bench_cycles,4058
 brc_long,bench_idle_end_ns,3823.4
 brc_long,bench_idle_start_ns,3446.8
@@ -206,19 +206,19 @@ brc_long,bench_latency_cycles,15
 brc_long,bench_load_end_ns,3244.4
 brc_long,bench_load_start_ns,1333.9
 brc_long,bench_samples_per_cycle,8
-brc_long,cell_area_um2,1443.71
+brc_long,cell_area_um2,1515.1
 brc_long,core_area_um2,34278.2
 brc_long,die_area_um2,35429.4
 brc_long,excepted_endpoints,3588
 brc_long,exceptions,13
-brc_long,hold_slack_ns,0.00888
+brc_long,hold_slack_ns,0.006889
 brc_long,max_delays_ns,14.943
 brc_long,period_ns,0.943
-brc_long,power_mw,71.6517
-brc_long,setup_slack_ns,0.120551
+brc_long,power_mw,71.8621
+brc_long,setup_slack_ns,0.115079
 brc_long,synth_cells,6658
 brc_long,timed_endpoints,9958
-brc_long,wire_length_um,101768
+brc_long,wire_length_um,102668
 brc_long_fast,bench_cycles,4058
 brc_long_fast,bench_idle_end_ns,3823.4
 brc_long_fast,bench_idle_start_ns,3446.8
@@ -226,19 +226,19 @@ brc_long_fast,bench_latency_cycles,15
 brc_long_fast,bench_load_end_ns,3244.4
 brc_long_fast,bench_load_start_ns,1333.9
 brc_long_fast,bench_samples_per_cycle,8
-brc_long_fast,cell_area_um2,1443.71
+brc_long_fast,cell_area_um2,1515.1
 brc_long_fast,core_area_um2,34278.2
 brc_long_fast,die_area_um2,35429.4
 brc_long_fast,excepted_endpoints,3588
 brc_long_fast,exceptions,13
-brc_long_fast,hold_slack_ns,0.00888
+brc_long_fast,hold_slack_ns,0.006889
 brc_long_fast,max_delays_ns,14.889
 brc_long_fast,period_ns,0.889
-brc_long_fast,power_mw,73.9847
-brc_long_fast,setup_slack_ns,0.066551
+brc_long_fast,power_mw,74.2022
+brc_long_fast,setup_slack_ns,0.061079
 brc_long_fast,synth_cells,6658
 brc_long_fast,timed_endpoints,9958
-brc_long_fast,wire_length_um,101768
+brc_long_fast,wire_length_um,102668
 brc_slice,bench_cycles,3995
 brc_slice,bench_idle_end_ns,3764
 brc_slice,bench_idle_start_ns,3386.8
