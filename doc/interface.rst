@@ -964,8 +964,9 @@ read that executes at R1 to R5 gives SWAP_PENDING 1 and SWAP_DONE 0, and one
 that executes at R6 or later gives SWAP_PENDING 0 and SWAP_DONE 1. The two
 bits change at the same edge, so no read sees both at 0 or both at 1.
 ACTIVE_BANK gives the target from R3 on. When R1 falls close to that clk
-edge, the acknowledge's synchronizer can resolve late, and then each of these
-edges is one later (R7 and R4). The first read that sees the swap finished is
+edge, the acknowledge's synchronizer and the active bank's, which sample
+signals that change at that edge, can each resolve late, and a late one
+moves its own edge one later (R7 for the two bits, R4 for ACTIVE_BANK). The first read that sees the swap finished is
 therefore the sixth ring_clk edge after the serve, or the seventh, and the
 "five ring_clk cycles" of `Acknowledge and status`_ are met with no edge to
 spare. The core drops its acknowledge within four core cycles of R3 (under 4 ns),
