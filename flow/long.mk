@@ -91,7 +91,7 @@ LONG_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LONG_HOOK_DIR := $(TOP_FLOW_DIR)/brc
 LONG_GUARD := $(LONG_FLOW_DIR)/brc_long/partition_guard.tcl
 LONG_FLOORPLAN_HOOKS = $(PNR_SETTINGS) $(addprefix $(LONG_HOOK_DIR)/,outline.tcl floorplan.tcl pins.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(LONG_GUARD)
-LONG_PLACE_HOOKS = $(PNR_SETTINGS) $(addprefix $(LONG_HOOK_DIR)/,post_global_place.tcl spares.tcl gates.tcl scan_stitch.tcl post_detail_place.tcl) $(TOP_FLOW_DIR)/place_repair.tcl
+LONG_PLACE_HOOKS = $(PNR_SETTINGS) $(addprefix $(LONG_HOOK_DIR)/,post_global_place.tcl spares.tcl gates.tcl scan_stitch.tcl post_detail_place.tcl) $(TOP_FLOW_DIR)/place_repair.tcl $(LONG_FLOW_DIR)/brc_long/post_detail_place.tcl
 LONG_CTS_HOOKS = $(addprefix $(LONG_HOOK_DIR)/,cts.tcl post_cts.tcl) $(TOP_FLOW_DIR)/post_cts.tcl $(PNR_TREE_SETTINGS) $(LONG_SDC) $(LONG_GUARD)
 LONG_FINAL_HOOKS = $(LONG_HOOK_DIR)/final_ir.tcl
 

@@ -71,7 +71,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SKIP_LAST_GASP         = 1
 export POST_GLOBAL_PLACE_TCL  = $(BRC_FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL  = $(BRC_FLOW_DIR)/post_detail_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(BRC_FLOW_DIR)/../brc_long/post_detail_place.tcl
 
 # clock tree
 # As in the base top: the tree is built on the partitions' tree views, and
