@@ -206,19 +206,19 @@ brc_long,bench_latency_cycles,15
 brc_long,bench_load_end_ns,3244.4
 brc_long,bench_load_start_ns,1333.9
 brc_long,bench_samples_per_cycle,8
-brc_long,cell_area_um2,1515.1
+brc_long,cell_area_um2,1476.53
 brc_long,core_area_um2,34278.2
 brc_long,die_area_um2,35429.4
 brc_long,excepted_endpoints,3588
 brc_long,exceptions,13
-brc_long,hold_slack_ns,0.006889
+brc_long,hold_slack_ns,0.005769
 brc_long,max_delays_ns,14.943
 brc_long,period_ns,0.943
-brc_long,power_mw,71.8621
-brc_long,setup_slack_ns,0.115079
+brc_long,power_mw,71.6598
+brc_long,setup_slack_ns,0.120975
 brc_long,synth_cells,6658
 brc_long,timed_endpoints,9958
-brc_long,wire_length_um,102668
+brc_long,wire_length_um,101865
 brc_long_fast,bench_cycles,4058
 brc_long_fast,bench_idle_end_ns,3823.4
 brc_long_fast,bench_idle_start_ns,3446.8
@@ -226,19 +226,19 @@ brc_long_fast,bench_latency_cycles,15
 brc_long_fast,bench_load_end_ns,3244.4
 brc_long_fast,bench_load_start_ns,1333.9
 brc_long_fast,bench_samples_per_cycle,8
-brc_long_fast,cell_area_um2,1515.1
+brc_long_fast,cell_area_um2,1476.53
 brc_long_fast,core_area_um2,34278.2
 brc_long_fast,die_area_um2,35429.4
 brc_long_fast,excepted_endpoints,3588
 brc_long_fast,exceptions,13
-brc_long_fast,hold_slack_ns,0.006889
+brc_long_fast,hold_slack_ns,0.005769
 brc_long_fast,max_delays_ns,14.889
 brc_long_fast,period_ns,0.889
-brc_long_fast,power_mw,74.2022
-brc_long_fast,setup_slack_ns,0.061079
+brc_long_fast,power_mw,73.9951
+brc_long_fast,setup_slack_ns,0.066975
 brc_long_fast,synth_cells,6658
 brc_long_fast,timed_endpoints,9958
-brc_long_fast,wire_length_um,102668
+brc_long_fast,wire_length_um,101865
 brc_slice,bench_cycles,3995
 brc_slice,bench_idle_end_ns,3764
 brc_slice,bench_idle_start_ns,3386.8
