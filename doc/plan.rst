@@ -1316,14 +1316,13 @@ final one, and holds 971 pins.
 
 With both changes every input group of every partition arrives at least
 15 ps after its minimum at FF (run long-port-budgets-2, which gives the
-figures). The top's repair placed about 580 hold buffers more than in the
-first pass. Setup at the fast grade moved from +66.6 to +61.1 ps at the top,
-on the top's own lane-step adder and not on a partition path, from +19.8 to
-+19.1 ps in the front end and from +19.4 to +19.0 ps flat. The band inputs'
-hold delay lengthens them at SS too, so their latest arrival, 411.0 ps,
-keeps only 5.0 ps of the guard under the maximum of 416 ps. The front end
-captures them with over 180 ps to spare, so a later layout can raise that
-maximum.
+figures). The top's repair placed 438 hold buffers more than in the first
+pass. Setup at the fast grade went from +66.6 to +67.0 ps at the top, whose
+worst path is its own lane-step adder, from +19.8 to +19.1 ps in the front
+end and from +19.4 to +19.0 ps flat. The band inputs' hold delay lengthens
+them at SS too, so their latest arrival, 410.7 ps, keeps only 5.3 ps of the
+guard under the maximum of 416 ps. The front end captures them with over
+180 ps to spare, so a later layout can raise that maximum.
 
 The window bus to slices 1 and 3 starts farther from their window pins than
 in the base, about 9 um more, because the front end is taller and narrower.

@@ -6,7 +6,7 @@ Run long-port-budgets-1 left four input groups of ``brc_long`` less than
 control inputs (8.6 ps), and the slices' windows (6.2 ps) and write bus
 (14.6 ps). We moved the front end's minimums, tried and dropped minimum
 output budgets on its windows, and gave the top's hold repair a guard on
-every partition input. Four layouts were measured with ``make
+every partition input. Five layouts were measured with ``make
 port-arrivals ARRIVALS_TOP=brc_long`` (``CORE_PERIOD_PS=889``, 4 threads),
 each after whole sign-off runs of the levels that changed.
 
@@ -25,9 +25,12 @@ each after whole sign-off runs of the levels that changed.
    * - 3, working build
      - band maximum 416 ps as well (final front end)
      - as layout 2
-   * - 4, final (commit 86e91f2)
+   * - 4, commit 86e91f2 (run release-6)
      - as layout 3
      - guard on every partition input, from layout 3
+   * - 5, final (commit 6e491ac, run release-7)
+     - as layout 3
+     - as layout 4, with the spare flops held at their size in placement
 
 Front end's window minimums, dropped
 ------------------------------------
@@ -99,6 +102,7 @@ over the minimum:
      - 2
      - 3
      - 4
+     - 5
      - Margin
    * - front end band inputs
      - -10 (was 0)
@@ -106,80 +110,91 @@ over the minimum:
      - 11.5
      - 2.2
      - 11.9
-     - 21.9
+     - 5.4
+     - 15.4
    * - front end ``rst_n``, ``accept``, ``cfg_*``
      - 17 (was 24)
      - 32.6
      - 42.6
      - 32.9
      - 34.5
-     - 17.5
+     - 35.9
+     - 18.9
    * - front end ``scan_in``
      - 0
      - 29.3
      - 20.7
      - 25.2
      - 25.9
-     - 25.9
+     - 26.5
+     - 26.5
    * - front end ``scan_en``
      - 0
      - 24.1
      - 45.7
      - 42.8
      - 57.3
-     - 57.3
+     - 23.2
+     - 23.2
    * - slice windows
      - 14
      - 20.2
      - 50.2
      - 44.0
      - 48.5
-     - 34.5
+     - 48.9
+     - 34.9
    * - slice lane addresses
      - 11
      - 31.6
      - 34.9
      - 35.5
      - 36.2
-     - 25.2
+     - 33.3
+     - 22.3
    * - slice ``rst_n``
      - 10
      - 28.4
      - 34.6
      - 34.6
      - 41.2
-     - 31.2
+     - 42.4
+     - 32.4
    * - slice ``scan_in``
      - 0
      - 47.1
      - 32.5
      - 35.2
      - 40.7
-     - 40.7
+     - 47.9
+     - 47.9
    * - slice write bus, against the SRAM write clock
      - 0
      - 14.6
      - 28.6
      - 26.0
      - 30.1
-     - 30.1
+     - 26.8
+     - 26.8
    * - slice ``scan_en``
      - 0
      - 75.0
      - 76.3
      - 72.3
      - 106.9
-     - 106.9
+     - 101.4
+     - 101.4
 
-Every group of every partition keeps the guard in the final layout. Layout
-3 shows why the front end's inputs joined the table: each band input runs
-through one top buffer, and its earliest arrival moved from 11.5 to 2.2 ps
-with that buffer's placement.
+Every group of every partition keeps the guard in layouts 4 and 5, the
+band inputs in layout 5 with 0.4 ps to spare. Layout 3 shows why the front
+end's inputs joined the table: each band input runs through one top buffer,
+and its earliest arrival moved from 11.5 to 2.2 ps with that buffer's
+placement.
 
-The band inputs' latest arrival at SS was 385.1, 400.8, 385.7 and 411.0 ps
-in the four layouts. The maximum went from 407 to 416 ps after layout 2.
-In the final layout the hold delay on the band inputs lengthens them at SS
-as well, and 411.0 ps keeps 5.0 ps of the guard under 416 ps. This is the
+The band inputs' latest arrival at SS was 385.1, 400.8, 385.7, 411.0 and
+410.7 ps in the five layouts. The maximum went from 407 to 416 ps after
+layout 2. Since layout 4 the hold delay on the band inputs lengthens them at
+SS as well, and 410.7 ps keeps 5.3 ps of the guard under 416 ps. This is the
 one budget that misses the guard. The front end captures the band inputs
 with over 180 ps of setup slack at SS, so a later layout can raise the
 maximum to 426 ps.
@@ -187,7 +202,7 @@ maximum to 426 ps.
 Timing and cost
 ---------------
 
-Sign-off runs of the final layouts (made with ``--record``, all SIGNOFF
+Sign-off runs of the final layout (made with ``--record``, all SIGNOFF
 PASS with the die-area goals) and ``make slack-groups SLACK_REVISION=long``
 for the flat figures:
 
@@ -196,32 +211,42 @@ for the flat figures:
 
    * - Figure, 1.06 GHz / fast
      - First pass (long-pass-1)
-     - Final
+     - Layout 4
+     - Final, layout 5
    * - setup, front end
      - +40.2 / +19.8 ps
+     - +30.9 / +19.1 ps
      - +30.9 / +19.1 ps
    * - setup, top
      - +120.6 / +66.6 ps
      - +115.1 / +61.1 ps
+     - +121.0 / +67.0 ps
    * - setup, flat
      - +73.4 / +19.4 ps
+     - +73.0 / +19.0 ps
      - +73.0 / +19.0 ps
    * - hold at FF, front end, top, flat
      - +8.4, +8.9, +8.4 ps
      - +7.7, +6.9, +6.5 ps
+     - +7.7, +5.8, +8.4 ps
    * - the top's hold buffers
      - 138
      - 716
+     - 576
    * - the top's cell area
      - 1,443.7 um2
      - 1,515.1 um2
+     - 1,476.5 um2
    * - power at the top
      - 71.65 / 73.98 mW
      - 71.86 / 74.20 mW
+     - 71.66 / 74.00 mW
 
-The top's worst setup path at the fast grade is its own lane-step adder
-(``u_config.lane_step_3`` to ``lane_step_wrap``) in both layouts, not a
-partition path.
+The front end's setup at 1.06 GHz lost 9.3 ps to its own new layout, on its
+band correction multipliers, and 0.7 ps at the fast grade. The top's worst
+setup path at the fast grade is its own lane-step adder
+(``u_config.lane_step_3`` to ``lane_step_wrap``), not a partition path, and
+in the final layout it is 0.4 ps better than at the first pass.
 
 Not checked
 -----------
