@@ -58,7 +58,7 @@ follows, on the working copy:
      - +14.6 ps
    * - flow's hold repair
      - met
-     - "setup repair did not win the slack back", 12.9 ps short
+     - stopped 12.9 ps short, because the setup slack that it took could not be won back
      - met
 
 With the base's 80% outside, hold repair stopped short because the delay
