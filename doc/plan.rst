@@ -1176,8 +1176,10 @@ buffers:
      - 9,157
      - 10,193
 
-So the top is now estimated at about 10,200 cells of its own and 224 spares,
-about 10,400 in all. The locked ceilings stay. They are twice the front
+So the top was estimated at about 10,200 cells of its own and 224 spares,
+about 10,400 in all. The partitions' guard then added 438 hold buffers
+(run long-port-budgets-2), and the released top places 10,575 of its own
+and 224 spares (run release-7). The locked ceilings stay. They are twice the front
 end's estimate and 1.9 times the top's.
 
 .. list-table::
@@ -1190,11 +1192,13 @@ end's estimate and 1.9 times the top's.
    * - front end ``brc_fe_long``
      - about 10,000
      - 20,000
-     - 9,654 as placed, 10,325 in the final layout (run long-pass-1)
+     - 10,325 in the first pass's final layout (run long-pass-1), 10,210
+       in the release's (run release-7)
    * - top ``brc_long``
      - about 10,200 of its own and 224 spares
      - 19,400
-     - 10,193 of its own and 224 spares, 10,417 (run long-pass-1)
+     - 10,193 of its own and 224 spares at the first pass (run
+       long-pass-1), 10,575 and 224 in the release (run release-7)
 
 Drain
 ~~~~~

@@ -146,3 +146,4 @@ brc_long,clock-figures-long-1,final,,,,,,,,"long-pass-1 layout at SS: flow figur
 brc_long,drc-cover-long-1,final,,,,,0,,,"sign-off drc --seed on the first-pass top (long-pass-1): whole runs draw 76 of 378 windows, 56 of the 118 with top logic or a partition edge; seeds 2 and 10 (-j 2, 2041 and 2063 s) pass with no violation and bring 131 windows, 87 of 118; seeds 1-12 probed, 9 wanted windows drawn by none; the front end's runs draw 36 of its 48 windows"
 brc_long,long-port-budgets-2,final,,,,,,,,"make port-arrivals on five layouts: front end minimums band -10 ps, control 17 ps, band maximum 416 ps; window output minimums on the front end dropped (setup +29.2 to +0.75 ps at 0.889 ns, or refused by sign-off at 70% outside); the top's guard on 971 partition inputs; final layout: every group 15 ps or more over its minimum at FF (windows 34.9, write bus 26.8, band 15.4, control 18.9); band maximum keeps 5.3 ps at SS"
 all,release-6,signoff,,,,,,,,"make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release from an empty build of a clean clone of 86e91f2: 96 min, exit 2; fourteen configurations SIGNOFF PASS with the release bars and the die-area goals, every check of release 1.3 passes; release 1.4 not signed off: checks-long and checks-long-fast fail the spare inventory (spare_5_flop_0 sized to SDFHx4 by the placement repair); fixed in 8359557"
+all,ci-10,test,,,,,,,,".ci/run from a clean clone of 6e491ac (release 1.4) with an empty HOME, default thread counts: passes in 834 s, beside the release run"
