@@ -147,3 +147,6 @@ brc_long,drc-cover-long-1,final,,,,,0,,,"sign-off drc --seed on the first-pass t
 brc_long,long-port-budgets-2,final,,,,,,,,"make port-arrivals on five layouts: front end minimums band -10 ps, control 17 ps, band maximum 416 ps; window output minimums on the front end dropped (setup +29.2 to +0.75 ps at 0.889 ns, or refused by sign-off at 70% outside); the top's guard on 971 partition inputs; final layout: every group 15 ps or more over its minimum at FF (windows 34.9, write bus 26.8, band 15.4, control 18.9); band maximum keeps 5.3 ps at SS"
 all,release-6,signoff,,,,,,,,"make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release from an empty build of a clean clone of 86e91f2: 96 min, exit 2; fourteen configurations SIGNOFF PASS with the release bars and the die-area goals, every check of release 1.3 passes; release 1.4 not signed off: checks-long and checks-long-fast fail the spare inventory (spare_5_flop_0 sized to SDFHx4 by the placement repair); fixed in 8359557"
 all,ci-10,test,,,,,,,,".ci/run from a clean clone of 6e491ac (release 1.4) with an empty HOME, default thread counts: passes in 834 s, beside the release run"
+brc_long,drc-cover-long-2,final,,,,,0,,,"release 1.4 top (release-7 layout): whole runs and seed 7 pass with no violation, 106 of 378 windows, 74 of the 119 with top logic or a partition edge; not a gate"
+all,release-7,signoff,,,,,,,,"release 1.4: make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release from an empty build of a clean clone of 6e491ac: 96 min, exit 0; all fourteen configurations SIGNOFF PASS with the release bars, the lock and the die-area goals; every own check of both releases passes; base, B and C DEFs as release-5"
+all,views-6,views,,,,,,,,"make in the release-7 clone and build: 2 min 22 s, exit 0; build/views/base 74 files, b 75, c 74, long 50; working tree unchanged"
