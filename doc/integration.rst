@@ -558,11 +558,32 @@ block has no register that tells the designs apart.
 After ``run`` falls the gated clocks keep running for the 160 cycles of the
 drain, 64 cycles more than in the base, so that no beat is left in a
 127-beat delay line. BUSY reads 1 and COMMIT is refused until the drain is
-over, plus the lag of the status synchronizer. The idle standard-cell power
-of the derivative's first pass was 6.4% of full load at 0.943 ns and 6.2% at
-0.889 ns (run signoff-3). The other measured figures on this page (clock
-tree, static drop, scan chains and the power of the levels) are the base's
-and do not carry over.
+over, plus the lag of the status synchronizer. The other measured figures
+on this page (static drop, scan chains and the power of the levels) are the
+base's and do not carry over. The derivative's own are in its run
+release-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.943 ns
+     - 0.889 ns
+   * - clock insertion and skew at SS over the 9,665 sinks of every level,
+       midway between early and late arrival
+     - 226 ps and 36 ps
+     - the same tree
+   * - idle standard-cell power, share of full load
+     - 6.4% (2.569 of 40.110 mW)
+     - 6.2% (2.628 of 42.477 mW)
+   * - workload power of the block
+     - 71.66 mW
+     - 74.00 mW
+
+The flow's own clock report reads the latest arrival and gives more
+insertion and skew, 16 ps and 9 ps more on the first pass (run
+clock-figures-long-1). The figures above are the clock tree check's, and
+they are the ones to budget with.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,8 +621,8 @@ All 18 SRAMs of the derivative are ``fakeregfile_128x64``. As for the base,
 the specification counts each at no less than 2.5 mW while it reads and
 0.2 mW while it idles, and sign-off counts each at its average over the
 workload, which must be at least 2.5 mW. The figures below come from the
-whole sign-off runs of the first pass (run signoff-3) and are estimates,
-because the SRAM Liberty is typical only.
+whole sign-off runs of run release-7 and are estimates, because the SRAM
+Liberty is typical only.
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -623,5 +644,5 @@ because the SRAM Liberty is typical only.
      - ``brc_fe_long``
 
 The delay lines clock both ports every core cycle, so they need no addition.
-The whole block came to 71.65 mW at 0.943 ns and 73.98 mW at 0.889 ns on
+The whole block came to 71.66 mW at 0.943 ns and 74.00 mW at 0.889 ns on
 the same runs.

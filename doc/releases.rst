@@ -33,9 +33,10 @@ commit.
      - Spare cells in the base top, stepping B rerun on it, and stepping C,
        a metal-only change of stepping B
    * - 1.4
-     - not yet
-     -
-     - The long-delay derivative ``brc_long`` beside the three revisions
+     - 6e491ac
+     - release-7
+     - The long-delay derivative ``brc_long`` beside the three revisions,
+       which are unchanged
 
 The RTL is frozen at commit 2493196 (see *Jetty-BRC plan*, section "RTL
 freeze"). Stepping B's RTL is the patch in ``eco/``, and stepping C's is the
@@ -64,9 +65,48 @@ its floorplan.
    :width: 560px
    :alt: routed long-delay top
 
-   The routed long-delay top (run long-pass-1), on its frozen outline of
+   The routed long-delay top (run release-7), on its frozen outline of
    270.000 x 131.220 um. The front end is lower and wider than the base's,
    and the horizontal channels are 7.29 um.
+
+Release of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the derivative. In one ``make signoff SIGNOFF_OPTIONS=--release
+LONG_SIGNOFF_OPTIONS=--release`` from an empty build of a clean clone of
+commit 6e491ac (run release-7), the installed ``signoff`` command gives
+SIGNOFF PASS with the release bars, the lock check and the derivative's
+die-area goals at all fourteen configurations, with no pending row. Every
+project check of both releases passes, the derivative's two levels are
+proved equal to its RTL, and the final DEFs of the base, stepping B and
+stepping C are release-5's byte for byte. ``make`` then writes the views of
+every revision and of the derivative (run views-6), and ``.ci/run`` passes
+from a clean clone of the same commit with an empty HOME (run ci-10). A
+first release run, release-6 at commit 86e91f2, failed the project's spare
+inventory on the derivative, because the placement repair had sized one
+spare flop to SDFHx4. The flow now holds the spare flops at their size
+while it repairs, and release-7 is the release.
+
+What changed since the first pass:
+
+- The partitions' input budgets keep the 15 ps guard (run
+  long-port-budgets-2). The front end's band and control minimums come
+  from the long top's arrivals, and the top's hold repair keeps every
+  partition input the guard after its minimum, from a table of minimum
+  delays that the flow alone reads. Minimum budgets on the front end's
+  window outputs were tried and dropped, because they cost the fast
+  grade's setup there (*Jetty-BRC plan*, section "Port budgets" of the
+  derivative).
+- The testbench makes synchronizers resolve late and checks every late row
+  of the interface's tables (run late-sync-1), and its swap test covers
+  every lane at either grade's clock (run fast-period-bench-1).
+- ``make hold-correlation`` and ``make slack-groups`` take the derivative
+  (runs hold-correlation-long-1 and slack-groups-long-1), and ``make
+  equiv-brc_fe_long`` and ``make equiv-brc_long`` prove its final netlists
+  (run equiv-long-1 on the first pass, and in release-7).
+- The flow's clock figures and the clock tree check's are reconciled (run
+  clock-figures-long-1). The check's are the ones handed to the chip.
+- The plan's estimate of the top's own cells is corrected from synthesis.
 
 First pass
 ~~~~~~~~~~
@@ -97,22 +137,22 @@ have since been locked as die-area goals of at most 4,195 and 35,450 um2.
 Open on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The die area was not a goal among the locked limits at the first pass,
-  and release 1.4 waited for it. The goals are now locked (front end at most
-  4,195 um2, top at most 35,450 um2), but they were added after run
-  signoff-3, so no sign-off run has checked them yet.
 - Each top run draws 76 of the die's 378 DRC windows, as on the base's
   tops. On the first pass, seeds 2 and 10 brought the windows with top
   logic or a partition edge that passing runs drew to 87 of 118 (run
-  drc-cover-long-1), and the final layouts need seeds of their own. The
-  front end's runs draw 36 of its 48 windows, and it has had no seeded run.
-- Four input groups arrive less than the project's 15 ps guard after their
-  minimum budgets in ``brc_long``, at FF: the front end's band (5.8 ps) and
-  control inputs (8.6 ps), and the slice's windows (6.2 ps) and write bus
-  (14.6 ps) (run long-port-budgets-1). The front end still carries the base
-  front end's budgets, and the slice's are frozen.
-- The top places about 700 cells more of its own than the plan's estimate
-  of 9,500, within its ceiling.
+  drc-cover-long-1). On the released top, the whole runs and seed 7 drew
+  106 windows, 74 of the 119 wanted, all without a violation (run
+  drc-cover-long-2). The front end's runs draw 36 of its 48 windows, and
+  it has had no seeded run.
+- Every input group of every partition arrives 15 ps or more after its
+  minimum at FF (run long-port-budgets-2). The band inputs' maximum keeps
+  only 5.3 ps of the guard at SS (410.7 against 416 ps), because the hold
+  delay that the top adds for their minimum lengthens them at SS too. The
+  front end captures them with over 180 ps of setup slack, so a later
+  layout can raise the maximum.
+- The partitions' guard in the top comes from one layout of the front end,
+  and a new front end layout needs the table generated again (``make
+  partition-guard-brc_long``).
 - Three mutants survive that no stimulus at the ports can tell apart: the
   delay SRAM's write clock inverted, at both levels, and band B's write
   pointer resetting to 2 in the front end (run bench-long-1).
@@ -121,10 +161,18 @@ Open on the derivative
   late-sync-1). That way cannot make ACTIVE_BANK and the acknowledge
   resolve late apart from each other (R7 with R3, or R6 with R4), which
   stays unsimulated.
+- Sign-off runs the testbench at 0.943 ns only. The derivative's testbench
+  also passes at 0.889 ns from 20 ring clock starts (run
+  fast-period-bench-1), but at 0.85 ns, below both grades, 5 of 20 starts
+  fail "resync beat after a ring reset" (served one beat early), and at
+  1.0 ns a run had not ended after 9 minutes. Neither was investigated.
+- Steppings B's and C's released testbenches carry the three faults that
+  run fast-period-bench-1 fixed in the derivative's: their swap test's lane
+  cases depend on the ring clock's start, stepping C's example wants
+  exactly 11 samples to differ in value, and a ring_clk edge on a falling
+  clk edge counts as clear. They pass at 0.943 ns and stay as released.
 - No pending row is listed. The project's testbench folder carries none,
   and every run passed without one.
-- The hand-off views, ``make hold-correlation`` and ``make slack-groups``
-  have not been run on the derivative.
 
 Spare cells and stepping C
 --------------------------

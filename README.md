@@ -45,107 +45,96 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 | Target | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
 |---|---|---|---|---|
 | Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end, +104.6 ps top, B and C +74.1 ps; flat across the hierarchy +78 ps, B and C +56 ps | +13.4, +20.6, +50.6 ps, B and C +20.1 ps; flat +24 ps, B and C +2.0 ps | release-5 |
-| Setup, long-delay | the same | front end +40.2 ps, top +120.6 ps, flat +73.4 ps | +19.8, +66.6 ps, flat +19.4 ps | long-pass-1 |
+| Setup, long-delay | the same | front end +30.9 ps, top +121.0 ps, flat +72.6 ps | +19.1, +67.0 ps, flat +18.6 ps | release-7 |
 | Hold (8 ps uncertainty), worst corner | no negative slack | +6.0 ps slice, +5.5 ps front end, +7.9 ps top, B and C +7.7 ps; flat +8.1 ps at FF, +12.0 at TT, +21.0 at SS (B and C +7.5, +11.5, +18.1) | the same (hold does not depend on the period) | release-5 |
-| Hold, long-delay | no negative slack | front end +8.4 ps, top +8.9 ps; flat +8.4 ps at FF, +14.2 at TT, +22.1 at SS | the same | long-pass-1 |
+| Hold, long-delay | no negative slack | front end +7.7 ps, top +5.8 ps; flat +8.4 ps at FF, +12.7 at TT, +19.9 at SS | the same | release-7 |
 | Ring clock and scan shift | 10 ns, both modes timed, scan_en an input | shift setup slack +1.51, +1.39, +3.94 ns, B and C +3.94 ns; every chain shifts in every revision | the same | release-5 |
 | Port budgets | band 330 ps, run and resync 470 ps, samples 510 ps, ring and shift 4 ns, from the mean clock arrival; partitions 80% of the period | met; port-register spread 10.6 ps at the top, B and C 10.5 ps (limit 30 ps) | met, partition maximum 711 ps | release-5 |
+| Port budgets, long-delay | the same; every partition input 15 ps or more after its minimum at FF | met; the closest groups 15.4 ps (front end band inputs), 18.9 ps (control), 22.3 ps (slice lane addresses); the band maximum keeps 5.3 ps at SS | met | long-port-budgets-2 |
 | Insertion delay, skew over all levels at SS | 595 ps, 100 ps | 230 ps and 45 ps over 9,397 sinks, 9,399 in B and C | the same tree | release-5 |
-| Insertion and skew, long-delay | 595 ps, 100 ps | 234 and 43 ps over 9,665 sinks | the same tree | long-pass-1 |
+| Insertion and skew, long-delay | 595 ps, 100 ps | 226 and 36 ps over 9,665 sinks | the same tree | release-7 |
 | Workload power at the top | reported at both grades | 70.69 mW, B 70.70 mW | 72.99 mW, B 73.00 mW | release-5 |
-| Workload power, long-delay | reported | 71.65 mW | 73.98 mW | long-pass-1 |
+| Workload power, long-delay | reported | 71.66 mW | 74.00 mW | release-7 |
 | Idle standard-cell power, run low | at most 15% of full load | 5.7% (2.23 against 39.23 mW), the same in B and C | 5.5% (2.27 against 41.55 mW, full load at 0.889 ns), B and C 2.28 against 41.56 mW | release-5 |
-| Idle power, long-delay | at most 15% | 6.4% (2.562 of 40.110 mW) | 6.2% (2.620 of 42.477 mW) | long-pass-1 |
+| Idle power, long-delay | at most 15% | 6.4% (2.569 of 40.110 mW) | 6.2% (2.628 of 42.477 mW) | release-7 |
 | SLVT share | at most 28% of cells at every level | 9.6% of all cells: slice 7.1%, front end 25.0%, top 3.3% (B and C 3.5%) | the same layout | release-5 |
-| SLVT share, long-delay | at most 28% at every level | top 5.1%, front end 25.0%, slice 7.1%, all 10.0% | the same | long-pass-1 |
+| SLVT share, long-delay | at most 28% at every level | top 5.0%, front end 25.0%, slice 7.1%, all 9.9% | the same | release-7 |
 | Partition utilization | 54% as placed | 54.3% slice, 53.6% front end as placed; 55.3% and 54.9% in the final layout | the same layout | release-5 |
-| Front end utilization, long-delay | 54% as placed | 54.3% | the same | long-pass-1 |
+| Front end utilization, long-delay | 54% as placed | 54.0% | the same | release-7 |
 | Channels | at most 12 um | 11.95 um widest, 9.95 um narrowest | the same | release-5 |
 | Top outline | about 2:1, die at most 36,700 um2 | 270.000 x 135.810 um (1.99:1), 36,668.7 um2, in every revision | the same | release-5 |
 | Partition outlines | die at most 5,010 and 3,870 um2 | 5,008.1 um2 slice, 3,865.8 um2 front end | the same | release-5 |
-| Outline, long-delay | top about 2:1, die at most 4,195 um2 front end and 35,450 um2 top | front end 115.824 x 36.180 um (4,190.5 um2); top 270.000 x 131.220 um (35,429.4 um2, 2.06:1), channels 7.29 and 11.95 um | the same | brc_fe_long-floorplan-1, brc_long-channels-1 |
+| Outline, long-delay | top about 2:1, die at most 4,195 um2 front end and 35,450 um2 top | front end 115.824 x 36.180 um (4,190.5 um2); top 270.000 x 131.220 um (35,429.4 um2, 2.06:1), channels 7.29 and 11.95 um | the same; both die-area goals met | release-7, brc_fe_long-floorplan-1, brc_long-channels-1 |
 | Pin sides | bands west, samples east, ring and control south | as placed at the top; one pin order for every revision, unchanged | the same | release-5, make test |
-| Pins, long-delay | the base's sides and order | top as the base's; front end as the base's, its east control pins on their edge in the placer's order | the same | long-pass-1, pin-sides-1 |
+| Pins, long-delay | the base's sides and order | top as the base's; front end as the base's, its east control pins on their edge in the placer's order | the same | release-7, pin-sides-1 |
 | Routing layers | partitions M1 to M6, top to M7, power on M8 and M9 | as routed; stepping C's new wire on M2 to M4 | the same | release-5 |
 | Static drop, 3% per rail shared | top 2.2%, each partition 0.8%, at the grade's workload | top 1.52% (B and C 1.52%); slice 0.42%; front end 0.55% | top 1.57%; slice 0.44%; front end 0.57% | release-5 |
-| Static drop, long-delay | top 2.2%, each partition 0.8% | top 1.60%, front end 0.39% | 1.65%, 0.41% | long-pass-1 |
+| Static drop, long-delay | top 2.2%, each partition 0.8% | top 1.60%, front end 0.53% | 1.65%, 0.55% | release-7 |
 | Throughput | 8 samples per cycle | 8.000 in every revision | 8.000 | release-5 (workload run) |
 | Trigger alignment, zero band delay | at most 17 cycles (the locked testbench asserts 15) | 15 in every revision | 15 | release-5 (workload run) |
-| Throughput and latency, long-delay | 8 samples a cycle, at most 17 cycles | 8.000, 15 | the same | long-pass-1 |
+| Throughput and latency, long-delay | 8 samples a cycle, at most 17 cycles | 8.000, 15 | the same | release-7 |
 | Size | cell ceilings 19,000 top, 22,000 front end, 20,000 slice | 54,668 cells (slice 8,909 x 4, front end 9,651, top 9,381: 9,157 of its own and 224 spares), B's top 9,440 (9,216 and 224), and 18 SRAMs | the same layout | release-5 |
-| Size, long-delay | ceilings 20,000 front end, 19,400 top | front end 10,325; top 10,417 (10,193 of its own and 224 spares); 56,378 cells in all | the same | long-pass-1 |
+| Size, long-delay | ceilings 20,000 front end, 19,400 top | front end 10,210; top 10,799 (10,575 of its own and 224 spares); 56,645 cells in all | the same | release-7 |
 | Spare cells | about 14 groups at 20 um in the top logic, one by the loop, one by the ring node; clock and chain of the region | 16 groups of 13 LVT cells and a tie: 208 spares and 16 ties; 15 flops on chain 10 (14 gated, the loop's on the core clock ahead of the gates), one on ring_clk in chain 11 | the same | spares-1, release-5 |
 | Stepping B change | at most 200 top cells added or moved, new flops on existing leaves and chains | 94 added, none moved; 2 new flops in chain 10; every spare kept; proved equal to the patched RTL | the same ECO | release-5 |
 | Stepping C change | no instance added, removed, moved or resized; masks within M1 to M4 and V1 to V3 | none; masks changed M1, M2, M3, M4, V1, V2, V3; 3 spares used, within 9.6 um of the nearest pin of each net that they join; proved equal to its RTL | the same change | metal-only-2, brc_c-trial-1, release-5 |
 | Coverage | 90% of lines and branches | 100% at every level and in steppings B and C | the same, in the fast configurations' own runs | release-5 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 30/30 and 20/20, front end 30/30 and 19/20, slice 30/30 and all of its control mutants, B and C 30/30 and 20/20 | the same, in the fast configurations' own runs | release-5 |
-| Coverage and mutants, long-delay | 90%; 26 of 30, 14 of 20 in control | 100%; front end 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same | long-pass-1, bench-long-1 |
+| Coverage and mutants, long-delay | 90%; 26 of 30, 14 of 20 in control | 100%; front end 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same | release-7, bench-long-1 |
 
 ## Status
 
-This is release 1.3 of the three revisions, commit 9f7ce76. In one `make
-signoff SIGNOFF_OPTIONS=--release` from an empty build of that commit (run
-release-5), the installed `signoff` command gives SIGNOFF PASS with the
-release bars and the lock check at all ten configurations (brc_slice,
-brc_fe, brc, brc_b and brc_c at 1.06 GHz, and the same with `_fast` at 1.125
-GHz), with no pending row. The project's checks, stepping C's metal-only
-comparison and both steppings' equivalence with their RTL pass, `make`
-builds the hand-off views (run views-5), and `.ci/run` passes from a clean
-clone of the same commit with an empty HOME (run ci-6). The long-delay
-derivative is not released yet. Its first full pass (run long-pass-1) and a
-whole `make signoff` from an empty build of a clean clone of 6460fb6 (run
-signoff-3) gave SIGNOFF PASS at all fourteen configurations of both
-releases, and `.ci/run` passes with its steps from a clean clone of aaf10e5
-(run ci-9). No commit after 9f7ce76 changes a file that a stage of the three
-revisions reads, and `make check-release-layouts` holds their final layouts
-to release-5's. Every release and its changes are listed in the
-[release notes](doc/releases.rst).
+This is release 1.4, commit 6e491ac: the three revisions of release 1.3,
+unchanged, and the long-delay derivative. In one `make signoff
+SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release` from an empty
+build of a clean clone of that commit (run release-7), the installed
+`signoff` command gives SIGNOFF PASS with the release bars and the lock
+check at all fourteen configurations (brc_slice, brc_fe, brc, brc_b, brc_c,
+brc_fe_long and brc_long, each at 1.06 GHz and with `_fast` at 1.125 GHz),
+with no pending row and the derivative's die-area goals met. Every project
+check of both releases passes, and the final layouts of the base, stepping
+B and stepping C are release-5's byte for byte. `make` builds the hand-off
+views of every revision and of the derivative (run views-6), and `.ci/run`
+passes from a clean clone of the same commit with an empty HOME (run
+ci-10). The figures in the targets table come from the runs that they
+name, the derivative's from release-7. The commits after 6e491ac change
+documents, records, pictures and the tools' notes only. Every release and
+its changes are listed in the [release notes](doc/releases.rst).
 
-Closed in release 1.3 and on the derivative so far:
+Closed in release 1.4:
 
-- [Sixteen spare groups](doc/releases.rst#spare-cells-and-stepping-c) in the
-  base top, with stepping B rerun on the new base and every spare kept.
-- [Stepping C](doc/releases.rst#spare-cells-and-stepping-c) as a metal-only
-  change on M1 to M4 and V1 to V3, proved equal to its RTL.
-- Every DRC window of both partition dies [drawn without a
-  violation](doc/releases.rst#spare-cells-and-stepping-c).
-- [`make hold-correlation`](doc/releases.rst#spare-cells-and-stepping-c)
-  exits 0 on the release layouts.
-- The [cause of release 1.2's setup
-  loss](doc/releases.rst#spare-cells-and-stepping-c) at the top, in the
-  slice's new input budgets.
-- The derivative's [first full pass](doc/releases.rst#first-pass), laid out
-  and signed off at its four configurations.
-- The derivative's [outlines](doc/releases.rst#first-pass), frozen with
-  channels of about 7.4 um, and their die areas locked as goals.
-- The [interface points](doc/releases.rst#open-on-the-three-revisions) that
-  stepping C's section leaves loose, stated exactly in the derivative's
-  section and tested by its testbench (stepping C's section stays as
-  released).
+- The derivative, [signed off](doc/releases.rst#release-of-the-derivative) at its four
+  configurations on its frozen outlines, with its views, equivalence and
+  pin table.
+- Every partition input of the derivative [keeps the 15 ps
+  guard](runs/long-port-budgets-2.rst) over its minimum at FF.
+- The testbench [simulates late synchronizers](runs/late-sync-1.rst) and
+  [covers every lane at both grades](runs/fast-period-bench-1.rst).
+- [Hold correlation](runs/hold-correlation-long-1.rst), [slack
+  groups](runs/slack-groups-long-1.rst) and the [clock
+  figures](runs/clock-figures-long-1.rst) of the derivative.
 
 Open:
 
 - Sign-off's DRC reads 76 of the 378 windows of each top, and seeded runs
-  reached only 141 on the base top and 113 on stepping B's ([three
+  reached only part of the rest ([three
   revisions](doc/releases.rst#open-on-the-three-revisions),
   [derivative](doc/releases.rst#open-on-the-derivative)).
 - Steppings B and C keep [+2.0 ps in the flat
   check](doc/releases.rst#open-on-the-three-revisions) at 0.889 ns, against
   +20.1 ps in sign-off.
-- Port budgets keep less than the 15 ps guard on two input groups of the
-  [base](doc/releases.rst#open-on-the-three-revisions) and four of the
-  [derivative](doc/releases.rst#open-on-the-derivative).
+- Two input groups of the [base](doc/releases.rst#open-on-the-three-revisions)
+  keep less than the 15 ps guard, and the derivative's [band
+  maximum](doc/releases.rst#open-on-the-derivative) keeps 5.3 ps at SS.
 - Mutants that no stimulus at the ports can tell apart survive, one in the
   [base front end](doc/releases.rst#open-on-the-three-revisions) and three
   in the [derivative](doc/releases.rst#open-on-the-derivative).
 - The four-state simulator [fails the `programming`
   test](doc/releases.rst#open-on-the-three-revisions) on every revision, on
   unwritten SRAM words and not a design fault.
-- The derivative's [die-area goals](doc/releases.rst#open-on-the-derivative)
-  were locked after run signoff-3, so no sign-off run has checked them yet.
-- The derivative's hand-off views, `make hold-correlation` and `make
-  slack-groups` [have not been
-  run](doc/releases.rst#open-on-the-derivative).
+- The released testbenches of steppings B and C carry [three
+  faults](doc/releases.rst#open-on-the-derivative) that the derivative's
+  testbench no longer has.
 - Known weaknesses that need no change to the design are listed with each
   release's [open items](doc/releases.rst).
 
@@ -162,6 +151,7 @@ Open:
 | `make picture-brc_c` | The close-up of stepping C's change with its spares |
 | `make hold-report-LEVEL`, `make hold-ends-LEVEL` | A partition's hold buffers by endpoint class, and its hold slack after global routing against the final layout |
 | `make hold-correlation`, `make port-arrivals` | Hold slack of the flow against sign-off's and the flat hierarchy's, and the top's arrivals at the partitions' inputs, on a signed-off build. `CORRELATION_REVISION=long` takes the derivative, and `CORRELATION_PERIOD_PS=943` or `889` the sign-off runs of that grade |
+| `make partition-guard-brc_long GUARD_ARRIVALS=FILE GUARD_RUN=NAME` | The long top's guard on the partitions' inputs, from the arrivals of `make port-arrivals ARRIVALS_TOP=brc_long` and the routed top's hold slack; it writes `flow/brc_long/partition_guard.tcl`, which is committed |
 | `make utilization-final` | Each partition's utilization in its final layout, by the script of the utilization check |
 | `make slack-groups SLACK_BUILD=DIR SLACK_PERIOD_PS=889` | Setup at SS and hold at FF at every endpoint of a signed-off build, at a given core period, each level alone and flat, and the failing endpoints grouped by register. `SLACK_REVISION=long` takes the derivative |
 
