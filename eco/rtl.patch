@@ -74,9 +74,9 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    output logic             active_bank,
    output logic [27:0]      init,
    output logic [27:0]      loop_step,
-@@ -52,8 +56,9 @@
- 
-   logic       core_rst_n_ring;
+@@ -56,8 +60,9 @@
+   logic       ring_reset_q;
+   logic       requests_clear;
    logic       commit_pending;
 -  logic       swap_pending;
    logic       commit_served;
@@ -85,7 +85,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    logic [5:0] copy_count;
    logic [5:0] copy_word;
    logic       copy_sending;
-@@ -98,7 +103,7 @@
+@@ -122,7 +127,7 @@
      .outstanding     (swap_pending_ring),
      .clk             (clk),
      .rst_n           (rst_n),
@@ -94,7 +94,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
      .pending         (swap_pending)
    );
  
-@@ -188,10 +193,12 @@
+@@ -212,10 +217,12 @@
    end
  
    // bank swap
@@ -108,7 +108,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
        active_bank <= bank_word;
      end
    end
-@@ -205,10 +212,12 @@
+@@ -231,10 +238,12 @@
      end
    end
  
@@ -124,7 +124,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    end
  
    brc_sync u_busy_sync (
-@@ -226,7 +235,11 @@
+@@ -252,7 +261,11 @@
    brc_sync u_swap_done_sync (
      .clk (ring_clk),
      .d   (swap_done_q),

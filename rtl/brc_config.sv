@@ -49,8 +49,12 @@ module brc_config (
   localparam logic [5:0] FIRST_WORD = 6'd2;
   localparam logic [5:0] CFG_WORDS = 6'd34;
   localparam logic [5:0] COPY_LAST = FIRST_WORD + CFG_WORDS + 6'd2;
+  localparam logic [4:0] CORE_RESET_HOLD = 5'd24;
 
-  logic       core_rst_n_ring;
+  logic [4:0] core_reset_count;
+  logic       core_reset_q;
+  logic       ring_reset_q;
+  logic       requests_clear;
   logic       commit_pending;
   logic       swap_pending;
   logic       commit_served;
@@ -68,20 +72,41 @@ module brc_config (
   logic [27:0] lane_step_6;
   logic [27:0] lane_step_7;
 
-  // core reset seen from the ring
+  // Core reset seen from the ring: a flag that the core's reset raises and
+  // that stays up for CORE_RESET_HOLD cycles after the reset ends, so that
+  // ring_clk samples it at least twice after a reset of four clk edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_count <= CORE_RESET_HOLD;
+      core_reset_q <= 1'b1;
+    end else begin
+      if (core_reset_count != 5'd0) begin
+        core_reset_count <= core_reset_count - 5'd1;
+      end
+      core_reset_q <= core_reset_count != 5'd0;
+    end
+  end
+
   brc_sync u_core_reset_sync (
     .clk (ring_clk),
-    .d   (rst_n),
-    .q   (core_rst_n_ring)
+    .d   (core_reset_q),
+    .q   (core_reset_ring)
   );
 
-  assign core_reset_ring = ~core_rst_n_ring;
+  // Both resets together clear the requests: the ring node sees the core's
+  // flag at an edge at which it is in reset, or was at the edge before, which
+  // covers the lag of the flag's synchronizer. No COMMIT or BANK write
+  // executes while the flag is seen, so no new request is cleared.
+  always_ff @(posedge ring_clk) begin
+    ring_reset_q <= ~ring_rst_n;
+  end
+
+  assign requests_clear = core_reset_ring & (~ring_rst_n | ring_reset_q);
 
   // requests
   brc_handshake u_commit_handshake (
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .core_rst_n_ring (core_rst_n_ring),
+    .clear           (requests_clear),
     .request_set     (commit_write),
     .outstanding     (commit_pending_ring),
     .clk             (clk),
@@ -92,8 +117,7 @@ module brc_config (
 
   brc_handshake u_swap_handshake (
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .core_rst_n_ring (core_rst_n_ring),
+    .clear           (requests_clear),
     .request_set     (bank_write),
     .outstanding     (swap_pending_ring),
     .clk             (clk),
@@ -197,9 +221,11 @@ module brc_config (
   end
 
   // status crossings
+  // BUSY reads 1 in reset as well, so that the ring never sees the core idle
+  // between its reset and the drain that follows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
+      busy_q <= 1'b1;
     end else begin
       busy_q <= ~idle | copy_in_progress;
     end

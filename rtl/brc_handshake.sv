@@ -1,13 +1,15 @@
 // Four-phase request and acknowledge from the ring to the core.
 // The ring raises a request level that it keeps until it sees the acknowledge,
 // and the core raises the acknowledge once it has served the request and drops
-// it when the request falls. A reset of one side alone neither creates nor loses
-// a request: the ring clears its request only while both domains are in reset,
-// and the core, whose acknowledge returns to 0, serves a pending request again.
+// it when the request falls. Each side keeps its phase through a reset of its
+// own: the acknowledge has no reset and changes only with the request, so a
+// request that the core served before its reset counts as served, and one that
+// it had not served is served after the reset. The ring clears its request
+// only when both domains are in reset together (clear), and the acknowledge
+// then falls with the request.
 module brc_handshake (
   input  logic ring_clk,
-  input  logic ring_rst_n,
-  input  logic core_rst_n_ring,
+  input  logic clear,
   input  logic request_set,
   output logic outstanding,
 
@@ -24,7 +26,7 @@ module brc_handshake (
 
   // ring side request
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n && !core_rst_n_ring) begin
+    if (clear) begin
       request_q <= 1'b0;
     end else if (acknowledge_ring) begin
       request_q <= 1'b0;
@@ -39,13 +41,11 @@ module brc_handshake (
     .q   (request_core)
   );
 
-  // core side acknowledge
+  // core side acknowledge: nothing is served while the core is in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!request_core) begin
       acknowledge_q <= 1'b0;
-    end else if (!request_core) begin
-      acknowledge_q <= 1'b0;
-    end else if (served) begin
+    end else if (served && rst_n) begin
       acknowledge_q <= 1'b1;
     end
   end

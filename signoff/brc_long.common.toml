@@ -75,8 +75,8 @@ reason = "four-phase acknowledges, levels held until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.busy_q*", "u_config.active_bank*", "u_config.swap_done_q*", "u_core_reset_sync.rst_n*"]
-reason = "status levels BUSY, ACTIVE_BANK and SWAP_DONE, and the core's reset as CORE_RESET, one synchronizer a bit"
+from = ["u_config.busy_q*", "u_config.active_bank*", "u_config.swap_done_q*", "u_config.core_reset_q*"]
+reason = "status levels BUSY, ACTIVE_BANK and SWAP_DONE, and the core reset flag as CORE_RESET, one synchronizer a bit"
 
 # held configuration words
 [[crossing]]
