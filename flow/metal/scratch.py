@@ -38,6 +38,8 @@ def read_lefs(paths):
                 layer = words[1]
             elif words[0] == "WIDTH" and layer and macro is None and layer not in widths:
                 widths[layer] = float(words[1])
+            elif words[0] == "AREA" and layer and macro is None and layer not in AREAS:
+                AREAS[layer] = float(words[1])
             elif words[0] == "MACRO":
                 macro, layer = words[1], None
                 pins[macro] = {}
@@ -178,6 +180,7 @@ def joined_text(kept):
 
 
 DIE = [0, 0, 0, 0]
+AREAS = {}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -202,21 +205,25 @@ def overlap(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def cut(routing, leaving, staying, widths, units, anchors=()):
+def cut(routing, leaving, staying, widths, units, anchors=(), changeable=None):
     """The wire left after the pins in leaving go: the paths on their shapes
     are removed, then every path that joins nothing at one of its ends, where
-    a branch's anchor point counts as a join."""
-    kept = paths(routing)
+    a branch's anchor point counts as a join. A path with a shape on a layer
+    that may not change stays, and a via pad of it that is left bare gets a
+    short wire on its layer, along the wire that went, to keep the layer's
+    minimum area."""
+    before = paths(routing)
+    kept = list(before)
     staying = list(staying) + [(layer, x - 1, y - 1, x + 1, y + 1) for (x, y), layer in anchors]
     kept = [path for path in kept
             if not any(shape[1] == box[0] and overlap(shape_box(shape, widths, units), box[1:])
                        or shape[0] == "via" and "M1" in via_layers(shape) and box[0] == "M1"
                        and overlap(shape_box(shape, widths, units), box[1:])
                        for shape in path["shapes"] for box in leaving)]
-    while True:
-        def layers_of(shape):
-            return via_layers(shape) if shape[0] == "via" else {shape[1]}
+    def layers_of(shape):
+        return via_layers(shape) if shape[0] == "via" else {shape[1]}
 
+    while True:
         def ends(shape):
             if shape[0] == "wire":
                 return [(shape[2], {shape[1]}), (shape[3], {shape[1]})]
@@ -239,9 +246,45 @@ def cut(routing, leaving, staying, widths, units, anchors=()):
                     joined = joined or any(pin[0] in layers and overlap(pin[1:], box) for pin in staying)
                     if not joined:
                         dangling.append(index)
+        if changeable is not None:
+            dangling = [index for index in dangling if all(layers_of(shape) <= changeable for shape in kept[index]["shapes"])]
         if not dangling:
-            return kept
+            break
         kept = [path for index, path in enumerate(kept) if index not in set(dangling)]
+    if changeable is None:
+        return kept
+
+    # bare pads of the vias that stay
+    patches = []
+    gone = [shape for path in before if path not in kept for shape in path["shapes"] if shape[0] == "wire"]
+    for path in kept:
+        if all(layers_of(shape) <= changeable for shape in path["shapes"]):
+            continue
+        for shape in path["shapes"]:
+            if shape[0] != "via":
+                continue
+            for layer in sorted(via_layers(shape) & changeable):
+                point = shape[2]
+                box = (point[0] - 1, point[1] - 1, point[0] + 1, point[1] + 1)
+                joined = any(other is not shape and layer in layers_of(other)
+                             and overlap(shape_box(other, widths, units), box)
+                             for other_path in kept for other in other_path["shapes"])
+                joined = joined or any(pin[0] == layer and overlap(pin[1:], box) for pin in staying)
+                if joined:
+                    continue
+                along = [wire for wire in gone if wire[1] == layer and point in (wire[2], wire[3])]
+                if not along:
+                    fail(f"a via that stays at {point} is left bare on {layer}, with no wire that went along which to patch it")
+                far = along[0][3] if along[0][2] == point else along[0][2]
+                width = round(widths[layer] * units)
+                length = math.ceil(AREAS.get(layer, 0.0) * units * units / width)
+                span = math.dist(point, far)
+                if length > span:
+                    fail(f"the wire that went from the via at {point} on {layer} is too short for a patch")
+                end = (point[0] + round((far[0] - point[0]) * length / span), point[1] + round((far[1] - point[1]) * length / span))
+                patches.append({"text": f"{layer} ( {point[0]} {point[1]} ) ( {end[0]} {end[1]} )",
+                                "shapes": [("wire", layer, point, end)]})
+    return kept + patches
 
 
 def special_text(shapes, widths, units, hidden):
@@ -340,15 +383,17 @@ def scratch(args):
                 marks.append((tuple(mark[0]), mark[1]))
                 chosen[(name, inst, pin)] = mark
         before = paths(records[name]["routing"])
-        after = cut(records[name]["routing"], boxes(pins), boxes(staying), widths, units, anchors=marks)
+        after = cut(records[name]["routing"], boxes(pins), boxes(staying), widths, units, anchors=marks,
+                    changeable=changeable)
         removed = [path for path in before if path not in after]
+        patched = [path for path in after if path not in before]
         for path in removed:
             for shape in path["shapes"]:
                 layers = via_layers(shape) if shape[0] == "via" else {shape[1]}
                 if not layers <= changeable:
                     fail(f"the cut of {name} removes wire on {sorted(layers - changeable)}")
         kept_wire[name] = after
-        print(f"  cut {name}: {len(before) - len(after)} of {len(before)} paths removed")
+        print(f"  cut {name}: {len(removed)} of {len(before)} paths removed, {len(patched)} pads patched")
 
     # New nets are routed whole. Every new pin of an old net is joined by a
     # branch of its own to the nearest point of the net's wire on a layer that
