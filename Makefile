@@ -239,9 +239,10 @@ signoff: layout-base
 	! grep -qx layout-long $(SIGNOFF_FAILED) || echo "release 1.4 layout failed: make layout-long"; \
 	[ ! -s $(SIGNOFF_FAILED) ]
 
-# The base, stepping B and stepping C keep release 1.3's final layouts byte
-# for byte. A missing DEF fails as a mismatch does.
-RELEASE_LAYOUTS := $(ROOT)/runs/release-1.3-layouts.sha256
+# The partitions keep their released layouts byte for byte: the slice and the
+# front end release 1.3's, the derivative's front end release 1.4's. A missing
+# DEF fails as a mismatch does.
+RELEASE_LAYOUTS := $(ROOT)/runs/released-partitions.sha256
 .PHONY: check-release-layouts
 check-release-layouts:
 	cd $(ROOT)/build/flow && sha256sum --strict -c $(RELEASE_LAYOUTS)

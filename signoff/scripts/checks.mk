@@ -266,8 +266,8 @@ $(addprefix checks-scan-,$(CHECK_LEVELS)): checks-scan-%: $(CHECK_BUILT) $(CHECK
 # The derivative's top and front end keep the base's pin plan on dies of
 # their own size, so edge, order along the edge and layer are compared, not
 # positions.
-# The references are release 1.3's layouts, which check-release-layouts
-# holds to their hashes.
+# The front end's reference is release 1.3's layout, which
+# check-release-layouts holds to its hash.
 CHECK_PIN_REFERENCE_$(CHECK_TOP) = $(CHECKS_ROOT)/build/flow/brc/results/asap7/brc/base/6_final.def
 CHECK_PIN_REFERENCE_$(CHECK_FRONT_END) = $(CHECKS_ROOT)/build/flow/brc_fe/results/asap7/brc_fe/base/6_final.def
 # The base front end's plan holds its control, clock, reset and scan pins to
