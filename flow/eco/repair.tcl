@@ -61,6 +61,41 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# ECO loads far from a base driver
+# A base net that the ECO gives loads far from its driver keeps its own wire
+# and loads: the far ECO loads go behind a buffer beside the driver, so that
+# the repair's buffering of the new branch cannot slow the base's paths.
+set isolation_reach [expr {15 * [$block getDbUnitsPerMicron]}]
+set isolated {}
+foreach net_name [lsort [dict keys $eco_nets]] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $own [[$driver getInst] getName]] >= 0} { continue }
+  lassign [centre [$driver getInst]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [lsearch -exact $own [[$iterm getInst] getName]] < 0} { continue }
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $isolation_reach} {
+      lappend far "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $far]} { continue }
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $far] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name eco_isolate -net_name eco_isolate]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend own [$buffer getName]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set eco_nets [[$iterm getNet] getName] 1
+    }
+  }
+  lappend isolated "$net_name ([llength $far] loads)"
+}
+puts $report "isolated: [join $isolated {, }]"
+
 # electrical limits, then setup
 # A setup fix may cost hold, and a hold fix keeps the setup slack it finds,
 # so hold comes last.
