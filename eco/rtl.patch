@@ -74,9 +74,9 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    output logic             active_bank,
    output logic [27:0]      init,
    output logic [27:0]      loop_step,
-@@ -56,8 +60,9 @@
-   logic       ring_reset_q;
+@@ -57,8 +61,9 @@
    logic       requests_clear;
+   logic       serve_enable;
    logic       commit_pending;
 -  logic       swap_pending;
    logic       commit_served;
@@ -85,16 +85,16 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    logic [5:0] copy_count;
    logic [5:0] copy_word;
    logic       copy_sending;
-@@ -122,7 +127,7 @@
+@@ -127,7 +132,7 @@
      .outstanding     (swap_pending_ring),
      .clk             (clk),
-     .rst_n           (rst_n),
+     .serve_enable    (serve_enable),
 -    .served          (swap_pending),
 +    .served          (swap_served),
      .pending         (swap_pending)
    );
  
-@@ -212,10 +217,12 @@
+@@ -217,10 +222,12 @@
    end
  
    // bank swap
@@ -108,7 +108,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
        active_bank <= bank_word;
      end
    end
-@@ -231,10 +238,12 @@
+@@ -236,10 +243,12 @@
      end
    end
  
@@ -124,7 +124,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    end
  
    brc_sync u_busy_sync (
-@@ -252,7 +261,11 @@
+@@ -257,7 +266,11 @@
    brc_sync u_swap_done_sync (
      .clk (ring_clk),
      .d   (swap_done_q),

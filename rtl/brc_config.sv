@@ -49,12 +49,13 @@ module brc_config (
   localparam logic [5:0] FIRST_WORD = 6'd2;
   localparam logic [5:0] CFG_WORDS = 6'd34;
   localparam logic [5:0] COPY_LAST = FIRST_WORD + CFG_WORDS + 6'd2;
-  localparam logic [4:0] CORE_RESET_HOLD = 5'd24;
+  localparam logic [5:0] CORE_RESET_HOLD = 6'd56;
 
-  logic [4:0] core_reset_count;
+  logic [5:0] core_reset_count;
   logic       core_reset_q;
   logic       ring_reset_q;
   logic       requests_clear;
+  logic       serve_enable;
   logic       commit_pending;
   logic       swap_pending;
   logic       commit_served;
@@ -73,19 +74,23 @@ module brc_config (
   logic [27:0] lane_step_7;
 
   // Core reset seen from the ring: a flag that the core's reset raises and
-  // that stays up for CORE_RESET_HOLD cycles after the reset ends, so that
-  // ring_clk samples it at least twice after a reset of four clk edges.
+  // that stays up for CORE_RESET_HOLD cycles after the reset ends. The core
+  // serves no request while it is up, so that when both resets come together
+  // the ring has cleared its requests, within four ring_clk cycles of the
+  // flag, before the core can see them again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_count <= CORE_RESET_HOLD;
       core_reset_q <= 1'b1;
     end else begin
-      if (core_reset_count != 5'd0) begin
-        core_reset_count <= core_reset_count - 5'd1;
+      if (core_reset_count != 6'd0) begin
+        core_reset_count <= core_reset_count - 6'd1;
       end
-      core_reset_q <= core_reset_count != 5'd0;
+      core_reset_q <= core_reset_count != 6'd0;
     end
   end
+
+  assign serve_enable = rst_n & ~core_reset_q;
 
   brc_sync u_core_reset_sync (
     .clk (ring_clk),
@@ -110,7 +115,7 @@ module brc_config (
     .request_set     (commit_write),
     .outstanding     (commit_pending_ring),
     .clk             (clk),
-    .rst_n           (rst_n),
+    .serve_enable    (serve_enable),
     .served          (commit_served),
     .pending         (commit_pending)
   );
@@ -121,7 +126,7 @@ module brc_config (
     .request_set     (bank_write),
     .outstanding     (swap_pending_ring),
     .clk             (clk),
-    .rst_n           (rst_n),
+    .serve_enable    (serve_enable),
     .served          (swap_pending),
     .pending         (swap_pending)
   );

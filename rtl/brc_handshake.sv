@@ -4,9 +4,9 @@
 // it when the request falls. Each side keeps its phase through a reset of its
 // own: the acknowledge has no reset and changes only with the request, so a
 // request that the core served before its reset counts as served, and one that
-// it had not served is served after the reset. The ring clears its request
-// only when both domains are in reset together (clear), and the acknowledge
-// then falls with the request.
+// it had not served is served once serving is enabled again after the reset.
+// The ring clears its request only when both domains are in reset together
+// (clear), and the acknowledge then falls with the request.
 module brc_handshake (
   input  logic ring_clk,
   input  logic clear,
@@ -14,7 +14,7 @@ module brc_handshake (
   output logic outstanding,
 
   input  logic clk,
-  input  logic rst_n,
+  input  logic serve_enable,
   input  logic served,
   output logic pending
 );
@@ -41,11 +41,11 @@ module brc_handshake (
     .q   (request_core)
   );
 
-  // core side acknowledge: nothing is served while the core is in reset
+  // core side acknowledge
   always_ff @(posedge clk) begin
     if (!request_core) begin
       acknowledge_q <= 1'b0;
-    end else if (served && rst_n) begin
+    end else if (served && serve_enable) begin
       acknowledge_q <= 1'b1;
     end
   end
@@ -56,7 +56,7 @@ module brc_handshake (
     .q   (acknowledge_ring)
   );
 
-  assign pending = request_core & ~acknowledge_q;
+  assign pending = request_core & ~acknowledge_q & serve_enable;
   assign outstanding = request_q | acknowledge_ring;
 
 endmodule

@@ -22,7 +22,7 @@ index b546f30..c6ec135 100644
    output logic             cfg_valid,
    output logic [5:0]       cfg_addr,
    output logic [9:0]       cfg_data
-@@ -158,7 +158,7 @@ module brc_config (
+@@ -163,7 +163,7 @@ module brc_config (
        3'd1: copy_data[7:0] = offset_b_word[copy_word[2:0]];
        3'd2: copy_data = gain_a_word[copy_word[2:0]];
        3'd3: copy_data = gain_b_word[copy_word[2:0]];
