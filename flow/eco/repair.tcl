@@ -82,7 +82,7 @@ foreach net_name [lsort [dict keys $eco_nets]] {
   }
   if {![llength $far]} { continue }
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $far] \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $far] \
     -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
     -buffer_name eco_isolate -net_name eco_isolate]
   set buffer [$block findInst [get_full_name $buffer]]
