@@ -345,7 +345,7 @@ and reads of them return 0.
      - Meaning
    * - 0
      - BUSY
-     - the core is running, draining or copying a configuration
+     - the core is in reset, running, draining or copying a configuration
    * - 1
      - COMMIT_PENDING
      - a commit request is outstanding
@@ -354,7 +354,7 @@ and reads of them return 0.
      - a bank swap request is outstanding
    * - 3
      - CORE_RESET
-     - the core domain is in reset
+     - the core domain is in reset or in the first 25 cycles after it
    * - 4
      - ACTIVE_BANK
      - the active bank
@@ -363,8 +363,17 @@ and reads of them return 0.
      - a swap has taken effect and none is outstanding (steppings B and C,
        see `Stepping B`_). It reads 0 in the base revision
 
-Bits 0, 3 and 4 come from the core through synchronizers, so they lag the core
-by up to three ring_clk cycles.
+Bits 0, 3 and 4 come from registers of the core through synchronizers, so they
+lag the core by up to three ring_clk cycles. Let R1 be the first ring_clk edge
+after the clk edge at which such a register changes. A STATUS read that
+executes at R3 or later gives the new value, or from R4 when the synchronizer
+resolves late, which can happen only when R1 falls close to that clk edge.
+
+CORE_RESET rises at the clk edge at which the registered outputs show a core
+reset (see `Resets`_) and falls at the clk edge that ends cycle z + 24, where
+z is the first cycle after the reset (see `Core reset alone`_). So it reads 1
+for a few ring_clk cycles after the reset has ended, and COMMIT and BANK
+writes are refused until it reads 0.
 
 Held words and commit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -379,9 +388,27 @@ A commit write raises a commit request. The core serves it only while it is
 idle (not running and drained, see `Clock gating`_): it copies every held word
 into the active configuration, then acknowledges. While the copy is in
 progress the core is not running, so no beat is accepted. Software keeps
-``run`` low from the commit write until COMMIT_PENDING reads 0. A resync
-presented during the copy, or less than DELAY_B cycles before it starts, is
-dropped, because the new DELAY_B would otherwise replay or skip it.
+``run`` low from the commit write until COMMIT_PENDING reads 0.
+
+Let cycle a be the core cycle in which the ring_clk edge that executes the
+COMMIT flit falls, with the core idle. The copy then runs in cycles a + 3 to
+a + 41, and beats of cycles a + 2 to a + 40 are not accepted. A resync
+presented in cycles a + 1 - DELAY_B to a + 39 is dropped, where DELAY_B is
+the delay in use before the commit, because the new DELAY_B would otherwise
+replay or skip it. A resync presented in cycle a - DELAY_B or earlier, or in
+cycle a + 40 or later, is kept. When the request's synchronizer resolves late,
+which can happen only when the executing edge falls close to the clk edge that
+ends cycle a, each of these cycles is one later.
+
+COMMIT_PENDING reads 1 from the commit write up to the fifth ring_clk edge
+after the clk edge that ends the copy. A STATUS read that executes at the
+sixth edge or later gives 0, or from the seventh when the acknowledge's
+synchronizer resolves late.
+
+For example, with DELAY_B = 3 and the COMMIT flit executed in cycle 1000, the
+copy runs in cycles 1003 to 1041. A resync in cycles 998 to 1039 is dropped,
+and one in cycle 997 or 1040 is kept. COMMIT_PENDING reads 0 from the sixth
+ring_clk edge after the clk edge that ends cycle 1041.
 
 Bank swap
 ~~~~~~~~~
@@ -426,8 +453,11 @@ Requests meeting one resource
    * - ``resync`` while not running
      - acc takes INIT and holds it
    * - ring write to a coefficient word of the active bank
-     - output samples whose read overlaps the write get an unspecified
-       coefficient for that word; all other samples are exact
+     - let a be the core cycle in which the ring_clk edge that executes the
+       write falls. Output beats of cycles up to a + 17 read the old word and
+       those from cycle a + 20 on the new one. Beats of cycles a + 18 and
+       a + 19 may read either word, or an unspecified value where the read
+       meets the write. All other samples are exact
    * - bank swap while a commit is outstanding
      - refused, retried by the controller
    * - commit while a swap is outstanding
@@ -446,9 +476,12 @@ Resets
 
 Both resets are taken in through two-stage synchronizers and act
 synchronously, so each takes effect at the second rising edge of its clock at
-which the pin is low, and registered outputs show it one edge later. A reset
-pulse must cover at least four edges of its clock. At power up both are
-asserted together for at least four ring_clk cycles with both clocks running.
+which the pin is low, and registered outputs show it one edge later. Inputs
+sampled at that edge are still taken. At power up, ``sample_valid`` and
+``sample_data`` can show it one edge later still, because the clock gate of
+their register opens with the reset. A reset pulse must cover at least four
+edges of its clock. At power up both are asserted together for at least four
+ring_clk cycles with both clocks running.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -457,13 +490,22 @@ While the core is in reset, band beats are not accepted, ``run`` and ``resync`` 
 ignored, ``sample_valid`` is 0 and ``sample_data`` is 0. Every core register
 returns to its reset value: acc 0, active bank 0, active configuration INC 0,
 MODULUS 0, INIT 0, DELAY_A and DELAY_B 0, offsets 0 and gains 512. Beats
-already in the pipeline are lost. The ring node keeps working: it executes
-reads, coefficient and COEF_HIGH writes and held word writes, refuses COMMIT
-and BANK writes, and shows CORE_RESET. A request that was raised before or
-during the core reset is served after it ends, since both requests copy held
-values. The core registers leave reset at the second rising clk edge at which
-``rst_n`` is high; ``run``, ``resync`` and the band inputs are sampled from the
-next edge on.
+already in the pipeline are lost. The core registers leave reset at the second
+rising clk edge at which ``rst_n`` is high; ``run``, ``resync`` and the band
+inputs are sampled from the next edge on.
+
+The ring node keeps working: it executes reads, coefficient and COEF_HIGH
+writes and held word writes, and shows CORE_RESET, which reads 1 until a few
+ring_clk cycles after the reset has ended (see `Register map`_). COMMIT and
+BANK writes are refused while CORE_RESET reads 1.
+
+A request that the core has served at or before the edge at which its reset
+takes effect counts as served, even when its acknowledge has not yet reached
+the ring. The reset then returns the active configuration or the active bank
+to its reset value, and the request is not served again. A request that the
+core has not served by then, because it waits, because the reset cut its copy
+or because it was raised during the reset, is served after the reset, since
+both requests copy held values.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -476,7 +518,13 @@ path carry on untouched, and a commit or swap in progress completes. The node
 leaves reset at the second rising ring_clk edge at which ``ring_rst_n`` is
 high, and flits are sampled from the next edge on.
 
-Both resets together clear the outstanding requests as well.
+Both resets are together when both pins are low at once for at least four
+ring_clk cycles, as at power up. Together they clear the outstanding requests
+as well, and a cleared request is never served. Where the two pulses overlap
+for less than that, each request is either cleared or kept and served after
+the resets. A core reset of a few clk edges that lies within a ring reset is
+such an overlap, because the core can serve a request before the ring has
+seen its reset.
 
 Clock gating
 ------------
@@ -592,21 +640,29 @@ Acknowledge and status
 
 The core acknowledges a swap request when it serves it, at the wrap or while
 idle. SWAP_PENDING reads 1 from the BANK write until the acknowledge has come
-back, within five ring_clk cycles of the swap, or eight when the
-synchronizers resolve late. The refusals are those of
-`Refusals`_, unchanged, so while a swap waits the ring refuses BANK and COMMIT
-writes and the target bank cannot change under it. Held words, coefficient
-words, COEF_HIGH and reads are executed. A refused write goes through on a
-retry once the swap is served. A swap waits only while the core is running or
+back. After a serve in core cycle s, let R1 be the first ring_clk edge after
+the clk edge that ends cycle s, and R2, R3 and so on the edges after it. A
+STATUS read that executes at R1 to R5 gives SWAP_PENDING 1 and SWAP_DONE 0,
+and one that executes at R6 or later gives SWAP_PENDING 0 and SWAP_DONE 1
+(R7 when the acknowledge's synchronizer resolves late). The two bits change
+at the same edge, so no read sees both at 0 or both at 1. ACTIVE_BANK gives
+the target from R3 on (R4 when its own synchronizer resolves late). A
+synchronizer can resolve late only when R1 falls close to that clk edge. The
+core drops its acknowledge within four core cycles of R3, well before R4, so
+these counts hold at both grades.
+
+The refusals are those of `Refusals`_, unchanged, so while a swap waits the
+ring refuses BANK and COMMIT writes and the target bank cannot change under
+it. Held words, coefficient words, COEF_HIGH and reads are executed. A refused
+write goes through on a retry once the swap is served. A swap waits only while the core is running or
 draining, when COMMIT is refused anyway, so the controller is never held up by
 a swap for longer than the acquisition.
 
 SWAP_DONE reads 1 when a swap has been served since the last core reset and no
 swap is outstanding. It reads 0 from the BANK write on, for as long as
-SWAP_PENDING reads 1, and it reads 1 again no later than SWAP_PENDING reads 0,
-so the controller can poll either bit. A core reset clears it, together with
-the active bank. SWAP_DONE and ACTIVE_BANK come from the core through
-synchronizers and lag it like bits 0 and 3.
+SWAP_PENDING reads 1, so the controller can poll either bit. A core reset
+clears it, together with the active bank. SWAP_DONE and ACTIVE_BANK come from
+the core through synchronizers and lag it like bits 0 and 3.
 
 Software writes the target bank's words before the BANK write, and rewrites
 words of the old bank only once SWAP_DONE reads 1, because until then the old
@@ -658,6 +714,10 @@ Cases
        the active bank and SWAP_DONE to 0. The reset configuration has
        MODULUS 0, so with ``run`` high the first running beat after the reset
        reads the target in every lane
+   * - core reset alone after a serve, SWAP_PENDING still 1
+     - the swap counts as served, as in `Core reset alone`_. SWAP_PENDING
+       reads 0 from R6 of the serve as without the reset, the reset returns
+       the active bank and SWAP_DONE to 0, and the swap is not served again
    * - ring reset alone while a swap waits
      - the request, the target bank and the wait are kept, and the swap is
        served at its wrap point as without the reset. Its acknowledge also
@@ -892,27 +952,18 @@ reads invalid before the gates close. A delay raised while idle then reads
 only invalid entries, and no old beat is replayed as valid.
 
 The core is idle in cycle c when ``run`` was 0 in cycles c-161 to c-1 and
-the drain after a core reset is over. BUSY reads 1 until the core is idle, plus the lag of its synchronizer,
-so COMMIT is refused up to cycle f+161 and some ring_clk cycles more when
-``run`` is 0 from cycle f on, and likewise for 160 cycles after a core
-reset. A swap that still waits when
+the drain after a core reset is over. BUSY reads 1 until the core is idle,
+plus the lag of its synchronizer, so COMMIT is refused up to cycle f+161 and
+some ring_clk cycles more when ``run`` is 0 from cycle f on, and likewise
+during a core reset and for 160 cycles after it. A swap that still waits when
 ``run`` falls is served at the latest when the core becomes idle.
 
 Commit and resync
 ~~~~~~~~~~~~~~~~~
 
-The rule of `Held words and commit`_ holds in the same form. A resync
-presented during the copy, or shortly before it starts, is dropped, and the
-window before the copy grows with DELAY_B, the delay in use before the
-commit, which can now be 127. Counted from the ports, let cycle a be the core
-cycle in which the ring_clk edge that executes the COMMIT flit falls, with the
-core idle. The copy then starts in cycle a + 3, beats of cycles a + 2 to
-a + 40 are not accepted, and a resync presented in cycles a + 1 - DELAY_B to
-a + 39 is dropped. One presented in cycle a - DELAY_B or earlier, or in cycle
-a + 40 or later, is kept. When the commit request's synchronizer resolves
-late, each of these cycles is one later. For example, at DELAY_B = 127 a
-resync is dropped from cycle a - 126 on. Software keeps ``run`` low from the
-commit write until COMMIT_PENDING reads 0, as before.
+The window of `Held words and commit`_ holds with the wider delay. For
+example, at DELAY_B = 127 a resync is dropped from cycle a - 126 on, and one
+in cycle a - 127 is kept.
 
 Swap timing
 ~~~~~~~~~~~
@@ -958,20 +1009,8 @@ serves, the second serves the same request again, which changes nothing.
 When neither serves, the swap waits for the next wrap point, a later running
 resync beat, or idle.
 
-After a serve in core cycle s, let R1 be the first ring_clk edge after the
-clk edge that ends cycle s, and R2, R3 and so on the edges after it. A STATUS
-read that executes at R1 to R5 gives SWAP_PENDING 1 and SWAP_DONE 0, and one
-that executes at R6 or later gives SWAP_PENDING 0 and SWAP_DONE 1. The two
-bits change at the same edge, so no read sees both at 0 or both at 1.
-ACTIVE_BANK gives the target from R3 on. When R1 falls close to that clk
-edge, the acknowledge's synchronizer and the active bank's, which sample
-signals that change at that edge, can each resolve late, and a late one
-moves its own edge one later (R7 for the two bits, R4 for ACTIVE_BANK). The first read that sees the swap finished is
-therefore the sixth ring_clk edge after the serve, or the seventh, and the
-"five ring_clk cycles" of `Acknowledge and status`_ are met with no edge to
-spare. The core drops its acknowledge within four core cycles of R3 (under 4 ns),
-well before R4 at either grade, so these counts do not depend on the
-grade.
+SWAP_PENDING, SWAP_DONE and ACTIVE_BANK follow a serve in core cycle s at
+the ring_clk edges R1 to R7 that `Acknowledge and status`_ gives.
 
 The cycle in which ``run`` rises counts as idle. If ``run`` is 1 in cycle r
 and 0 in cycles r-161 to r-1, and the drain after a core reset is over, the
@@ -983,16 +1022,16 @@ the acquisition, or for idle. For the idle serve, s is cycle r.
 A resync beat lost in a core reset shows at the ports only through the
 request. The beat and everything else in the pipeline and the delay lines is
 lost, so its output cycle has ``sample_valid`` 0 and nothing is served or
-acknowledged. SWAP_PENDING reads 1 from the BANK write up to edge R5 of the serve
-after the reset, CORE_RESET reads 1 during the reset, and SWAP_DONE reads
-0. ACTIVE_BANK reads 0 after the reset. The
-request is then served after the reset ends. With ``run`` high from cycle z,
-the first cycle after the reset, it is served in cycle z + 7 by the first
-running beat (beat z + 2, output cycle z + 17), since the reset
-configuration has MODULUS 0 and both delays 0. With ``run`` low it is served
-when the core becomes idle, in cycle z + 160. A lost resync beat and a
-request that reached the core too late for that beat look the same at the
-ports.
+acknowledged. Let z be the first cycle after the reset. SWAP_PENDING reads 1
+from the BANK write up to edge R5 of the serve after the reset, and SWAP_DONE
+reads 0. CORE_RESET reads 1 from the reset until a few ring_clk edges after
+cycle z + 24 (see `Register map`_), and ACTIVE_BANK reads 0 after the reset.
+The request is then served after the reset ends. With ``run`` high from
+cycle z, it is served in cycle z + 7 by the first running beat (beat z + 2,
+output cycle z + 17), since the reset configuration has MODULUS 0 and both
+delays 0. With ``run`` low it is served when the core becomes idle, in cycle
+z + 160. A lost resync beat and a request that reached the core too late for
+that beat look the same at the ports.
 
 Cases
 ~~~~~
@@ -1043,8 +1082,10 @@ with ``run`` 0 after a run.
        formula cycle. Flits are dropped as in `Ring reset alone`_
    * - first cycle after a core reset: a flit
      - executed as without the reset, except that COMMIT is refused while
-       CORE_RESET or BUSY reads 1, and BUSY reads 1 through the drain of
-       160 cycles after the reset. A BANK write that the core sees then, with
+       CORE_RESET or BUSY reads 1 and BANK while CORE_RESET reads 1.
+       CORE_RESET reads 1 up to a few ring_clk edges after cycle z + 24 (see
+       `Register map`_), and BUSY through the drain of 160 cycles after the
+       reset. A BANK write that executes before the core is idle, with
        ``run`` low, is served when the core becomes idle, in cycle z + 160
    * - first cycle after a core reset: ``run``
      - counts as the first of the three cycles, so the first accepted beat

@@ -265,21 +265,15 @@ Open on the three revisions
   check reads on the spliced layout, where branch and old wire are one
   shape.
 - Writing stepping C's testbench from the interface brought up four points
-  where its stepping C section leaves room (run brc_c-trial-1). The
-  derivative's section, which has stepping C's function, now states each
-  exactly and its testbench tests them (run bench-long-1). Stepping C's own
-  section stays as released. SWAP_DONE reaches the ring within the stated
-  five ring_clk cycles with no edge to spare. The first STATUS read that
-  sees a swap finished executes at the sixth ring_clk edge after the serve,
-  or the seventh when a synchronizer resolves late. One of the four points
-  was recorded wrongly. The cycle in which ``run`` rises counts as idle, and
-  a request first seen one cycle later waits for the first wrap point, so
-  the outputs can differ.
-- The interface's commit rule on a resync ("less than DELAY_B cycles before
-  [the copy] starts") is loose at its edges. The RTL drops a resync from
-  DELAY_B + 2 cycles before the first copy cycle and keeps one in the
-  copy's last two cycles. The base's page stays as released, and the
-  derivative's section gives the exact window counted from the COMMIT flit.
+  where its stepping C section leaves room (run brc_c-trial-1). The status
+  edges after a swap are given in stepping B's section, for both steppings
+  and the derivative. The other three (two resync beats in a row with a late
+  synchronizer, the cycle in which ``run`` rises, and a resync beat lost in
+  a core reset) are stated exactly only in the derivative's section, which
+  has stepping C's function, and its testbench tests them (run
+  bench-long-1). The cycle in which ``run`` rises counts as idle, and a
+  request first seen one cycle later waits for the first wrap point, so the
+  outputs can differ, which run brc_c-trial-1 recorded wrongly.
 - The four-state simulator fails the ``programming`` test on every revision
   with unknown samples. The test reads band A coefficient words that it
   never writes against zero band A samples, and a four-state product of 0
