@@ -150,3 +150,4 @@ all,ci-10,test,,,,,,,,".ci/run from a clean clone of 6e491ac (release 1.4) with 
 brc_long,drc-cover-long-2,final,,,,,0,,,"release 1.4 top (release-7 layout): whole runs and seed 7 pass with no violation, 106 of 378 windows, 74 of the 119 with top logic or a partition edge; not a gate"
 all,release-7,signoff,,,,,,,,"release 1.4: make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release from an empty build of a clean clone of 6e491ac: 96 min, exit 0; all fourteen configurations SIGNOFF PASS with the release bars, the lock and the die-area goals; every own check of both releases passes; base, B and C DEFs as release-5"
 all,views-6,views,,,,,,,,"make in the release-7 clone and build: 2 min 22 s, exit 0; build/views/base 74 files, b 75, c 74, long 50; working tree unchanged"
+all,interface-probes-1,test,,,,,,,,"probe bench at the ports on base, B, C and long RTL at 0.943 and 0.889 ns, ring_clk edges placed, late cases on the clk edge: commit window a + 1 - DELAY_B to a + 39 on every revision, COMMIT_PENDING 0 from R6 (R7), swap status R6/R3 (R7/R4) on B and C, coefficient write old to a + 17 and new from a + 20, CORE_RESET falls at the end of z + 24 and reads 0 from R3 (R4), BUSY 1 in reset, outputs clear by the 4th edge at power up; resets together need 40 ns of overlap (a 4-edge core reset inside a ring reset served 643 requests after it); 16,592 both-reset runs with no double serve; eight spoiled RTL copies fail"
