@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=golden",
-      "+test=reset_core",
+      "+test=reset_core+reset_crossing",
       "+test=reset_ring",
       "+test=run_edges",
       "+test=resync",
