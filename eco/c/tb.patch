@@ -1,7 +1,7 @@
 diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 --- a/tb/brc_tb.sv
 +++ b/tb/brc_tb.sv
-@@ -186,6 +186,28 @@
+@@ -201,6 +201,28 @@
    int          replaced_at_boundary = 0;
    int          held_on_wrap = 0;
  
@@ -30,7 +30,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // figures
    int          first_valid = -1;
    int          last_valid = -1;
-@@ -375,6 +397,9 @@
+@@ -390,6 +412,9 @@
  
    task automatic count_serve(int where, int ib, int lane_time, logic valid);
      served[where]++;
@@ -40,7 +40,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (where == SERVED_IDLE) begin
        if (idle_history[(request_cycle + 3) & 255] == 1) served_idle_seen++;
        else served_idle_waited++;
-@@ -444,6 +469,8 @@
+@@ -459,6 +484,8 @@
      bit live_now;
      bit beat_running;
      int beat_wrap;
@@ -49,7 +49,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      int options;
      bit option_waiting [2 * STATES];
      logic option_bank [2 * STATES];
-@@ -489,6 +516,10 @@
+@@ -504,6 +531,10 @@
      ib = cycle - LATENCY - int'(active.delay_b);
      beat_running = running_history[ib & 255];
      beat_wrap = wrap_history[ib & 255];
@@ -60,7 +60,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      idle = idle_history[lane_time & 255];
      seen = 0;
      if (request_open && live_now) begin
-@@ -503,13 +534,13 @@
+@@ -518,13 +549,13 @@
        bit serve;
        bit may_wait;
        bank = live_now ? state_bank[s] : 1'b0;
@@ -77,7 +77,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
          for (int k = 0; k < LANES; k++) begin
            option_lanes[options][k] = k >= option_where[options] ? request_target : bank;
          end
-@@ -618,6 +649,45 @@
+@@ -633,6 +664,45 @@
      end
      settle_request(lane_time);
      check_swap_status(lane_time);
@@ -123,7 +123,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    endtask
  
    // inputs of one cycle, and the model's view of them
-@@ -635,6 +705,11 @@
+@@ -650,6 +720,11 @@
      logic [27:0] stepped;
      int wrap;
  
@@ -135,7 +135,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (golden_start) begin
        golden_start = 0;
        golden_active = 1;
-@@ -655,6 +730,13 @@
+@@ -670,6 +745,13 @@
        data_b = band_beat(kind_b);
      end
      drive_resync = 1'b0;
@@ -149,7 +149,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
  
      // a resync in the cycle of a step that would give a wrap point, inside the beat or on its boundary
      if (resync_on_wrap != REPLACE_NONE && !resync_now) begin
-@@ -664,6 +746,7 @@
+@@ -679,6 +761,7 @@
        if (&{run_history[1:0], live && run_now} && wrap >= 0 &&
            (wrap == 0 && longint'(stepped) < longint'(active.modulus)) == (resync_on_wrap == REPLACE_AT_BOUNDARY)) begin
          resync_now = 1'b1;
@@ -157,7 +157,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
          if (u_ring.swap_outstanding && resync_on_wrap == REPLACE_AT_BOUNDARY) replaced_at_boundary++;
          if (u_ring.swap_outstanding && resync_on_wrap == REPLACE_IN_BEAT) replaced_in_beat++;
          resync_on_wrap = REPLACE_NONE;
-@@ -2227,6 +2310,451 @@
+@@ -2242,6 +2325,451 @@
      if (served_modulus_zero == 0) fail("no swap served with MODULUS 0");
    endtask
  
@@ -609,7 +609,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // The cases stand in tests/cases beside the bench's own folder, so that a patched copy of the sources
    // reads the cases that its own model wrote.
    function automatic string cases_folder();
-@@ -2454,9 +2982,21 @@
+@@ -3089,9 +3617,21 @@
  
    initial begin
      wait (test_started);
@@ -634,7 +634,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 diff -ruN a/tb/brc_tb_ring.sv b/tb/brc_tb_ring.sv
 --- a/tb/brc_tb_ring.sv
 +++ b/tb/brc_tb_ring.sv
-@@ -83,6 +83,10 @@
+@@ -85,6 +85,10 @@
    int          reply_states [$];
    int          reply_cycles [$];
  
@@ -645,7 +645,7 @@ diff -ruN a/tb/brc_tb_ring.sv b/tb/brc_tb_ring.sv
    // flit bookkeeping
    int          ring_cycle;
    int          next_id;
-@@ -367,6 +371,8 @@
+@@ -369,6 +373,8 @@
      backs.delete();
      states.delete();
      cycles.delete();
@@ -654,7 +654,7 @@ diff -ruN a/tb/brc_tb_ring.sv b/tb/brc_tb_ring.sv
      foreach (flits[i]) begin
        @(posedge ring_clk);
        if (i == 0 && reset_length > 0) reset_request = reset_length;
-@@ -378,6 +384,8 @@
+@@ -380,6 +386,8 @@
        backs.push_back(back);
        states.push_back(state);
        cycles.push_back(sent_core_cycle[ids[i] % SLOTS]);
