@@ -51,7 +51,7 @@ project's checks (``make checks``) and the run records that cover it.
      - Four-phase request and acknowledge. Each side reloads its view of the
        other's level after its own reset, and commit and swap writes are
        refused while the core is in reset or a request is outstanding.
-     - ``reset_core``, ``reset_ring``
+     - ``reset_core``, ``reset_ring``, ``reset_crossing``
    * - DR-5
      - The gates open three cycles after ``run`` rises, so beats of the first
        cycles are dropped while the sequencer advances.
