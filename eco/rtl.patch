@@ -1,7 +1,7 @@
 diff -ruN a/rtl/brc.sv b/rtl/brc.sv
 --- a/rtl/brc.sv
 +++ b/rtl/brc.sv
-@@ -46,6 +46,11 @@
+@@ -47,6 +47,11 @@
    logic [27:0] acc;
    logic copy_in_progress;
    logic active_bank;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/brc.sv b/rtl/brc.sv
    logic [27:0] init;
    logic [27:0] loop_step;
    logic [29:0] loop_step_wrap;
-@@ -127,9 +132,13 @@
+@@ -135,9 +140,13 @@
      .loop_step        (loop_step),
      .loop_step_wrap   (loop_step_wrap),
      .delay_b          (delay_b),
@@ -28,7 +28,7 @@ diff -ruN a/rtl/brc.sv b/rtl/brc.sv
    );
  
    brc_lanes u_lanes (
-@@ -138,6 +147,11 @@
+@@ -146,6 +155,11 @@
      .lane_step      (lane_step),
      .lane_step_wrap (lane_step_wrap),
      .active_bank    (active_bank),
@@ -40,7 +40,7 @@ diff -ruN a/rtl/brc.sv b/rtl/brc.sv
      .lane_addr      (lane_addr)
    );
  
-@@ -197,7 +211,9 @@
+@@ -206,7 +220,9 @@
      .top_clk             (top_clk),
      .rst_n               (core_rst_n),
      .idle                (idle),
@@ -64,7 +64,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
  module brc_config (
    input  logic             ring_clk,
    input  logic             ring_rst_n,
-@@ -30,7 +32,9 @@
+@@ -31,7 +33,9 @@
    input  logic             top_clk,
    input  logic             rst_n,
    input  logic             idle,
@@ -74,8 +74,8 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    output logic             active_bank,
    output logic [27:0]      init,
    output logic [27:0]      loop_step,
-@@ -57,8 +61,9 @@
-   logic       requests_clear;
+@@ -59,8 +63,9 @@
+   logic       together_q;
    logic       serve_enable;
    logic       commit_pending;
 -  logic       swap_pending;
@@ -85,7 +85,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    logic [5:0] copy_count;
    logic [5:0] copy_word;
    logic       copy_sending;
-@@ -127,7 +132,7 @@
+@@ -135,7 +140,7 @@
      .outstanding     (swap_pending_ring),
      .clk             (clk),
      .serve_enable    (serve_enable),
@@ -94,7 +94,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
      .pending         (swap_pending)
    );
  
-@@ -217,10 +222,12 @@
+@@ -225,10 +230,12 @@
    end
  
    // bank swap
@@ -108,7 +108,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
        active_bank <= bank_word;
      end
    end
-@@ -236,10 +243,12 @@
+@@ -244,10 +251,12 @@
      end
    end
  
@@ -124,7 +124,7 @@ diff -ruN a/rtl/brc_config.sv b/rtl/brc_config.sv
    end
  
    brc_sync u_busy_sync (
-@@ -257,7 +266,11 @@
+@@ -265,7 +274,11 @@
    brc_sync u_swap_done_sync (
      .clk (ring_clk),
      .d   (swap_done_q),

@@ -34,6 +34,7 @@ module brc
 
   logic core_rst_n;
   logic ring_node_rst_n;
+  logic ring_rst_n_core;
   logic [4:0] partition_rst_n;
 
   logic fe_clk;
@@ -96,6 +97,13 @@ module brc
     .clk       (ring_clk),
     .pin_rst_n (ring_rst_n),
     .rst_n     (ring_node_rst_n)
+  );
+
+  // The ring's reset as the core sees it, for the requests' crossing only
+  brc_reset_sync u_ring_reset_core_sync (
+    .clk       (clk),
+    .pin_rst_n (ring_rst_n),
+    .rst_n     (ring_rst_n_core)
   );
 
   // One reset register per partition, placed at its pin.
@@ -175,6 +183,7 @@ module brc
   brc_config u_config (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_node_rst_n),
+    .ring_rst_n_core     (ring_rst_n_core),
     .commit_write        (commit_write),
     .bank_write          (bank_write),
     .inc_word            (inc_word),

@@ -7,6 +7,7 @@
 module brc_config (
   input  logic             ring_clk,
   input  logic             ring_rst_n,
+  input  logic             ring_rst_n_core,
   input  logic             commit_write,
   input  logic             bank_write,
   input  logic [24:0]      inc_word,
@@ -55,6 +56,7 @@ module brc_config (
   logic       core_reset_q;
   logic       ring_reset_q;
   logic       requests_clear;
+  logic       together_q;
   logic       serve_enable;
   logic       commit_pending;
   logic       swap_pending;
@@ -74,10 +76,12 @@ module brc_config (
   logic [27:0] lane_step_7;
 
   // Core reset seen from the ring: a flag that the core's reset raises and
-  // that stays up for CORE_RESET_HOLD cycles after the reset ends. The core
-  // serves no request while it is up, so that when both resets come together
+  // that stays up for CORE_RESET_HOLD cycles after the reset ends. Once the
+  // ring's reset pin has been seen low while the flag is up, the core serves
+  // no request until the flag falls, so that when both resets come together
   // the ring has cleared its requests, within four ring_clk cycles of the
-  // flag, before the core can see them again.
+  // flag, before the core can see them again. A core reset alone holds
+  // nothing back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_count <= CORE_RESET_HOLD;
@@ -90,7 +94,11 @@ module brc_config (
     end
   end
 
-  assign serve_enable = rst_n & ~core_reset_q;
+  always_ff @(posedge clk) begin
+    together_q <= core_reset_q & (together_q | ~ring_rst_n_core);
+  end
+
+  assign serve_enable = rst_n & ~(core_reset_q & (together_q | ~ring_rst_n_core));
 
   brc_sync u_core_reset_sync (
     .clk (ring_clk),

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/brc.sv b/rtl/brc.sv
 --- a/rtl/brc.sv
 +++ b/rtl/brc.sv
-@@ -49,6 +49,7 @@
+@@ -50,6 +50,7 @@
    logic swap_pending;
    logic swap_armed;
    logic wrap_boundary;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/brc.sv b/rtl/brc.sv
    logic lane_wrap_last;
    logic swap_wrap;
    logic [27:0] init;
-@@ -138,7 +139,8 @@
+@@ -146,7 +147,8 @@
      .accept           (accept),
      .acc              (acc),
      .swap_armed       (swap_armed),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/brc.sv b/rtl/brc.sv
    );
  
    brc_lanes u_lanes (
-@@ -150,6 +152,7 @@
+@@ -158,6 +160,7 @@
      .bank_word      (bank_word),
      .swap_armed     (swap_armed),
      .wrap_boundary  (wrap_boundary),

@@ -1,8 +1,8 @@
 diff --git a/rtl/brc_config.sv b/rtl/brc_config.sv
-index b546f30..c6ec135 100644
+index c447007..8001cd6 100644
 --- a/rtl/brc_config.sv
 +++ b/rtl/brc_config.sv
-@@ -14,8 +14,8 @@ module brc_config (
+@@ -15,8 +15,8 @@ module brc_config (
    input  logic [24:0]      inc_word,
    input  logic [27:0]      modulus_word,
    input  logic [27:0]      init_word,
@@ -13,7 +13,7 @@ index b546f30..c6ec135 100644
    input  logic [7:0][7:0]  offset_a_word,
    input  logic [7:0][7:0]  offset_b_word,
    input  logic [7:0][9:0]  gain_a_word,
-@@ -41,7 +41,7 @@ module brc_config (
+@@ -42,7 +42,7 @@ module brc_config (
    output logic [29:0]      loop_step_wrap,
    output logic [7:1][27:0] lane_step,
    output logic [7:0][29:0] lane_step_wrap,
@@ -22,7 +22,7 @@ index b546f30..c6ec135 100644
    output logic             cfg_valid,
    output logic [5:0]       cfg_addr,
    output logic [9:0]       cfg_data
-@@ -163,7 +163,7 @@ module brc_config (
+@@ -171,7 +171,7 @@ module brc_config (
        3'd1: copy_data[7:0] = offset_b_word[copy_word[2:0]];
        3'd2: copy_data = gain_a_word[copy_word[2:0]];
        3'd3: copy_data = gain_b_word[copy_word[2:0]];
@@ -203,7 +203,7 @@ diff --git a/rtl/brc.sv b/rtl/brc_long.sv
 similarity index 98%
 rename from a/rtl/brc.sv
 rename to b/rtl/brc_long.sv
-index 12e5ed3..fcfae5d 100644
+index f353e9c..e977a84 100644
 --- a/rtl/brc.sv
 +++ b/rtl/brc_long.sv
 @@ -1,9 +1,9 @@
@@ -218,7 +218,7 @@ index 12e5ed3..fcfae5d 100644
    import brc_pkg::*;
  (
    input  logic        clk,
-@@ -57,7 +57,7 @@ module brc
+@@ -58,7 +58,7 @@ module brc
    logic [29:0] loop_step_wrap;
    logic [7:1][27:0] lane_step;
    logic [7:0][29:0] lane_step_wrap;
@@ -227,7 +227,7 @@ index 12e5ed3..fcfae5d 100644
    logic [7:0][6:0] lane_addr;
  
    logic cfg_valid;
-@@ -80,8 +80,8 @@ module brc
+@@ -81,8 +81,8 @@ module brc
    logic [24:0] inc_word;
    logic [27:0] modulus_word;
    logic [27:0] init_word;
@@ -238,7 +238,7 @@ index 12e5ed3..fcfae5d 100644
    logic [7:0][7:0] offset_a_word;
    logic [7:0][7:0] offset_b_word;
    logic [7:0][9:0] gain_a_word;
-@@ -230,7 +230,7 @@ module brc
+@@ -239,7 +239,7 @@ module brc
    );
  
    // front end
@@ -344,7 +344,7 @@ index 9d51b66..6f5577e 100644
    output logic        run_q,
 diff --git b/designs/brc_fe_long.json b/designs/brc_fe_long.json
 new file mode 100644
-index 0000000..b91f9c3
+index 0000000..c6f4b9f
 --- /dev/null
 +++ b/designs/brc_fe_long.json
 @@ -0,0 +1,87 @@
@@ -436,7 +436,7 @@ index 0000000..b91f9c3
 +  }
 +}
 diff --git a/design.json b/design.json
-index f089807..d1ad2df 100644
+index 73315a7..8d8954d 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,5 +1,5 @@
