@@ -4,7 +4,9 @@
 eqcheck refuses inputs in its working folder and paths through a symbolic
 link, so the folder is resolved and the inputs are copied one folder below
 it. With --scan, the scan outputs are taken off both designs and scan_en is
-held at 0, so that the functional logic is compared.
+held at 0, so that the functional logic is compared. With --golden-netlist,
+the netlist is compared with that netlist instead, register by register
+(mode strict), and the RTL serves only for the partitions' boxes.
 """
 import argparse
 import os
@@ -85,6 +87,7 @@ def main():
     parser.add_argument("--stages", help="synthesis stages, for a netlist straight from synthesis")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--boxes", nargs="*", default=[], help="modules compared at their pins (hardened partitions)")
+    parser.add_argument("--golden-netlist", help="a netlist of the same RTL, the golden in place of the reference")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default="7")
     parser.add_argument("--wall", default="900")
@@ -119,14 +122,26 @@ def main():
     text = without_free_spares(text)
     open(os.path.join(inputs, "netlist.v"), "w").write(text)
 
+    # A golden netlist keeps its scan outputs as wires, whose drivers then
+    # compare with nothing.
+    golden = "in/ref.v"
+    if args.golden_netlist:
+        text = open(args.golden_netlist).read()
+        if args.scan:
+            text = re.sub(r"\boutput\s+\[(\d+):0\]\s+scan_out\s*;", r"wire [\1:0] scan_out;", text)
+            text = re.sub(r",\s*\n?\s*scan_out(?=[\s,)])", "", text, count=1)
+        open(os.path.join(inputs, "golden.v"), "w").write(text)
+        golden = "in/golden.v"
+
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/netlist.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.libs)}",
-        "mode: replace",
+        "mode: strict" if args.golden_netlist else "mode: replace",
+        *(["registers: paired"] if args.golden_netlist else []),
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clocks)}",

@@ -66,6 +66,7 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # equivalence: gatesyn's reference of the RTL against a netlist, by eqcheck
 EQUIV_TOOL := eqcheck
 EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version)
-# $(call equivalence,TOP,RTL,NETLIST,CLOCKS,OUT_DIR,OPTIONS), OPTIONS: --stages DIR or --scan
+# $(call equivalence,TOP,RTL,NETLIST,CLOCKS,OUT_DIR,OPTIONS), OPTIONS: --stages DIR, --scan,
+# --golden-netlist NETLIST (NETLIST against it register by register)
 equivalence = python3 $(TOOLS_DIR)/equiv.py --top $(1) --rtl $(2) --netlist $(3) --clocks $(4) \
   --out $(5) --libs $(SYNTH_LIBS) --threads $(SYNTH_THREADS) $(6) > $(5).log 2>&1
