@@ -97,9 +97,16 @@ final-brc_b: repair-brc_b FORCE
 eco-brc_b: final-brc_b eco-frozen
 
 # equivalence of the ECO's netlist with the patched RTL
-# The partitions are compared at their pins, as the top sees them.
+# The partitions are compared at their pins, as the top sees them. The proof
+# goes through the synthesized netlist of the patched RTL, from which the ECO
+# copies its gates: that netlist against the RTL with the synthesis' hints,
+# then the ECO's netlist against it register by register. Straight from the
+# RTL, the equivalence checker finds no relation between the registers of
+# the ECO's netlist.
 equiv-brc_b: final-brc_b FORCE
-	$(call equivalence,brc,$(ECO_RTL),$(ECO_RESULTS)/6_final.v,$(CLOCKS_brc),$(ECO_WORK)/equiv,--scan --boxes $(PARTITIONS))
+	$(call equivalence,brc,$(ECO_RTL),$(ECO_SYNTH)/netlist.v,$(CLOCKS_brc),$(ECO_WORK)/equiv_synth,--stages $(ECO_SYNTH)/stages --boxes $(PARTITIONS))
+	@tail -n 1 $(ECO_WORK)/equiv_synth.log
+	$(call equivalence,brc,$(ECO_RTL),$(ECO_RESULTS)/6_final.v,$(CLOCKS_brc),$(ECO_WORK)/equiv,--scan --boxes $(PARTITIONS) --golden-netlist $(ECO_SYNTH)/netlist.v)
 	@tail -n 1 $(ECO_WORK)/equiv.log
 
 # picture of the changed region

@@ -76,8 +76,11 @@ final-brc_c: route-brc_c FORCE
 eco-brc_c: final-brc_c synth-brc_c
 
 # equivalence of stepping C's netlist with its RTL
-equiv-brc_c: final-brc_c FORCE
-	$(call equivalence,brc,$(METAL_RTL),$(METAL_RESULTS)/6_final.v,$(CLOCKS_brc),$(METAL_WORK)/equiv,--scan --boxes $(PARTITIONS))
+# Through stepping C's synthesized netlist, as for stepping B.
+equiv-brc_c: final-brc_c synth-brc_c FORCE
+	$(call equivalence,brc,$(METAL_RTL),$(METAL_SYNTH)/netlist.v,$(CLOCKS_brc),$(METAL_WORK)/equiv_synth,--stages $(METAL_SYNTH)/stages --boxes $(PARTITIONS))
+	@tail -n 1 $(METAL_WORK)/equiv_synth.log
+	$(call equivalence,brc,$(METAL_RTL),$(METAL_RESULTS)/6_final.v,$(CLOCKS_brc),$(METAL_WORK)/equiv,--scan --boxes $(PARTITIONS) --golden-netlist $(METAL_SYNTH)/netlist.v)
 	@tail -n 1 $(METAL_WORK)/equiv.log
 
 # close-up of the change and its spares
