@@ -193,14 +193,13 @@ SIGNOFF_PARTITION_THREADS := 3
 SIGNOFF_TOP_THREADS := 3
 SIGNOFF_TOP_2_THREADS := 6
 
-# the long-delay derivative, release 1.4
+# the long-delay derivative
 # Its runs go in batches of their own, so that the base's runs keep their
 # share of the cores: the front end's two after the base's partitions, the
 # top's two (about 20 GB together) after the base's tops. Its layout is built
 # inside the recipe, so that a failed one is listed instead of stopping the
-# base's sign-off, and its runs then fail on their inputs. The release bars
-# stay with release 1.3. LONG_SIGNOFF_OPTIONS adds options to the
-# derivative's runs alone.
+# base's sign-off, and its runs then fail on their inputs.
+# LONG_SIGNOFF_OPTIONS adds options to the derivative's runs alone.
 LONG_PARTITION_CONFIGS := brc_fe_long brc_fe_long_fast
 LONG_TOP_CONFIGS := brc_long brc_long_fast
 LONG_CONFIGS := $(LONG_PARTITION_CONFIGS) $(LONG_TOP_CONFIGS)
@@ -234,9 +233,9 @@ signoff: layout-base
 	$(call signoff_batch,$(TOP_BATCH_2),$(SIGNOFF_TOP_2_THREADS))
 	$(call signoff_batch,$(LONG_TOP_CONFIGS),$(SIGNOFF_LONG_THREADS))
 	$(foreach check,$(OWN_CHECKS) $(LONG_OWN_CHECKS),$(MAKE) --no-print-directory PARTITION_STAGE=$(PARTITION_LAST_STAGE) $(check) || $(call signoff_list,$(check));)
-	@$(call signoff_report,release 1.3,$(CONFIGS) $(OWN_CHECKS)) \
-	$(call signoff_report,release 1.4,$(LONG_CONFIGS) $(LONG_OWN_CHECKS)) \
-	! grep -qx layout-long $(SIGNOFF_FAILED) || echo "release 1.4 layout failed: make layout-long"; \
+	@$(call signoff_report,the three revisions,$(CONFIGS) $(OWN_CHECKS)) \
+	$(call signoff_report,the long-delay derivative,$(LONG_CONFIGS) $(LONG_OWN_CHECKS)) \
+	! grep -qx layout-long $(SIGNOFF_FAILED) || echo "the long-delay derivative's layout failed: make layout-long"; \
 	[ ! -s $(SIGNOFF_FAILED) ]
 
 # The partitions keep their released layouts byte for byte: the slice and the
