@@ -1,7 +1,7 @@
 diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
 --- a/tb/brc_tb.sv
 +++ b/tb/brc_tb.sv
-@@ -201,6 +201,28 @@
+@@ -202,6 +202,28 @@
    int          replaced_at_boundary = 0;
    int          held_on_wrap = 0;
  
@@ -30,7 +30,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // figures
    int          first_valid = -1;
    int          last_valid = -1;
-@@ -390,6 +412,9 @@
+@@ -391,6 +413,9 @@
  
    task automatic count_serve(int where, int ib, int lane_time, logic valid);
      served[where]++;
@@ -40,7 +40,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (where == SERVED_IDLE) begin
        if (idle_history[(request_cycle + 3) & 255] == 1) served_idle_seen++;
        else served_idle_waited++;
-@@ -459,6 +484,8 @@
+@@ -460,6 +485,8 @@
      bit live_now;
      bit beat_running;
      int beat_wrap;
@@ -49,7 +49,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      int options;
      bit option_waiting [2 * STATES];
      logic option_bank [2 * STATES];
-@@ -504,6 +531,10 @@
+@@ -513,6 +540,10 @@
      ib = cycle - LATENCY - int'(active.delay_b);
      beat_running = running_history[ib & 255];
      beat_wrap = wrap_history[ib & 255];
@@ -60,7 +60,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      idle = idle_history[lane_time & 255];
      seen = 0;
      if (request_open && live_now) begin
-@@ -518,13 +549,13 @@
+@@ -527,13 +558,13 @@
        bit serve;
        bit may_wait;
        bank = live_now ? state_bank[s] : 1'b0;
@@ -77,7 +77,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
          for (int k = 0; k < LANES; k++) begin
            option_lanes[options][k] = k >= option_where[options] ? request_target : bank;
          end
-@@ -633,6 +664,45 @@
+@@ -642,6 +673,45 @@
      end
      settle_request(lane_time);
      check_swap_status(lane_time);
@@ -123,7 +123,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    endtask
  
    // inputs of one cycle, and the model's view of them
-@@ -650,6 +720,11 @@
+@@ -659,6 +729,11 @@
      logic [27:0] stepped;
      int wrap;
  
@@ -135,7 +135,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
      if (golden_start) begin
        golden_start = 0;
        golden_active = 1;
-@@ -670,6 +745,13 @@
+@@ -679,6 +754,13 @@
        data_b = band_beat(kind_b);
      end
      drive_resync = 1'b0;
@@ -149,7 +149,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
  
      // a resync in the cycle of a step that would give a wrap point, inside the beat or on its boundary
      if (resync_on_wrap != REPLACE_NONE && !resync_now) begin
-@@ -679,6 +761,7 @@
+@@ -688,6 +770,7 @@
        if (&{run_history[1:0], live && run_now} && wrap >= 0 &&
            (wrap == 0 && longint'(stepped) < longint'(active.modulus)) == (resync_on_wrap == REPLACE_AT_BOUNDARY)) begin
          resync_now = 1'b1;
@@ -157,7 +157,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
          if (u_ring.swap_outstanding && resync_on_wrap == REPLACE_AT_BOUNDARY) replaced_at_boundary++;
          if (u_ring.swap_outstanding && resync_on_wrap == REPLACE_IN_BEAT) replaced_in_beat++;
          resync_on_wrap = REPLACE_NONE;
-@@ -2242,6 +2325,451 @@
+@@ -2252,6 +2335,451 @@
      if (served_modulus_zero == 0) fail("no swap served with MODULUS 0");
    endtask
  
@@ -609,7 +609,7 @@ diff -ruN a/tb/brc_tb.sv b/tb/brc_tb.sv
    // The cases stand in tests/cases beside the bench's own folder, so that a patched copy of the sources
    // reads the cases that its own model wrote.
    function automatic string cases_folder();
-@@ -3089,9 +3617,21 @@
+@@ -3280,9 +3808,21 @@
  
    initial begin
      wait (test_started);
