@@ -6,19 +6,19 @@ brc,bench_latency_cycles,15
 brc,bench_load_end_ns,3244.4
 brc,bench_load_start_ns,1333.9
 brc,bench_samples_per_cycle,8
-brc,cell_area_um2,1315.79
+brc,cell_area_um2,1344.45
 brc,core_area_um2,35507.5
 brc,die_area_um2,36668.7
-brc,excepted_endpoints,3280
+brc,excepted_endpoints,3306
 brc,exceptions,13
-brc,hold_slack_ns,0.007916
+brc,hold_slack_ns,0.008865
 brc,max_delays_ns,14.943
 brc,period_ns,0.943
-brc,power_mw,70.6906
-brc,setup_slack_ns,0.104605
-brc,synth_cells,5746
-brc,timed_endpoints,9276
-brc,wire_length_um,100071
+brc,power_mw,70.7786
+brc,setup_slack_ns,0.111308
+brc,synth_cells,5801
+brc,timed_endpoints,9331
+brc,wire_length_um,101371
 brc_b,bench_cycles,3995
 brc_b,bench_idle_end_ns,3764
 brc_b,bench_idle_start_ns,3386.8
@@ -26,20 +26,20 @@ brc_b,bench_latency_cycles,15
 brc_b,bench_load_end_ns,3244.4
 brc_b,bench_load_start_ns,1333.9
 brc_b,bench_samples_per_cycle,8
-brc_b,cell_area_um2,1321.55
+brc_b,cell_area_um2,1354.04
 brc_b,core_area_um2,35507.5
 brc_b,die_area_um2,36668.7
-brc_b,eco_cells,94
-brc_b,excepted_endpoints,3316
+brc_b,eco_cells,114
+brc_b,excepted_endpoints,3342
 brc_b,exceptions,13
-brc_b,hold_slack_ns,0.007702
+brc_b,hold_slack_ns,0.007503
 brc_b,max_delays_ns,14.943
 brc_b,period_ns,0.943
-brc_b,power_mw,70.7006
-brc_b,setup_slack_ns,0.074091
-brc_b,synth_cells,5867
-brc_b,timed_endpoints,9288
-brc_b,wire_length_um,101390
+brc_b,power_mw,70.7941
+brc_b,setup_slack_ns,0.06964
+brc_b,synth_cells,5975
+brc_b,timed_endpoints,9343
+brc_b,wire_length_um,103183
 brc_b_fast,bench_cycles,3995
 brc_b_fast,bench_idle_end_ns,3764
 brc_b_fast,bench_idle_start_ns,3386.8
@@ -47,20 +47,20 @@ brc_b_fast,bench_latency_cycles,15
 brc_b_fast,bench_load_end_ns,3244.4
 brc_b_fast,bench_load_start_ns,1333.9
 brc_b_fast,bench_samples_per_cycle,8
-brc_b_fast,cell_area_um2,1321.55
+brc_b_fast,cell_area_um2,1354.04
 brc_b_fast,core_area_um2,35507.5
 brc_b_fast,die_area_um2,36668.7
-brc_b_fast,eco_cells,94
-brc_b_fast,excepted_endpoints,3316
+brc_b_fast,eco_cells,114
+brc_b_fast,excepted_endpoints,3342
 brc_b_fast,exceptions,13
-brc_b_fast,hold_slack_ns,0.007702
+brc_b_fast,hold_slack_ns,0.007503
 brc_b_fast,max_delays_ns,14.889
 brc_b_fast,period_ns,0.889
-brc_b_fast,power_mw,73.002
-brc_b_fast,setup_slack_ns,0.020091
-brc_b_fast,synth_cells,5867
-brc_b_fast,timed_endpoints,9288
-brc_b_fast,wire_length_um,101390
+brc_b_fast,power_mw,73.0997
+brc_b_fast,setup_slack_ns,0.01564
+brc_b_fast,synth_cells,5975
+brc_b_fast,timed_endpoints,9343
+brc_b_fast,wire_length_um,103183
 brc_c,bench_cycles,3995
 brc_c,bench_idle_end_ns,3764
 brc_c,bench_idle_start_ns,3386.8
@@ -68,20 +68,20 @@ brc_c,bench_latency_cycles,15
 brc_c,bench_load_end_ns,3244.4
 brc_c,bench_load_start_ns,1333.9
 brc_c,bench_samples_per_cycle,8
-brc_c,cell_area_um2,1321.55
+brc_c,cell_area_um2,1354.04
 brc_c,core_area_um2,35507.5
 brc_c,die_area_um2,36668.7
 brc_c,eco_cells,0
-brc_c,excepted_endpoints,3316
+brc_c,excepted_endpoints,3342
 brc_c,exceptions,13
-brc_c,hold_slack_ns,0.007712
+brc_c,hold_slack_ns,0.00748
 brc_c,max_delays_ns,14.943
 brc_c,period_ns,0.943
-brc_c,power_mw,70.7007
-brc_c,setup_slack_ns,0.074075
-brc_c,synth_cells,5914
-brc_c,timed_endpoints,9290
-brc_c,wire_length_um,101419
+brc_c,power_mw,70.7942
+brc_c,setup_slack_ns,0.06964
+brc_c,synth_cells,5970
+brc_c,timed_endpoints,9345
+brc_c,wire_length_um,103208
 brc_c_fast,bench_cycles,3995
 brc_c_fast,bench_idle_end_ns,3764
 brc_c_fast,bench_idle_start_ns,3386.8
@@ -89,20 +89,20 @@ brc_c_fast,bench_latency_cycles,15
 brc_c_fast,bench_load_end_ns,3244.4
 brc_c_fast,bench_load_start_ns,1333.9
 brc_c_fast,bench_samples_per_cycle,8
-brc_c_fast,cell_area_um2,1321.55
+brc_c_fast,cell_area_um2,1354.04
 brc_c_fast,core_area_um2,35507.5
 brc_c_fast,die_area_um2,36668.7
 brc_c_fast,eco_cells,0
-brc_c_fast,excepted_endpoints,3316
+brc_c_fast,excepted_endpoints,3342
 brc_c_fast,exceptions,13
-brc_c_fast,hold_slack_ns,0.007712
+brc_c_fast,hold_slack_ns,0.00748
 brc_c_fast,max_delays_ns,14.889
 brc_c_fast,period_ns,0.889
-brc_c_fast,power_mw,73.0022
-brc_c_fast,setup_slack_ns,0.020075
-brc_c_fast,synth_cells,5914
-brc_c_fast,timed_endpoints,9290
-brc_c_fast,wire_length_um,101419
+brc_c_fast,power_mw,73.0999
+brc_c_fast,setup_slack_ns,0.01564
+brc_c_fast,synth_cells,5970
+brc_c_fast,timed_endpoints,9345
+brc_c_fast,wire_length_um,103208
 brc_fast,bench_cycles,3995
 brc_fast,bench_idle_end_ns,3764
 brc_fast,bench_idle_start_ns,3386.8
@@ -110,19 +110,19 @@ brc_fast,bench_latency_cycles,15
 brc_fast,bench_load_end_ns,3244.4
 brc_fast,bench_load_start_ns,1333.9
 brc_fast,bench_samples_per_cycle,8
-brc_fast,cell_area_um2,1315.79
+brc_fast,cell_area_um2,1344.45
 brc_fast,core_area_um2,35507.5
 brc_fast,die_area_um2,36668.7
-brc_fast,excepted_endpoints,3280
+brc_fast,excepted_endpoints,3306
 brc_fast,exceptions,13
-brc_fast,hold_slack_ns,0.007916
+brc_fast,hold_slack_ns,0.008865
 brc_fast,max_delays_ns,14.889
 brc_fast,period_ns,0.889
-brc_fast,power_mw,72.9916
-brc_fast,setup_slack_ns,0.050605
-brc_fast,synth_cells,5746
-brc_fast,timed_endpoints,9276
-brc_fast,wire_length_um,100071
+brc_fast,power_mw,73.0837
+brc_fast,setup_slack_ns,0.057308
+brc_fast,synth_cells,5801
+brc_fast,timed_endpoints,9331
+brc_fast,wire_length_um,101371
 brc_fe,bench_cycles,3995
 brc_fe,bench_idle_end_ns,3764
 brc_fe,bench_idle_start_ns,3386.8
@@ -206,19 +206,19 @@ brc_long,bench_latency_cycles,15
 brc_long,bench_load_end_ns,3244.4
 brc_long,bench_load_start_ns,1333.9
 brc_long,bench_samples_per_cycle,8
-brc_long,cell_area_um2,1476.53
+brc_long,cell_area_um2,1478.85
 brc_long,core_area_um2,34278.2
 brc_long,die_area_um2,35429.4
-brc_long,excepted_endpoints,3588
+brc_long,excepted_endpoints,3614
 brc_long,exceptions,13
-brc_long,hold_slack_ns,0.005769
+brc_long,hold_slack_ns,0.007685
 brc_long,max_delays_ns,14.943
 brc_long,period_ns,0.943
-brc_long,power_mw,71.6598
-brc_long,setup_slack_ns,0.120975
-brc_long,synth_cells,6658
-brc_long,timed_endpoints,9958
-brc_long,wire_length_um,101865
+brc_long,power_mw,71.679
+brc_long,setup_slack_ns,0.142024
+brc_long,synth_cells,6718
+brc_long,timed_endpoints,10013
+brc_long,wire_length_um,102587
 brc_long_fast,bench_cycles,4058
 brc_long_fast,bench_idle_end_ns,3823.4
 brc_long_fast,bench_idle_start_ns,3446.8
@@ -226,19 +226,19 @@ brc_long_fast,bench_latency_cycles,15
 brc_long_fast,bench_load_end_ns,3244.4
 brc_long_fast,bench_load_start_ns,1333.9
 brc_long_fast,bench_samples_per_cycle,8
-brc_long_fast,cell_area_um2,1476.53
+brc_long_fast,cell_area_um2,1478.85
 brc_long_fast,core_area_um2,34278.2
 brc_long_fast,die_area_um2,35429.4
-brc_long_fast,excepted_endpoints,3588
+brc_long_fast,excepted_endpoints,3614
 brc_long_fast,exceptions,13
-brc_long_fast,hold_slack_ns,0.005769
+brc_long_fast,hold_slack_ns,0.007685
 brc_long_fast,max_delays_ns,14.889
 brc_long_fast,period_ns,0.889
-brc_long_fast,power_mw,73.9951
-brc_long_fast,setup_slack_ns,0.066975
-brc_long_fast,synth_cells,6658
-brc_long_fast,timed_endpoints,9958
-brc_long_fast,wire_length_um,101865
+brc_long_fast,power_mw,74.0138
+brc_long_fast,setup_slack_ns,0.088024
+brc_long_fast,synth_cells,6718
+brc_long_fast,timed_endpoints,10013
+brc_long_fast,wire_length_um,102587
 brc_slice,bench_cycles,3995
 brc_slice,bench_idle_end_ns,3764
 brc_slice,bench_idle_start_ns,3386.8
