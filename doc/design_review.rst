@@ -133,21 +133,24 @@ design. Each is now handled as below.
        to them are refused while a commit is outstanding.
      - ``reset_ring``, ``banks``, ``idle_config``
    * - A request pending across a core reset is never served.
-     - The core's acknowledge resets to 0, and the core serves any
-       synchronized request that it has not acknowledged. A swap carries its
-       target bank, so serving it twice is harmless.
+     - The acknowledge has no reset and changes only with the request. A
+       request that the core served before its reset counts as served, and
+       one that it had not served is served after the reset (*Jetty-BRC
+       interface*, section "Core reset alone").
      - ``reset_core``
    * - Band B's delay is changed during a run.
      - COMMIT is refused while the core is running, draining or copying, and
        the core serves a commit only while idle. Beats are dropped during a
        copy.
      - ``banks``, ``delays``
-   * - A resync is presented during a configuration copy, or less than
-       DELAY_B cycles before the copy starts.
-     - The resync is dropped. The run vector that delays ``run`` and
-       ``resync`` like band B is cleared during the copy, so a new DELAY_B
-       can neither replay nor skip it. The accumulator keeps its value, and
-       the new INIT waits for the next resync.
+   * - A resync is presented during a configuration copy, or shortly
+       before the copy starts.
+     - A resync from DELAY_B + 2 cycles before the copy to its third-last
+       cycle is dropped (*Jetty-BRC interface*, section "Held words and
+       commit"). The run vector that delays ``run`` and ``resync`` like band
+       B is cleared during the copy, so a new DELAY_B can neither replay nor
+       skip it. The accumulator keeps its value, and the new INIT waits for
+       the next resync.
      - ``resync``
 
 Mutant notes
@@ -264,12 +267,13 @@ design as shown, and the runs named are those of the stepping B testbench.
      - A resync beat never starts on a wrap.
      - ``swap_wrap``
    * - B-7
-     - A core reset alone while a swap waits clears the core's acknowledge
-       and active bank. Had it cleared the core's view of the request too,
-       the swap would be lost while SWAP_PENDING still read 1.
+     - A core reset alone while a swap waits clears the core's active bank.
+       Had it cleared the core's view of the request too, the swap would be
+       lost while SWAP_PENDING still read 1.
      - medium
-     - The request's synchronizer has no reset, so the core sees the request
-       again after the reset and serves it at the first wrap or at idle.
+     - The request's synchronizer and the acknowledge have no reset, so the
+       core sees the request again after the reset and serves it at the
+       first wrap or at idle.
      - ``reset_core``
    * - B-8
      - A ring reset alone while a swap waits must neither drop the request

@@ -354,7 +354,7 @@ and reads of them return 0.
      - a bank swap request is outstanding
    * - 3
      - CORE_RESET
-     - the core domain is in reset or in the first 25 cycles after it
+     - the core domain is in reset or in the first 57 cycles after it
    * - 4
      - ACTIVE_BANK
      - the active bank
@@ -369,11 +369,12 @@ after the clk edge at which such a register changes. A STATUS read that
 executes at R3 or later gives the new value, or from R4 when the synchronizer
 resolves late, which can happen only when R1 falls close to that clk edge.
 
-CORE_RESET rises at the clk edge at which the registered outputs show a core
-reset (see `Resets`_) and falls at the clk edge that ends cycle z + 24, where
-z is the first cycle after the reset (see `Core reset alone`_). So it reads 1
-for a few ring_clk cycles after the reset has ended, and COMMIT and BANK
-writes are refused until it reads 0.
+CORE_RESET shows the core's reset flag. The flag rises at the clk edge at
+which the registered outputs show a core reset (see `Resets`_) and falls at
+the clk edge that ends cycle z + 56, where z is the first cycle after the
+reset (see `Core reset alone`_). So CORE_RESET reads 1 for about 54 ns after
+the reset has ended (51 ns in the fast grade) plus the lag above, and COMMIT
+and BANK writes are refused until it reads 0.
 
 Held words and commit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -492,20 +493,25 @@ returns to its reset value: acc 0, active bank 0, active configuration INC 0,
 MODULUS 0, INIT 0, DELAY_A and DELAY_B 0, offsets 0 and gains 512. Beats
 already in the pipeline are lost. The core registers leave reset at the second
 rising clk edge at which ``rst_n`` is high; ``run``, ``resync`` and the band
-inputs are sampled from the next edge on.
+inputs are sampled from the next edge on. That edge ends cycle z, the first
+cycle after the reset.
 
 The ring node keeps working: it executes reads, coefficient and COEF_HIGH
 writes and held word writes, and shows CORE_RESET, which reads 1 until a few
-ring_clk cycles after the reset has ended (see `Register map`_). COMMIT and
-BANK writes are refused while CORE_RESET reads 1.
+ring_clk cycles after cycle z + 56 (see `Register map`_). COMMIT and BANK
+writes are refused while CORE_RESET reads 1.
 
 A request that the core has served at or before the edge at which its reset
 takes effect counts as served, even when its acknowledge has not yet reached
 the ring. The reset then returns the active configuration or the active bank
 to its reset value, and the request is not served again. A request that the
-core has not served by then, because it waits, because the reset cut its copy
-or because it was raised during the reset, is served after the reset, since
-both requests copy held values.
+core has not served by then, because it waits, because the reset cut its
+copy or because it was raised during the reset, is served after the reset,
+since both requests copy held values. The core sees such a request from
+cycle z on and serves it as one first seen in that cycle. So the base
+revision makes a waiting swap in cycle z, and a commit is copied once the
+core is idle, in cycles z + 97 to z + 135. The steppings serve a waiting swap
+as `Stepping B`_ gives for a core reset.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -518,13 +524,37 @@ path carry on untouched, and a commit or swap in progress completes. The node
 leaves reset at the second rising ring_clk edge at which ``ring_rst_n`` is
 high, and flits are sampled from the next edge on.
 
-Both resets are together when both pins are low at once for at least four
-ring_clk cycles, as at power up. Together they clear the outstanding requests
-as well, and a cleared request is never served. Where the two pulses overlap
-for less than that, each request is either cleared or kept and served after
-the resets. A core reset of a few clk edges that lies within a ring reset is
-such an overlap, because the core can serve a request before the ring has
-seen its reset.
+Both resets are together when the core's reset lies within the ring node's,
+that is, when ``rst_n`` falls no earlier than ``ring_rst_n`` and rises no
+later, each pulse covering at least four edges of its clock. Together they
+clear the outstanding requests as well, and a cleared request is never served.
+This holds down to a core reset of four clk edges anywhere in a ring reset of
+four ring_clk edges. The core takes ``ring_rst_n`` in through a two-stage
+synchronizer of its own, and once it has seen the pin low while its reset
+flag is up (see `Register map`_), it serves no request until the flag falls.
+The ring node meanwhile clears its requests within four ring_clk edges of the
+flag's rise. A core reset alone holds nothing back.
+
+Resets that overlap only in part, or that come close without overlapping,
+leave each request either cleared, or kept and served once after the resets.
+The core's reset flag at the ring_clk edges from the first at which
+``ring_rst_n`` is low to the first at which it is high again tells which:
+
+- When the flag rises while ``ring_rst_n`` is low, the requests are cleared.
+  Every core reset within the ring node's is such a case.
+- When the flag is already up as ``ring_rst_n`` falls and is still up at the
+  fourth ring_clk edge at which ``ring_rst_n`` is low, the requests are
+  cleared, except one that the core has served by the third clk edge at which
+  ``ring_rst_n`` is low. That one counts as served.
+- When the flag is down at every one of those edges, each reset acts alone
+  and the requests are kept.
+
+Placements between these can give either outcome. For example, a commit that
+waits through a core reset of four clk edges for the core to become idle is
+cleared by a ring reset that starts 10 ns after the core's reset ends. When the
+ring reset starts 60 ns after it, the commit is kept and copied in cycles
+z + 97 to z + 135. A swap that stepping B serves in cycle z + 7, with ``run``
+high, is served before either ring reset starts and counts as served.
 
 Clock gating
 ------------
@@ -711,9 +741,11 @@ Cases
    * - core reset alone while a swap waits
      - the request is kept on the ring side and served after the reset, at
        the first wrap point or when the core becomes idle. The reset returns
-       the active bank and SWAP_DONE to 0. The reset configuration has
-       MODULUS 0, so with ``run`` high the first running beat after the reset
-       reads the target in every lane
+       the active bank and SWAP_DONE to 0, and its configuration has
+       MODULUS 0, so with ``run`` high from cycle z the swap is served in
+       cycle z + 7 by the first running beat, which leaves in output cycle
+       z + 17 and reads the target in every lane. With ``run`` low the swap
+       is served when the core becomes idle, in cycle z + 96
    * - core reset alone after a serve, SWAP_PENDING still 1
      - the swap counts as served, as in `Core reset alone`_. SWAP_PENDING
        reads 0 from R6 of the serve as without the reset, the reset returns
@@ -1025,13 +1057,13 @@ lost, so its output cycle has ``sample_valid`` 0 and nothing is served or
 acknowledged. Let z be the first cycle after the reset. SWAP_PENDING reads 1
 from the BANK write up to edge R5 of the serve after the reset, and SWAP_DONE
 reads 0. CORE_RESET reads 1 from the reset until a few ring_clk edges after
-cycle z + 24 (see `Register map`_), and ACTIVE_BANK reads 0 after the reset.
-The request is then served after the reset ends. With ``run`` high from
-cycle z, it is served in cycle z + 7 by the first running beat (beat z + 2,
-output cycle z + 17), since the reset configuration has MODULUS 0 and both
-delays 0. With ``run`` low it is served when the core becomes idle, in cycle
-z + 160. A lost resync beat and a request that reached the core too late for
-that beat look the same at the ports.
+cycle z + 56 (see `Register map`_), and ACTIVE_BANK reads 0 after the reset.
+The request is then served after the reset ends. With ``run`` high from cycle
+z, it is served in cycle z + 7 by the first running beat (beat z + 2, output
+cycle z + 17), since the reset configuration has MODULUS 0 and both delays 0.
+With ``run`` low it is served when the core becomes idle, in cycle z + 160. A
+lost resync beat and a request that reached the core too late for that beat
+look the same at the ports.
 
 Cases
 ~~~~~
@@ -1083,10 +1115,12 @@ with ``run`` 0 after a run.
    * - first cycle after a core reset: a flit
      - executed as without the reset, except that COMMIT is refused while
        CORE_RESET or BUSY reads 1 and BANK while CORE_RESET reads 1.
-       CORE_RESET reads 1 up to a few ring_clk edges after cycle z + 24 (see
+       CORE_RESET reads 1 up to a few ring_clk edges after cycle z + 56 (see
        `Register map`_), and BUSY through the drain of 160 cycles after the
        reset. A BANK write that executes before the core is idle, with
-       ``run`` low, is served when the core becomes idle, in cycle z + 160
+       ``run`` low, is served when the core becomes idle, in cycle z + 160,
+       and a commit that waited through the reset is copied in cycles
+       z + 161 to z + 199
    * - first cycle after a core reset: ``run``
      - counts as the first of the three cycles, so the first accepted beat
        is that of cycle z + 2

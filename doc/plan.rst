@@ -356,9 +356,14 @@ writes to them while a commit is outstanding. The core serves a commit only
 while it is idle, and the ring refuses COMMIT while the core is busy, so the
 configuration never changes under a running data path. If ``run`` rises during
 a copy, beats are dropped until the copy ends. A swap request carries its
-target bank in the held BANK word, so serving it twice is harmless. After
-a core reset the core's acknowledge is 0, and the core serves any synchronized
-request that it has not acknowledged, so no request is lost across a reset.
+target bank in the held BANK word, so serving it twice is harmless. The
+acknowledge has no reset, so a request that the core served before a core
+reset counts as served, and the core serves one that it had not served after
+the reset. No request is lost or served twice across a reset of one side, and
+both resets together clear the requests (*Jetty-BRC interface*, section
+"Resets"). For that the ring's reset pin also enters the core through a
+synchronizer of its own, and a core that sees it low while its reset flag is
+up serves nothing until the flag falls.
 Coefficient words cross through the SRAMs themselves. Software writes the bank
 that is not active and then swaps, and a write to the active bank gives the
 unspecified result that the interface page states.
