@@ -154,3 +154,4 @@ all,interface-probes-1,test,,,,,,,,"probe bench at the ports on base, B, C and l
 all,reset-crossing-tests-1,test,,,,,,,,"reset_crossing test (core reset swept against ring_clk, run after reset_core in one run): on the RTL before 7f3eab0 cases 2 to 4 fail 8 to 11 of 18, 15 of 24 and 8 of 8 trials in every revision at both grades, case 1 15 to 24 of 24 and case 5 5 to 6 of 9 in B, C and the derivative; on 7f3eab0 every trial and every run of each revision's list passes at 0.943 and 0.889 ns; bench and mutants pass for brc, brc_b, brc_c (30 of 30, 20 of 20) and brc_long (29 of 30, 20 of 20), lines and branches 100%; cases 6 (both resets, a swap in flight) and 7 (B, C and the derivative: both resets, a swap waiting while running) fail every trial on the RTL of 7f3eab0 and with u_ring_reset_core_sync stuck at 1 in every revision at both grades and pass on the current RTL; that mutant is now caught in brc, brc_b, brc_c and brc_long, mutants 30 of 30 (brc_long 29 of 30) and 20 of 20; gatesim and coverage not run"
 all,signoff-4,signoff,,,,,,,,"working build at f0cdf98 (tops laid out again, partitions as released): whole runs with --record of brc, brc_b, brc_c, brc_long, each also _fast: brc_b, brc_b_fast, brc_c, brc_c_fast PASS; brc, brc_fast, brc_long, brc_long_fast fail only levels, whose partition runs predate the RTL change; setup at 0.943/0.889 ns top +111.3/+57.3, B +69.6/+15.6, long +142.0/+88.0 ps; hold +8.9, +7.5, +7.7 ps; the bench before cases 6 and 7"
 all,reset-crossing-layouts-1,final,,,,,,,,"tops of base, B, C and brc_long laid out again on three RTL commits; B's ECO isolates far ECO loads behind a BUFx12f (-68.7 to +54.2 ps on the first layout); C's cut keeps M5 wire and patches bare pads; equiv of B and C through their synthesized netlists; brc_long partition inputs all 15 ps or more over their minimums at FF"
+all,interface-probes-2,test,,,,,,,,"probe bench at the ports on base, B, C and long RTL of f5740bd, then of f0cdf98, at 0.943 and 0.889 ns, ring_clk edges placed, late cases on the clk edge: CORE_RESET falls at the end of z + 56 and reads 0 from R3 (R4), BANK executes from that edge and COMMIT from R3 (R4) after BUSY falls; a swap waiting through a core reset alone is served in z + 58 on f5740bd and in z + 7 (output z + 17) on f0cdf98, as before; every core reset within a ring reset cleared both requests (22,721 runs, 3,931 with four-edge pulses) and the interface's three flag rules held in 43,715 both-reset runs with no double serve; thirteen spoiled RTL copies fail"
