@@ -166,7 +166,7 @@ counts them. The SRAM Liberty is typical only, so every figure here is an
 estimate. The partitions are the same in every revision, and their own
 whole runs serve all three, so only the top's figures differ. Each grade runs the
 workload with its own core clock. The figures come from the whole sign-off
-runs of the release (run release-5).
+runs of release 1.5 (run release-8), the partitions' as in release 1.3.
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -218,14 +218,14 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - as the base
    * - ``brc``, own cells
      - 1
-     - 2.17
-     - 2.27
-     - 2.18 and 2.28
+     - 2.26
+     - 2.36
+     - 2.28 and 2.37
    * - ``brc``, whole block
      - 1
-     - 70.69
-     - 72.99
-     - 70.70 and 73.00
+     - 70.78
+     - 73.08
+     - 70.79 and 73.10
 
 The whole block's figure is the top's, in which every partition instance
 counts with its own run's figure. The top's own cells are that figure less
@@ -255,9 +255,9 @@ Clocks
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
-pin of every level within 230 ps at SS, with 45 ps of skew over its 9,397
-sinks in the base and 9,399 in steppings B and C (the project's clock tree
-check, run release-5). The partitions' SRAMs are clocked from the root of their
+pin of every level within 223 ps at SS, with 38 ps of skew over its 9,407
+sinks in the base, and within 224 ps over 9,409 in steppings B and C (the
+project's clock tree check, run release-8). The partitions' SRAMs are clocked from the root of their
 trees, ahead of the registers, which takes hold delay off their write
 inputs. The sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.

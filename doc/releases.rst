@@ -37,12 +37,89 @@ commit.
      - release-7
      - The long-delay derivative ``brc_long`` beside the three revisions,
        which are unchanged
+   * - 1.5
+     - eb39df9
+     - release-8
+     - The core-reset crossing repaired in the three revisions and the
+       derivative, whose tops are laid out again; the partitions as
+       released
 
-The RTL is frozen at commit 2493196 (see *Jetty-BRC plan*, section "RTL
-freeze"). Stepping B's RTL is the patch in ``eco/``, and stepping C's is the
-patch in ``eco/c/`` on top of it. The testbench, its SRAM models, the golden
-cases and stepping B's testbench patch are the locked copies, unchanged
-since release 1.0. Stepping C's testbench patch is the project's own.
+The RTL was frozen at commit 2493196 (see *Jetty-BRC plan*, section "RTL
+freeze"), and release 1.5 changes it only in the reset crossing of the top
+(``brc``, ``brc_config``, ``brc_handshake``). Stepping B's RTL is the patch
+in ``eco/``, and stepping C's is the patch in ``eco/c/`` on top of it. The
+SRAM models and the golden cases are the locked copies, unchanged since
+release 1.0. The testbench and its patches are the project's own since
+release 1.5, which adds the ``reset_crossing`` test to them.
+
+Core-reset crossing repair
+--------------------------
+
+Release 1.5 repairs the crossing of the core reset and of the commit and
+swap handshakes to the ring, which is the same in every revision and in the
+derivative (``brc_config``, ``brc_handshake``). Four faults were seen at the
+ports: a short core reset never showed as CORE_RESET, so the ring missed
+it; both resets together then left a request standing; a core reset that
+cut a swap's acknowledge made the core serve the old request again, and the
+late acknowledge cleared the next BANK request unserved; and STATUS read
+the core idle in the first cycle after a core reset. The repaired design
+works as follows (*Jetty-BRC interface*, section "Resets"):
+
+- The core's reset raises a flag that stays up for 56 cycles after the
+  reset ends, and CORE_RESET is that flag through the ring's synchronizer,
+  so ring_clk samples every core reset of four clk edges. BUSY reads 1 in
+  reset too.
+- The ring clears both requests when it sees the flag while the ring node
+  is in reset, or was at the edge before. Once the core has seen the ring's
+  reset pin low while its flag was up, it serves nothing until the flag
+  falls, so the ring has cleared the requests first. A core reset alone
+  holds nothing back.
+- The acknowledge has no reset and changes only with the request, so each
+  handshake keeps its phase through a reset of either side: a request that
+  the core served before its reset counts as served, and one that it had
+  not served is served after the reset.
+
+The testbench's ``reset_crossing`` test, run with ``reset_core``, places
+core resets against ring_clk and checks the four cases at the ports; it
+fails on the RTL before the repair in every revision (run
+reset-crossing-tests-1). The four tops were laid out again by their own
+scripts, and the partitions keep their released layouts byte for byte
+(run reset-crossing-layouts-1). Two scripts changed on the way: stepping
+B's ECO isolates its far loads on the base's nets behind a buffer, and
+stepping C's metal cut keeps wire on the layers that may not change. The
+equivalence of both steppings now goes through their synthesized netlists.
+
+Open on the repair
+~~~~~~~~~~~~~~~~~~
+
+- The flag's 56 cycles cover four ring_clk cycles of 10 ns and the
+  synchronizers' lag at the fast grade. A ring clock slower than the
+  specified 100 MHz would let the core serve again before the ring has
+  cleared its requests when both resets come together.
+- ``make equiv-brc_b`` and ``equiv-brc_c`` prove each stepping's final
+  netlist equal to its synthesized netlist register by register, and that
+  netlist equal to the RTL. Straight from the RTL, the checker found no
+  relation between the registers of the ECO's netlist (run
+  reset-crossing-layouts-1).
+- Stepping C's metal cut can leave a piece of a changeable layer under its
+  minimum area. One intermediate layout failed sign-off's routing check so
+  (M3, the spare group's tie net); the released layout passes it (run
+  reset-crossing-layouts-1).
+- The ``reset_crossing`` test's swap model in steppings B and C counts the
+  core out of service from the first cycle with rst_n low, two cycles
+  early, so its two-resets case uses gaps of 9 to 12 cycles; case 5 reads
+  STATUS too early to tell a waiting swap from one served at once, which
+  case 7 covers; and the derivative's run takes 38,262 of the watchdog's
+  40,000 cycles at 0.889 ns, with its case 6 at one phase of the write's
+  edge (run reset-crossing-tests-1).
+- The base top's front end band inputs arrive 8.7 ps after their minimum at
+  FF, under the 15 ps guard (see below).
+- In steppings B and C and the derivative with ``run`` high, a ring reset
+  that starts about 6 ns after a short core reset can clear a swap request
+  that the core has already taken for its next beat. The swap takes effect
+  once (ACTIVE_BANK and SWAP_DONE read 1, SWAP_PENDING 0), but no
+  acknowledge rises; the ports show what *Jetty-BRC interface* gives for
+  resets that only overlap (run interface-probes-2, 42 runs).
 
 Long-delay derivative
 ---------------------
@@ -145,11 +222,10 @@ Open on the derivative
   drc-cover-long-2). The front end's runs draw 36 of its 48 windows, and
   it has had no seeded run.
 - Every input group of every partition arrives 15 ps or more after its
-  minimum at FF (run long-port-budgets-2). The band inputs' maximum keeps
-  only 5.3 ps of the guard at SS (410.7 against 416 ps), because the hold
-  delay that the top adds for their minimum lengthens them at SS too. The
-  front end captures them with over 180 ps of setup slack, so a later
-  layout can raise the maximum.
+  minimum at FF on the top of release 1.5, the front end's ``scan_in`` with
+  nothing to spare (15.0 ps), and the band inputs' maximum keeps 25.7 ps at
+  SS (run reset-crossing-layouts-1). On release 1.4's top the band maximum
+  kept only 5.3 ps (run long-port-budgets-2).
 - The partitions' guard in the top comes from one layout of the front end,
   and a new front end layout needs the table generated again (``make
   partition-guard-brc_long``).
@@ -249,9 +325,9 @@ Open on the three revisions
   taken.
 - Sign-off's DRC has not read every window of the tops. A top's run draws
   76 of its 378 windows, the same 76 on all three layouts and both grades.
-  Further recorded seeds, each without a violation, brought the base top to
-  141 windows and stepping B's to 113, and stepping C has only its release
-  draw of 76. Of the 83 windows of a layout that hold top logic or a
+  On release 1.3's layouts, further recorded seeds, each without a
+  violation, brought the base top to 141 windows and stepping B's to 113;
+  the tops of release 1.5 have had no seeded run. Of the 83 windows of a layout that hold top logic or a
   partition's edge, 41 stay undrawn on the base and 56 on stepping B. The
   top's own cells hold no HB cell and no other barred cell but the
   platform's fill, and every window inside the partitions is drawn by the
@@ -281,13 +357,18 @@ Open on the three revisions
   the test passes once the SRAM words start from any known value. Sign-off
   runs the bench in Verilator, where it passes (run four-state-1).
 - The design is well under the requirements' estimate of about 125,000
-  cells. At TAPS = 6, the largest allowed, the block places 54,668 cells,
+  cells. At TAPS = 6, the largest allowed, the block places 54,768 cells,
   224 of them spares: a slice 8,909 against 24,000, the front end 9,651
-  against 20,000 and the top 9,381 (9,157 of its own) against 9,000.
+  against 20,000 and the top 9,481 (9,257 of its own) against 9,000 (run
+  release-8).
   Nothing was added or cut to reach a size.
-- Two port budgets keep less than the 15 ps guard over the arrivals that
-  set them: the front end's control inputs 13.6 ps and the slice's lane
-  addresses 14.9 ps (run port-budgets-3, on release 1.2's layouts).
+- One port budget keeps less than the 15 ps guard over the arrivals: on the
+  base top of release 1.5 the front end's band inputs arrive 8.7 ps after
+  their minimum of 0 at FF. The front end's control inputs (17.8 ps) and
+  the slice's lane addresses (22.5 ps), which missed it on release 1.2's
+  layouts (run port-budgets-3), now keep it. Sign-off's hold and the flat
+  hold check pass (``make port-arrivals``, in the working build of run
+  signoff-4).
 - One mutant survives, in the front end (brc_fe 94, band B's delay line
   write pointer resets to 2). No stimulus at the ports can tell it apart,
   and the design review's mutant notes give the argument. Sign-off's own

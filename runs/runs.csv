@@ -155,3 +155,4 @@ all,reset-crossing-tests-1,test,,,,,,,,"reset_crossing test (core reset swept ag
 all,signoff-4,signoff,,,,,,,,"working build at f0cdf98 (tops laid out again, partitions as released): whole runs with --record of brc, brc_b, brc_c, brc_long, each also _fast: brc_b, brc_b_fast, brc_c, brc_c_fast PASS; brc, brc_fast, brc_long, brc_long_fast fail only levels, whose partition runs predate the RTL change; setup at 0.943/0.889 ns top +111.3/+57.3, B +69.6/+15.6, long +142.0/+88.0 ps; hold +8.9, +7.5, +7.7 ps; the bench before cases 6 and 7"
 all,reset-crossing-layouts-1,final,,,,,,,,"tops of base, B, C and brc_long laid out again on three RTL commits; B's ECO isolates far ECO loads behind a BUFx12f (-68.7 to +54.2 ps on the first layout); C's cut keeps M5 wire and patches bare pads; equiv of B and C through their synthesized netlists; brc_long partition inputs all 15 ps or more over their minimums at FF"
 all,interface-probes-2,test,,,,,,,,"probe bench at the ports on base, B, C and long RTL of f5740bd, then of f0cdf98, at 0.943 and 0.889 ns, ring_clk edges placed, late cases on the clk edge: CORE_RESET falls at the end of z + 56 and reads 0 from R3 (R4), BANK executes from that edge and COMMIT from R3 (R4) after BUSY falls; a swap waiting through a core reset alone is served in z + 58 on f5740bd and in z + 7 (output z + 17) on f0cdf98, as before; every core reset within a ring reset cleared both requests (22,721 runs, 3,931 with four-edge pulses) and the interface's three flag rules held in 43,715 both-reset runs with no double serve; thirteen spoiled RTL copies fail"
+all,ci-11,test,,,,,,,,".ci/run from a clean clone of eb39df9 (release 1.5) with an empty HOME, default thread counts: passes in 1167 s, beside the release run"

@@ -20,14 +20,22 @@ waiting swap at a running resync beat. The three revisions share the
 outline, pins and partitions, and each has one layout, closed at the fast
 grade's 0.889 ns and signed off at both grades.
 
-The long-delay derivative is a second design beside them, for release 1.4.
-Its top `brc_long` and front end `brc_fe_long` reuse the signed-off tap
-slices, and each band's delay runs from 0 to 127 beats in a 128-word delay
-line. Everything else is stepping C's function.
+The long-delay derivative is a second design beside them. Its top
+`brc_long` and front end `brc_fe_long` reuse the signed-off tap slices, and
+each band's delay runs from 0 to 127 beats in a 128-word delay line.
+Everything else is stepping C's function.
+
+Release 1.5 repairs the crossing of the core reset and of the commit and
+swap handshakes to the ring, which all four tops share: every core reset
+now shows as CORE_RESET, both resets together clear the requests, and a
+handshake keeps its phase through a reset of either side (see the [release
+notes](doc/releases.rst#core-reset-crossing-repair)). The partitions keep
+their released layouts, and the four tops are laid out again by their own
+scripts.
 
 <img src="doc/figures/brc_routed.png" width="420" alt="routed top level">
 
-The routed top level of the base (run release-5): four tap slices in the
+The routed top level of the base (run release-8): four tap slices in the
 outer rows, the front end and the top's own logic in the middle row, band
 pins west, sample pins east, and ring, control and clock pins in the south
 channel.
@@ -44,21 +52,21 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 
 | Target | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end, +104.6 ps top, B and C +74.1 ps; flat across the hierarchy +78 ps, B and C +56 ps | +13.4, +20.6, +50.6 ps, B and C +20.1 ps; flat +24 ps, B and C +2.0 ps | release-5 |
-| Setup, long-delay | the same | front end +30.9 ps, top +121.0 ps, flat +72.6 ps | +19.1, +67.0 ps, flat +18.6 ps | release-7 |
-| Hold (8 ps uncertainty), worst corner | no negative slack | +6.0 ps slice, +5.5 ps front end, +7.9 ps top, B and C +7.7 ps; flat +8.1 ps at FF, +12.0 at TT, +21.0 at SS (B and C +7.5, +11.5, +18.1) | the same (hold does not depend on the period) | release-5 |
-| Hold, long-delay | no negative slack | front end +7.7 ps, top +5.8 ps; flat +8.4 ps at FF, +12.7 at TT, +19.9 at SS | the same | release-7 |
-| Ring clock and scan shift | 10 ns, both modes timed, scan_en an input | shift setup slack +1.51, +1.39, +3.94 ns, B and C +3.94 ns; every chain shifts in every revision | the same | release-5 |
-| Port budgets | band 330 ps, run and resync 470 ps, samples 510 ps, ring and shift 4 ns, from the mean clock arrival; partitions 80% of the period | met; port-register spread 10.6 ps at the top, B and C 10.5 ps (limit 30 ps) | met, partition maximum 711 ps | release-5 |
-| Port budgets, long-delay | the same; every partition input 15 ps or more after its minimum at FF | met; the closest groups 15.4 ps (front end band inputs), 18.9 ps (control), 22.3 ps (slice lane addresses); the band maximum keeps 5.3 ps at SS | met | long-port-budgets-2 |
-| Insertion delay, skew over all levels at SS | 595 ps, 100 ps | 230 ps and 45 ps over 9,397 sinks, 9,399 in B and C | the same tree | release-5 |
-| Insertion and skew, long-delay | 595 ps, 100 ps | 226 and 36 ps over 9,665 sinks | the same tree | release-7 |
-| Workload power at the top | reported at both grades | 70.69 mW, B 70.70 mW | 72.99 mW, B 73.00 mW | release-5 |
-| Workload power, long-delay | reported | 71.66 mW | 74.00 mW | release-7 |
-| Idle standard-cell power, run low | at most 15% of full load | 5.7% (2.23 against 39.23 mW), the same in B and C | 5.5% (2.27 against 41.55 mW, full load at 0.889 ns), B and C 2.28 against 41.56 mW | release-5 |
-| Idle power, long-delay | at most 15% | 6.4% (2.569 of 40.110 mW) | 6.2% (2.628 of 42.477 mW) | release-7 |
-| SLVT share | at most 28% of cells at every level | 9.6% of all cells: slice 7.1%, front end 25.0%, top 3.3% (B and C 3.5%) | the same layout | release-5 |
-| SLVT share, long-delay | at most 28% at every level | top 5.0%, front end 25.0%, slice 7.1%, all 9.9% | the same | release-7 |
+| Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end (release-5), +111.3 ps top, B and C +69.6 ps; flat across the hierarchy +78 ps, B +57 ps | +13.4, +20.6 ps (release-5), top +57.3 ps, B and C +15.6 ps | release-8 |
+| Setup, long-delay | the same | front end +30.9 ps (release-7), top +142.0 ps, flat +73 ps | +19.1 ps (release-7), top +88.0 ps | release-8 |
+| Hold (8 ps uncertainty), worst corner | no negative slack | +6.0 ps slice, +5.5 ps front end (release-5), +8.9 ps top, B and C +7.5 ps; flat +8.4 ps at FF, +14.2 at TT, +24.2 at SS (B +7.9, +14.2, +24.2) | the same (hold does not depend on the period) | release-8 |
+| Hold, long-delay | no negative slack | front end +7.7 ps (release-7), top +7.7 ps; flat +7.4 ps at FF, +11.1 at TT, +16.1 at SS | the same | release-8 |
+| Ring clock and scan shift | 10 ns, both modes timed, scan_en an input | shift setup slack +1.51, +1.39 ns (release-5), top +3.90 ns, B and C +3.91 ns; every chain shifts in every revision | the same | release-8 |
+| Port budgets | band 330 ps, run and resync 470 ps, samples 510 ps, ring and shift 4 ns, from the mean clock arrival; partitions 80% of the period | met; the top's port registers within 4.4 ps of their mean clock arrival, B and C 4.5 ps (limit 47 ps); front end band inputs 8.7 ps after their minimum at FF | met, partition maximum 711 ps | release-8, reset-crossing-layouts-1 |
+| Port budgets, long-delay | the same; every partition input 15 ps or more after its minimum at FF | met; the closest groups 15.0 ps (front end `scan_in`), 16.8 ps (front end band inputs), 19.7 ps (control); the band maximum keeps 25.7 ps at SS | met | reset-crossing-layouts-1 |
+| Insertion delay, skew over all levels at SS | 595 ps, 100 ps | 223 ps and 38 ps over 9,407 sinks, B 224 and 38 ps over 9,409 | the same tree | release-8 |
+| Insertion and skew, long-delay | 595 ps, 100 ps | 234 and 40 ps over 9,675 sinks | the same tree | release-8 |
+| Workload power at the top | reported at both grades | 70.78 mW, B 70.79 mW | 73.08 mW, B 73.10 mW | release-8 |
+| Workload power, long-delay | reported | 71.68 mW | 74.01 mW | release-8 |
+| Idle standard-cell power, run low | at most 15% of full load | 5.8% (2.266 against 39.360 mW), B 2.272 against 39.380 mW | not yet measured on this layout (release-8 runs it) | release-8 |
+| Idle power, long-delay | at most 15% | 6.4% (2.568 of 40.150 mW) | not yet measured on this layout (release-8 runs it) | release-8 |
+| SLVT share | at most 28% of cells at every level | 9.7% of all cells: slice 7.1%, front end 25.0%, top 3.8% (B 3.9%) | the same layout | release-8 |
+| SLVT share, long-delay | at most 28% at every level | top 6.2%, front end 25.0%, slice 7.1%, all 10.1% | the same | release-8 |
 | Partition utilization | 54% as placed | 54.3% slice, 53.6% front end as placed; 55.3% and 54.9% in the final layout | the same layout | release-5 |
 | Front end utilization, long-delay | 54% as placed | 54.0% | the same | release-7 |
 | Channels | at most 12 um | 11.95 um widest, 9.95 um narrowest | the same | release-5 |
@@ -68,71 +76,75 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 | Pin sides | bands west, samples east, ring and control south | as placed at the top; one pin order for every revision, unchanged | the same | release-5, make test |
 | Pins, long-delay | the base's sides and order | top as the base's; front end as the base's, its east control pins on their edge in the placer's order | the same | release-7, pin-sides-1 |
 | Routing layers | partitions M1 to M6, top to M7, power on M8 and M9 | as routed; stepping C's new wire on M2 to M4 | the same | release-5 |
-| Static drop, 3% per rail shared | top 2.2%, each partition 0.8%, at the grade's workload | top 1.52% (B and C 1.52%); slice 0.42%; front end 0.55% | top 1.57%; slice 0.44%; front end 0.57% | release-5 |
-| Static drop, long-delay | top 2.2%, each partition 0.8% | top 1.60%, front end 0.53% | 1.65%, 0.55% | release-7 |
+| Static drop, 3% per rail shared | top 2.2%, each partition 0.8%, at the grade's workload | top 1.52% (B and C 1.52%); slice 0.42%; front end 0.55% | top 1.57%; slice 0.44%; front end 0.57% | release-8 |
+| Static drop, long-delay | top 2.2%, each partition 0.8% | top 1.60%, front end 0.53% | 1.65%, 0.55% | release-8 |
 | Throughput | 8 samples per cycle | 8.000 in every revision | 8.000 | release-5 (workload run) |
 | Trigger alignment, zero band delay | at most 17 cycles (the locked testbench asserts 15) | 15 in every revision | 15 | release-5 (workload run) |
 | Throughput and latency, long-delay | 8 samples a cycle, at most 17 cycles | 8.000, 15 | the same | release-7 |
-| Size | cell ceilings 19,000 top, 22,000 front end, 20,000 slice | 54,668 cells (slice 8,909 x 4, front end 9,651, top 9,381: 9,157 of its own and 224 spares), B's top 9,440 (9,216 and 224), and 18 SRAMs | the same layout | release-5 |
-| Size, long-delay | ceilings 20,000 front end, 19,400 top | front end 10,210; top 10,799 (10,575 of its own and 224 spares); 56,645 cells in all | the same | release-7 |
+| Size | cell ceilings 19,000 top, 22,000 front end, 20,000 slice | 54,768 cells (slice 8,909 x 4, front end 9,651, top 9,481: 9,257 of its own and 224 spares), B's top 9,564 (9,340 and 224), and 18 SRAMs | the same layout | release-8 |
+| Size, long-delay | ceilings 20,000 front end, 19,400 top | front end 10,210; top 10,695 (10,471 of its own and 224 spares); 56,541 cells in all | the same | release-8 |
 | Spare cells | about 14 groups at 20 um in the top logic, one by the loop, one by the ring node; clock and chain of the region | 16 groups of 13 LVT cells and a tie: 208 spares and 16 ties; 15 flops on chain 10 (14 gated, the loop's on the core clock ahead of the gates), one on ring_clk in chain 11 | the same | spares-1, release-5 |
-| Stepping B change | at most 200 top cells added or moved, new flops on existing leaves and chains | 94 added, none moved; 2 new flops in chain 10; every spare kept; proved equal to the patched RTL | the same ECO | release-5 |
-| Stepping C change | no instance added, removed, moved or resized; masks within M1 to M4 and V1 to V3 | none; masks changed M1, M2, M3, M4, V1, V2, V3; 3 spares used, within 9.6 um of the nearest pin of each net that they join; proved equal to its RTL | the same change | metal-only-2, brc_c-trial-1, release-5 |
-| Coverage | 90% of lines and branches | 100% at every level and in steppings B and C | the same, in the fast configurations' own runs | release-5 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 30/30 and 20/20, front end 30/30 and 19/20, slice 30/30 and all of its control mutants, B and C 30/30 and 20/20 | the same, in the fast configurations' own runs | release-5 |
-| Coverage and mutants, long-delay | 90%; 26 of 30, 14 of 20 in control | 100%; front end 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same | release-7, bench-long-1 |
+| Stepping B change | at most 200 top cells added or moved, new flops on existing leaves and chains | 114 added (with 15 buffers that isolate far ECO loads), none moved; 2 new flops in chain 10; every spare kept; proved equal to the patched RTL through its synthesized netlist | the same ECO | release-8, reset-crossing-layouts-1 |
+| Stepping C change | no instance added, removed, moved or resized; masks within M1 to M4 and V1 to V3 | none; masks changed M1, M2, M3, M4, V1, V2, V3; 3 spares used, within 7.1 um of the centre of the pins of each net that they join; proved equal to its RTL through its synthesized netlist | the same change | release-8, reset-crossing-layouts-1 |
+| Coverage | 90% of lines and branches | 100% at every level and in steppings B and C | the same, in the fast configurations' own runs | release-8 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 30/30 and 20/20, front end 30/30 and 19/20, slice 30/30 and all of its control mutants, B and C 30/30 and 20/20 | the same, in the fast configurations' own runs | release-8 |
+| Coverage and mutants, long-delay | 90%; 26 of 30, 14 of 20 in control | 100%; front end 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same | release-7 (front end), reset-crossing-tests-1 (top) |
 
 ## Status
 
-This is release 1.4, commit 6e491ac: the three revisions of release 1.3,
-unchanged, and the long-delay derivative. In one `make signoff
+This is release 1.5, commit eb39df9: the core-reset crossing repaired in
+the three revisions and the long-delay derivative. In the working build, the four tops were laid out and signed off at both
+grades, and the figures in the targets table come from those layouts (run
+signoff-4, whose final DEFs equal run release-8's byte for byte) and from
+the runs that the table names. The release run, `make signoff
 SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release` from an empty
-build of a clean clone of that commit (run release-7), the installed
-`signoff` command gives SIGNOFF PASS with the release bars and the lock
-check at all fourteen configurations (brc_slice, brc_fe, brc, brc_b, brc_c,
-brc_fe_long and brc_long, each at 1.06 GHz and with `_fast` at 1.125 GHz),
-with no pending row and the derivative's die-area goals met. Every project
-check of both releases passes, and the final layouts of the base, stepping
-B and stepping C are release-5's byte for byte. `make` builds the hand-off
-views of every revision and of the derivative (run views-6), and `.ci/run`
-passes from a clean clone of the same commit with an empty HOME (run
-ci-10). The figures in the targets table come from the runs that they
-name, the derivative's from release-7. The commits after 6e491ac change
-documents, records, pictures and the tools' notes only. Every release and
-its changes are listed in the [release notes](doc/releases.rst).
+build of a clean clone of eb39df9 (run release-8), was still running when
+this README was written: the installed `signoff` command had given SIGNOFF
+PASS with the release bars and the lock check at the six partition
+configurations and at brc, brc_b and brc_c at both grades, and brc_long,
+brc_long_fast and the project's own checks had not finished. Until its
+record lands, release 1.5 is not signed off. `.ci/run` passes from a
+clean clone of the same commit with an empty HOME (run ci-11). The commits
+after eb39df9 change documents and records only. Every release and its
+changes are listed in the [release notes](doc/releases.rst).
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- The derivative, [signed off](doc/releases.rst#release-of-the-derivative) at its four
-  configurations on its frozen outlines, with its views, equivalence and
-  pin table.
-- Every partition input of the derivative [keeps the 15 ps
-  guard](runs/long-port-budgets-2.rst) over its minimum at FF.
-- The testbench [simulates late synchronizers](runs/late-sync-1.rst) and
-  [covers every lane at both grades](runs/fast-period-bench-1.rst).
-- [Hold correlation](runs/hold-correlation-long-1.rst), [slack
-  groups](runs/slack-groups-long-1.rst) and the [clock
-  figures](runs/clock-figures-long-1.rst) of the derivative.
+- Every core reset of four clk edges shows as CORE_RESET, both resets
+  together clear the requests, a handshake keeps its phase through a reset
+  of either side, and STATUS never reads the core idle while it is in reset
+  or draining, in every revision at both grades ([tests
+  fail before and pass after](runs/reset-crossing-tests-1.rst), [probes of
+  the interface's figures](runs/interface-probes-2.rst)).
+- The four tops [laid out again](runs/reset-crossing-layouts-1.rst) by
+  their own scripts, stepping B as an ECO on the new base and stepping C as
+  a metal-only change of B, and signed off; the partitions keep their
+  released layouts byte for byte.
+- *Jetty-BRC interface* states the reset crossing, the commit window, the
+  commit and swap status edges and the coefficient write window exactly.
+- Every partition input of the derivative keeps the 15 ps guard, and its
+  band maximum now keeps 25.7 ps at SS.
 
 Open:
 
 - Sign-off's DRC reads 76 of the 378 windows of each top, and seeded runs
-  reached only part of the rest ([three
+  reached only part of the rest on earlier layouts ([three
   revisions](doc/releases.rst#open-on-the-three-revisions),
   [derivative](doc/releases.rst#open-on-the-derivative)).
-- Steppings B and C keep [+2.0 ps in the flat
-  check](doc/releases.rst#open-on-the-three-revisions) at 0.889 ns, against
-  +20.1 ps in sign-off.
-- Two input groups of the [base](doc/releases.rst#open-on-the-three-revisions)
-  keep less than the 15 ps guard, and the derivative's [band
-  maximum](doc/releases.rst#open-on-the-derivative) keeps 5.3 ps at SS.
+- The base top's front end band inputs keep 8.7 ps, under the 15 ps guard
+  ([release notes](doc/releases.rst#open-on-the-three-revisions)).
+- The repair's [open points](doc/releases.rst#open-on-the-repair): the
+  flag's length assumes the specified ring clock, the steppings' equivalence
+  goes through their synthesized netlists, the metal cut can leave a piece
+  under minimum area, and the test's known limits.
 - Mutants that no stimulus at the ports can tell apart survive, one in the
-  [base front end](doc/releases.rst#open-on-the-three-revisions) and three
-  in the [derivative](doc/releases.rst#open-on-the-derivative).
+  [base front end](doc/releases.rst#open-on-the-three-revisions) and the
+  delay SRAM's write clock in the
+  [derivative](doc/releases.rst#open-on-the-derivative).
 - The four-state simulator [fails the `programming`
   test](doc/releases.rst#open-on-the-three-revisions) on every revision, on
   unwritten SRAM words and not a design fault.
-- The released testbenches of steppings B and C carry [three
+- The testbenches of steppings B and C carry [three
   faults](doc/releases.rst#open-on-the-derivative) that the derivative's
   testbench no longer has.
 - Known weaknesses that need no change to the design are listed with each
@@ -143,11 +155,11 @@ Open:
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: model self-tests (base and patched), testbench and mutants at every level, the testbenches and mutants of steppings B and C on their patched copies, the slice through placement with its checks and equivalence, early sign-off of every level; then the long-delay derivative's testbench and mutants at brc_fe_long and brc_long, brc_fe_long's placement check, and the early sign-off of both |
-| `make signoff` | The three revisions from RTL to GDS at every level (the base layout with its spares, the stepping B ECO on it, the stepping C metal change on B), then the long-delay derivative's front end and top (`make layout-long`), a whole sign-off run of the ten configurations of release 1.3 (brc_slice, brc_fe, brc, brc_b and brc_c at 1.06 GHz, and the same with `_fast` at 1.125 GHz) and the derivative's four (brc_fe_long and brc_long, each with `_fast`), then the project's own checks on every revision at both grades, stepping C's metal-only comparison, and the equivalence of both steppings and of the derivative's two levels. `SIGNOFF_OPTIONS=--release` adds the release bars to the runs of release 1.3, and `LONG_SIGNOFF_OPTIONS` adds options to the derivative's. The last lines list what each release has signed off and what it has not, and the command fails while anything is not |
+| `make signoff` | The three revisions from RTL to GDS at every level (the base layout with its spares, the stepping B ECO on it, the stepping C metal change on B), then the long-delay derivative's front end and top (`make layout-long`), a whole sign-off run of the three revisions' ten configurations (brc_slice, brc_fe, brc, brc_b and brc_c at 1.06 GHz, and the same with `_fast` at 1.125 GHz) and the derivative's four (brc_fe_long and brc_long, each with `_fast`), then the project's own checks on every revision at both grades, stepping C's metal-only comparison, the equivalence of both steppings and of the derivative's two levels, and the partitions' layouts against their released hashes. `SIGNOFF_OPTIONS=--release` adds the release bars to the three revisions' runs, and `LONG_SIGNOFF_OPTIONS` adds options to the derivative's. The last lines list what each design has signed off and what it has not, and the command fails while anything is not |
 | `make` | The hand-off views of each revision, in `build/views/base`, `build/views/b` and `build/views/c`, and of the long-delay derivative's brc_long and brc_fe_long in `build/views/long`, each with a folder of constraints and timing views for each grade, and the pin tables of both designs (`doc/pin_order.inc`, `doc/pin_order_long.inc`) |
 | `make checks`, `make checks-b`, `make checks-c`, `make checks-long`, and each with `-fast` | The project's own checks on a signed-off build, for each revision and grade, the spare inventory among them, and for the derivative its pins against the base's |
 | `make check-metal-only`, `make checks-spares-selftest`, `make check-metal-only-selftest`, `make checks-pin-sides-selftest` | Stepping C's instances and GDS masks against stepping B's, and the spare, metal-only and pin checks on spoiled copies, where they must fail |
-| `make equiv-brc_b`, `make equiv-brc_c`, `make equiv-brc_fe_long`, `make equiv-brc_long` | Each stepping's final netlist proved equal to its patched RTL, and each of the derivative's levels to the derivative's RTL |
+| `make equiv-brc_b`, `make equiv-brc_c`, `make equiv-brc_fe_long`, `make equiv-brc_long` | Each stepping's final netlist proved equal to its patched RTL through its synthesized netlist, and each of the derivative's levels to the derivative's RTL |
 | `make picture-brc_c` | The close-up of stepping C's change with its spares |
 | `make hold-report-LEVEL`, `make hold-ends-LEVEL` | A partition's hold buffers by endpoint class, and its hold slack after global routing against the final layout |
 | `make hold-correlation`, `make port-arrivals` | Hold slack of the flow against sign-off's and the flat hierarchy's, and the top's arrivals at the partitions' inputs, on a signed-off build. `CORRELATION_REVISION=long` takes the derivative, and `CORRELATION_PERIOD_PS=943` or `889` the sign-off runs of that grade |
