@@ -89,8 +89,24 @@ B's ECO isolates its far loads on the base's nets behind a buffer, and
 stepping C's metal cut keeps wire on the layers that may not change. The
 equivalence of both steppings now goes through their synthesized netlists.
 
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release``
+from an empty build of a clean clone of eb39df9 (run release-8) gives
+SIGNOFF PASS with the release bars, the lock and the record check at all
+fourteen configurations. Every project check passes but stepping C's spare
+inventory at both grades, so the run exits 2 and release 1.5 is not signed
+off as a whole. The final DEFs equal the working build's (run signoff-4),
+and the partitions' equal their released ones.
+
 Open on the repair
 ~~~~~~~~~~~~~~~~~~
+
+- Stepping C's metal change takes the spare AND nearest to its two inputs,
+  and on this layout its output net's other pin lies 15.3 um away, where
+  the spare inventory allows 10 um (run release-8). The change script
+  does not weigh the output net when it picks the spare.
 
 - The flag's 56 cycles cover four ring_clk cycles of 10 ns and the
   synchronizers' lag at the fast grade. A ring clock slower than the
@@ -317,8 +333,8 @@ What release 1.3 changed:
 Open on the three revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Stepping B's and C's flat margin at 0.889 ns is +2.0 ps, against +20.1 ps
-  in sign-off. The flow's timer is 5 to 6 ps pessimistic on that cone, as
+- Stepping B's and C's flat margin at 0.889 ns is +3 ps, against +15.6 ps
+  in sign-off (run release-8; +2.0 and +20.1 ps in release 1.3). The flow's timer is 5 to 6 ps pessimistic on that cone, as
   measured in release 1.2. A repair limited to failing paths after the
   top's tree gave stepping B far more reserve on release 1.2's layout but
   lost 13 to 15 ps on an earlier one (run top-setup-loss-1), so it was not

@@ -52,8 +52,8 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 
 | Target | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end (release-5), +111.3 ps top, B and C +69.6 ps; flat across the hierarchy +78 ps, B +57 ps | +13.4, +20.6 ps (release-5), top +57.3 ps, B and C +15.6 ps | release-8 |
-| Setup, long-delay | the same | front end +30.9 ps (release-7), top +142.0 ps, flat +73 ps | +19.1 ps (release-7), top +88.0 ps | release-8 |
+| Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end (release-5), +111.3 ps top, B and C +69.6 ps; flat across the hierarchy +78 ps, B and C +57 ps | +13.4, +20.6 ps (release-5), top +57.3 ps, B and C +15.6 ps; flat +24 ps, B and C +3 ps | release-8 |
+| Setup, long-delay | the same | front end +30.9 ps (release-7), top +142.0 ps, flat +73 ps | +19.1 ps (release-7), top +88.0 ps, flat +19 ps | release-8 |
 | Hold (8 ps uncertainty), worst corner | no negative slack | +6.0 ps slice, +5.5 ps front end (release-5), +8.9 ps top, B and C +7.5 ps; flat +8.4 ps at FF, +14.2 at TT, +24.2 at SS (B +7.9, +14.2, +24.2) | the same (hold does not depend on the period) | release-8 |
 | Hold, long-delay | no negative slack | front end +7.7 ps (release-7), top +7.7 ps; flat +7.4 ps at FF, +11.1 at TT, +16.1 at SS | the same | release-8 |
 | Ring clock and scan shift | 10 ns, both modes timed, scan_en an input | shift setup slack +1.51, +1.39 ns (release-5), top +3.90 ns, B and C +3.91 ns; every chain shifts in every revision | the same | release-8 |
@@ -63,8 +63,8 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 | Insertion and skew, long-delay | 595 ps, 100 ps | 234 and 40 ps over 9,675 sinks | the same tree | release-8 |
 | Workload power at the top | reported at both grades | 70.78 mW, B 70.79 mW | 73.08 mW, B 73.10 mW | release-8 |
 | Workload power, long-delay | reported | 71.68 mW | 74.01 mW | release-8 |
-| Idle standard-cell power, run low | at most 15% of full load | 5.8% (2.266 against 39.360 mW), B 2.272 against 39.380 mW | not yet measured on this layout (release-8 runs it) | release-8 |
-| Idle power, long-delay | at most 15% | 6.4% (2.568 of 40.150 mW) | not yet measured on this layout (release-8 runs it) | release-8 |
+| Idle standard-cell power, run low | at most 15% of full load | 5.8% (2.266 against 39.360 mW), B 2.272 against 39.380 mW | 5.6% (2.313 against 41.677 mW, full load at 0.889 ns), B and C 2.319 against 41.707 mW | release-8 |
+| Idle power, long-delay | at most 15% | 6.4% (2.568 of 40.150 mW) | 6.2% (2.627 of 42.517 mW) | release-8 |
 | SLVT share | at most 28% of cells at every level | 9.7% of all cells: slice 7.1%, front end 25.0%, top 3.8% (B 3.9%) | the same layout | release-8 |
 | SLVT share, long-delay | at most 28% at every level | top 6.2%, front end 25.0%, slice 7.1%, all 10.1% | the same | release-8 |
 | Partition utilization | 54% as placed | 54.3% slice, 53.6% front end as placed; 55.3% and 54.9% in the final layout | the same layout | release-5 |
@@ -93,19 +93,20 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 ## Status
 
 This is release 1.5, commit eb39df9: the core-reset crossing repaired in
-the three revisions and the long-delay derivative. In the working build, the four tops were laid out and signed off at both
-grades, and the figures in the targets table come from those layouts (run
-signoff-4, whose final DEFs equal run release-8's byte for byte) and from
-the runs that the table names. The release run, `make signoff
-SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release` from an empty
-build of a clean clone of eb39df9 (run release-8), was still running when
-this README was written: the installed `signoff` command had given SIGNOFF
-PASS with the release bars and the lock check at the six partition
-configurations and at brc, brc_b and brc_c at both grades, and brc_long,
-brc_long_fast and the project's own checks had not finished. Until its
-record lands, release 1.5 is not signed off. `.ci/run` passes from a
-clean clone of the same commit with an empty HOME (run ci-11). The commits
-after eb39df9 change documents and records only. Every release and its
+the three revisions and the long-delay derivative. In one `make signoff SIGNOFF_OPTIONS=--release
+LONG_SIGNOFF_OPTIONS=--release` from an empty build of a clean clone of
+that commit (run release-8, 105 minutes), the installed `signoff` command
+gives SIGNOFF PASS with the release bars, the lock check and the record
+check at all fourteen configurations, with no pending row. Every project
+check passes but one: the spare inventory of stepping C, at both grades,
+finds the spare AND that the metal change uses 15.3 um from the nearest
+other pin of the net that it drives, against 10 um, so `make signoff`
+exits 2 and release 1.5 is not signed off as a whole (see Open). The
+final DEFs equal those of the working build's run signoff-4 byte for
+byte, and the partitions' equal their released ones. `.ci/run` passes
+from a clean clone of the same commit with an empty HOME (run ci-11). The
+figures in the targets table come from the runs that they name. The
+commits after eb39df9 change documents and records only. Every release and its
 changes are listed in the [release notes](doc/releases.rst).
 
 Closed in release 1.5:
@@ -118,8 +119,8 @@ Closed in release 1.5:
   the interface's figures](runs/interface-probes-2.rst)).
 - The four tops [laid out again](runs/reset-crossing-layouts-1.rst) by
   their own scripts, stepping B as an ECO on the new base and stepping C as
-  a metal-only change of B, and signed off; the partitions keep their
-  released layouts byte for byte.
+  a metal-only change of B, and signed off at both grades; the partitions
+  keep their released layouts byte for byte.
 - *Jetty-BRC interface* states the reset crossing, the commit window, the
   commit and swap status edges and the coefficient write window exactly.
 - Every partition input of the derivative keeps the 15 ps guard, and its
@@ -127,6 +128,11 @@ Closed in release 1.5:
 
 Open:
 
+- Stepping C's metal change uses a spare AND 15.3 um from the nearest other
+  pin of the net that its output takes over, so the project's spare
+  inventory fails at both grades (run
+  [release-8](runs/release-8.rst)); the change script picks the spare by
+  its input pins alone.
 - Sign-off's DRC reads 76 of the 378 windows of each top, and seeded runs
   reached only part of the rest on earlier layouts ([three
   revisions](doc/releases.rst#open-on-the-three-revisions),
