@@ -37,8 +37,30 @@ signed off. The one failing item of both checks is the spare inventory::
 Stepping C's change script picks the spare AND nearest to the centre of its
 two input pins, and its output takes over the boundary flag's old net, whose
 other pin on this layout lies 15.3 um away, against the 10 um that the
-inventory allows a used spare. The change was not made again in this
-session, so the item stays open.
+inventory allows a used spare. Two choices were tried in the working build
+after the run, each laid out and checked, and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - AND chosen
+     - Spare
+     - Spare inventory
+   * - nearest to the centre of its inputs (released script)
+     - ``spare_14_ao22_0``, 3.5 um from the centre
+     - fails, Y 15.3 um from ``eco_net_2``
+   * - nearest to the centre of its inputs and the output's loads
+     - ``spare_14_ao22_0``, 7.0 um from the centre
+     - fails, the same
+   * - smallest distance to the farthest of its three nets
+     - ``spare_14_ao22_0``, 15.4 um from the farthest net
+     - fails, the same
+
+No spare AND of the die lies within 10 um of all three nets on this
+layout, so meeting the rule needs another spare on the output's path (a
+spare buffer between the AND and the loads, untried) or a stepping B whose
+boundary flag stands nearer its load. The released script is unchanged,
+and the item stays open.
 
 Project checks, base grade and fast grade:
 
