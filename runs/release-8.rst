@@ -98,4 +98,6 @@ Project checks, base grade and fast grade:
      - fail (above)
      - pass
 
-``make`` (the hand-off views) was not run on this build.
+``make`` then wrote the hand-off views of every revision and of the
+derivative from the same build in 2 min 45 s and exited 0 (run views-7),
+and the clone's working tree was unchanged, both pin tables included.

@@ -157,3 +157,4 @@ all,reset-crossing-layouts-1,final,,,,,,,,"tops of base, B, C and brc_long laid 
 all,interface-probes-2,test,,,,,,,,"probe bench at the ports on base, B, C and long RTL of f5740bd, then of f0cdf98, at 0.943 and 0.889 ns, ring_clk edges placed, late cases on the clk edge: CORE_RESET falls at the end of z + 56 and reads 0 from R3 (R4), BANK executes from that edge and COMMIT from R3 (R4) after BUSY falls; a swap waiting through a core reset alone is served in z + 58 on f5740bd and in z + 7 (output z + 17) on f0cdf98, as before; every core reset within a ring reset cleared both requests (22,721 runs, 3,931 with four-edge pulses) and the interface's three flag rules held in 43,715 both-reset runs with no double serve; thirteen spoiled RTL copies fail"
 all,ci-11,test,,,,,,,,".ci/run from a clean clone of eb39df9 (release 1.5) with an empty HOME, default thread counts: passes in 1167 s, beside the release run"
 all,release-8,signoff,,,,,,,,"release 1.5: make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release from an empty build of a clean clone of eb39df9: 105 min, exit 2; all fourteen configurations SIGNOFF PASS with the release bars, the lock and the record check; every own check passes but checks-c and checks-c-fast (spare inventory: spare_14_ao22_0/Y 15.3 um from the nearest pin of eco_net_2, limit 10 um); DEFs as signoff-4"
+all,views-7,views,,,,,,,,"make in the release-8 clone and build: 2 min 45 s, exit 0; build/views/base 74 files, b 75, c 74, long 50; working tree unchanged (both pin tables as committed)"

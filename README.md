@@ -103,7 +103,9 @@ finds the spare AND that the metal change uses 15.3 um from the nearest
 other pin of the net that it drives, against 10 um, so `make signoff`
 exits 2 and release 1.5 is not signed off as a whole (see Open). The
 final DEFs equal those of the working build's run signoff-4 byte for
-byte, and the partitions' equal their released ones. `.ci/run` passes
+byte, and the partitions' equal their released ones. `make` builds the
+hand-off views of every revision and of the derivative from that build
+(run views-7), and `.ci/run` passes
 from a clean clone of the same commit with an empty HOME (run ci-11). The
 figures in the targets table come from the runs that they name. The
 commits after eb39df9 change documents and records only. Every release and its
