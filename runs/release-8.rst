@@ -55,12 +55,17 @@ after the run, each laid out and checked, and dropped:
    * - smallest distance to the farthest of its three nets
      - ``spare_14_ao22_0``, 15.4 um from the farthest net
      - fails, the same
+   * - as released, with a spare buffer between the AND and the loads,
+       chosen the same way
+     - ``spare_14_buf_0``, 14.5 um from the farthest of its two nets
+     - not run, since the choice already misses 10 um
 
 No spare AND of the die lies within 10 um of all three nets on this
-layout, so meeting the rule needs another spare on the output's path (a
-spare buffer between the AND and the loads, untried) or a stepping B whose
-boundary flag stands nearer its load. The released script is unchanged,
-and the item stays open.
+layout, and no spare buffer within 10 um of both the AND and a load, since
+the loads lie farther than that from the spare grid near the flag. Meeting
+the rule would need a chain of spares or a stepping B whose boundary flag
+stands nearer its load. After these three attempts the released script is
+unchanged, and the item stays open with its best figure of 15.3 um.
 
 Project checks, base grade and fast grade:
 
