@@ -105,8 +105,9 @@ Open on the repair
 
 - Stepping C's metal change takes the spare AND nearest to its two inputs,
   and on this layout its output net's other pin lies 15.3 um away, where
-  the spare inventory allows 10 um (run release-8). The change script
-  does not weigh the output net when it picks the spare.
+  the spare inventory allows 10 um (run release-8). Three other choices,
+  one with a spare buffer on the output, were tried and none comes within
+  10 um on this layout.
 
 - The flag's 56 cycles cover four ring_clk cycles of 10 ns and the
   synchronizers' lag at the fast grade. A ring clock slower than the

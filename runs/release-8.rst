@@ -61,8 +61,7 @@ after the run, each laid out and checked, and dropped:
      - not run, since the choice already misses 10 um
 
 No spare AND of the die lies within 10 um of all three nets on this
-layout, and no spare buffer within 10 um of both the AND and a load, since
-the loads lie farther than that from the spare grid near the flag. Meeting
+layout, and no spare buffer within 10 um of both the AND and a load. Meeting
 the rule would need a chain of spares or a stepping B whose boundary flag
 stands nearer its load. After these three attempts the released script is
 unchanged, and the item stays open with its best figure of 15.3 um.

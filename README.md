@@ -133,8 +133,8 @@ Open:
 - Stepping C's metal change uses a spare AND 15.3 um from the nearest other
   pin of the net that its output takes over, so the project's spare
   inventory fails at both grades (run
-  [release-8](runs/release-8.rst)); the change script picks the spare by
-  its input pins alone.
+  [release-8](runs/release-8.rst)); three other choices of spare, one with
+  a spare buffer, were tried and none comes within 10 um on this layout.
 - Sign-off's DRC reads 76 of the 378 windows of each top, and seeded runs
   reached only part of the rest on earlier layouts ([three
   revisions](doc/releases.rst#open-on-the-three-revisions),
