@@ -174,8 +174,12 @@ proc mean {points} {
                [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / $count}]]
 }
 set places [dict create]
-for {set round 0} {$round < 30} {incr round} {
+set pinned {}
+proc settle {} {
+  upvar added added places places pinned pinned
+  for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
+    if {[lsearch -exact $pinned $inst] >= 0} { continue }
     set centres {}
     set wide {}
     foreach iterm [$inst getITerms] {
@@ -203,7 +207,55 @@ for {set round 0} {$round < 30} {incr round} {
       dict set places [$inst getName] [mean $centres]
     }
   }
+  }
 }
+settle
+
+# the boundary flag's readers
+# Stepping C joins the resync flag to the boundary flag through the spare AND
+# of the loop's group (group 14), which its metal change puts between the
+# flag and the new gates that read it, and each spare that it uses must stand
+# within 10 um of the nearest other pin of every net that it joins (the spare
+# inventory). The reader stands far from that AND where it settles, among the
+# swap logic, so each new gate on the flag's net is drawn to 5 um from the
+# AND, on the line to its settled place, and the other new cells settle again
+# around it. Its own wires grow by up to that distance.
+set join_reach [expr {5.0 * $dbu}]
+set boundary ""
+set anchor ""
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {[string match {u_sequencer.wrap_boundary$*} $name]} {
+    set boundary $inst
+  } elseif {[regexp {^spare_14_ao22_[0-9]+$} $name]} {
+    set anchor [centre $inst]
+  }
+}
+if {$boundary eq "" || $anchor eq ""} {
+  utl::error FLW 806 "no boundary flag or no spare AND of the loop's group in the base"
+}
+foreach iterm [[[$boundary findITerm QN] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $added $inst] >= 0 && [is_gate $inst]} {
+    lappend pinned $inst
+  }
+}
+if {![llength $pinned]} {
+  utl::error FLW 807 "no new gate reads the boundary flag"
+}
+lassign $anchor ax ay
+foreach inst $pinned {
+  lassign [dict get $places [$inst getName]] x y
+  set gap [expr {hypot($x - $ax, $y - $ay)}]
+  if {$gap > $join_reach} {
+    set x [expr {$ax + ($x - $ax) * $join_reach / $gap}]
+    set y [expr {$ay + ($y - $ay) * $join_reach / $gap}]
+    dict set places [$inst getName] [list $x $y]
+  }
+  puts $report [format "boundary flag reader %s starts %.1f um from the loop group's spare AND, settled %.1f um from it" \
+    [$inst getName] [expr {hypot($x - $ax, $y - $ay) / $dbu}] [expr {$gap / $dbu}]]
+}
+settle
 foreach inst $added {
   lassign [dict get $places [$inst getName]] x y
   $inst setLocation [expr {int($x) - [[$inst getMaster] getWidth] / 2}] [expr {int($y)}]
@@ -268,6 +320,11 @@ global_connect
 
 # placement, routing and fill
 set cleared [place_cells $block $added]
+foreach inst $pinned {
+  lassign [centre $inst] x y
+  puts $report [format "boundary flag reader %s placed %.1f um from the loop group's spare AND" \
+    [$inst getName] [expr {hypot($x - $ax, $y - $ay) / $dbu}]]
+}
 reroute $block [dict keys $touched] $::env(REPORTS_DIR)/5_1_edit_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
