@@ -1014,7 +1014,10 @@ each flop's clock and chain and each group's distance to the loop.
 
 Stepping B is rerun by its own script on the base with spares. It adds its
 own cells and leaves every spare as it is, so stepping B holds the base's
-whole inventory.
+whole inventory. Its placement starts each new gate that reads
+``wrap_boundary`` 5 um from the loop group's spare AO22, on the line to the
+place where that gate would settle among the swap logic, so that the AO22
+which stepping C puts between them (below) joins the gate within 10 um.
 
 Stepping C is metal-only: it has exactly stepping B's instances, each with
 the same master, place and orientation, tie cells, fillers and taps

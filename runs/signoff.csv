@@ -26,20 +26,20 @@ brc_b,bench_latency_cycles,15
 brc_b,bench_load_end_ns,3244.4
 brc_b,bench_load_start_ns,1333.9
 brc_b,bench_samples_per_cycle,8
-brc_b,cell_area_um2,1354.04
+brc_b,cell_area_um2,1354.53
 brc_b,core_area_um2,35507.5
 brc_b,die_area_um2,36668.7
-brc_b,eco_cells,114
+brc_b,eco_cells,118
 brc_b,excepted_endpoints,3342
 brc_b,exceptions,13
-brc_b,hold_slack_ns,0.007503
+brc_b,hold_slack_ns,0.007089
 brc_b,max_delays_ns,14.943
 brc_b,period_ns,0.943
-brc_b,power_mw,70.7941
-brc_b,setup_slack_ns,0.06964
+brc_b,power_mw,70.7951
+brc_b,setup_slack_ns,0.070175
 brc_b,synth_cells,5975
 brc_b,timed_endpoints,9343
-brc_b,wire_length_um,103183
+brc_b,wire_length_um,103197
 brc_b_fast,bench_cycles,3995
 brc_b_fast,bench_idle_end_ns,3764
 brc_b_fast,bench_idle_start_ns,3386.8
@@ -47,20 +47,20 @@ brc_b_fast,bench_latency_cycles,15
 brc_b_fast,bench_load_end_ns,3244.4
 brc_b_fast,bench_load_start_ns,1333.9
 brc_b_fast,bench_samples_per_cycle,8
-brc_b_fast,cell_area_um2,1354.04
+brc_b_fast,cell_area_um2,1354.53
 brc_b_fast,core_area_um2,35507.5
 brc_b_fast,die_area_um2,36668.7
-brc_b_fast,eco_cells,114
+brc_b_fast,eco_cells,118
 brc_b_fast,excepted_endpoints,3342
 brc_b_fast,exceptions,13
-brc_b_fast,hold_slack_ns,0.007503
+brc_b_fast,hold_slack_ns,0.007089
 brc_b_fast,max_delays_ns,14.889
 brc_b_fast,period_ns,0.889
-brc_b_fast,power_mw,73.0997
-brc_b_fast,setup_slack_ns,0.01564
+brc_b_fast,power_mw,73.1009
+brc_b_fast,setup_slack_ns,0.016175
 brc_b_fast,synth_cells,5975
 brc_b_fast,timed_endpoints,9343
-brc_b_fast,wire_length_um,103183
+brc_b_fast,wire_length_um,103197
 brc_c,bench_cycles,3995
 brc_c,bench_idle_end_ns,3764
 brc_c,bench_idle_start_ns,3386.8
@@ -68,20 +68,20 @@ brc_c,bench_latency_cycles,15
 brc_c,bench_load_end_ns,3244.4
 brc_c,bench_load_start_ns,1333.9
 brc_c,bench_samples_per_cycle,8
-brc_c,cell_area_um2,1354.04
+brc_c,cell_area_um2,1354.53
 brc_c,core_area_um2,35507.5
 brc_c,die_area_um2,36668.7
 brc_c,eco_cells,0
 brc_c,excepted_endpoints,3342
 brc_c,exceptions,13
-brc_c,hold_slack_ns,0.00748
+brc_c,hold_slack_ns,0.006195
 brc_c,max_delays_ns,14.943
 brc_c,period_ns,0.943
-brc_c,power_mw,70.7942
-brc_c,setup_slack_ns,0.06964
+brc_c,power_mw,70.7952
+brc_c,setup_slack_ns,0.070175
 brc_c,synth_cells,5970
 brc_c,timed_endpoints,9345
-brc_c,wire_length_um,103208
+brc_c,wire_length_um,103206
 brc_c_fast,bench_cycles,3995
 brc_c_fast,bench_idle_end_ns,3764
 brc_c_fast,bench_idle_start_ns,3386.8
@@ -89,20 +89,20 @@ brc_c_fast,bench_latency_cycles,15
 brc_c_fast,bench_load_end_ns,3244.4
 brc_c_fast,bench_load_start_ns,1333.9
 brc_c_fast,bench_samples_per_cycle,8
-brc_c_fast,cell_area_um2,1354.04
+brc_c_fast,cell_area_um2,1354.53
 brc_c_fast,core_area_um2,35507.5
 brc_c_fast,die_area_um2,36668.7
 brc_c_fast,eco_cells,0
 brc_c_fast,excepted_endpoints,3342
 brc_c_fast,exceptions,13
-brc_c_fast,hold_slack_ns,0.00748
+brc_c_fast,hold_slack_ns,0.006195
 brc_c_fast,max_delays_ns,14.889
 brc_c_fast,period_ns,0.889
-brc_c_fast,power_mw,73.0999
-brc_c_fast,setup_slack_ns,0.01564
+brc_c_fast,power_mw,73.1009
+brc_c_fast,setup_slack_ns,0.016175
 brc_c_fast,synth_cells,5970
 brc_c_fast,timed_endpoints,9345
-brc_c_fast,wire_length_um,103208
+brc_c_fast,wire_length_um,103206
 brc_fast,bench_cycles,3995
 brc_fast,bench_idle_end_ns,3764
 brc_fast,bench_idle_start_ns,3386.8
