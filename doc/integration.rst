@@ -166,7 +166,7 @@ counts them. The SRAM Liberty is typical only, so every figure here is an
 estimate. The partitions are the same in every revision, and their own
 whole runs serve all three, so only the top's figures differ. Each grade runs the
 workload with its own core clock. The figures come from the whole sign-off
-runs of release 1.5 (run release-8), the partitions' as in release 1.3.
+runs of release 1.5.1 (run release-9), the partitions' as in release 1.3.
 
 .. list-table:: SRAMs, each
    :header-rows: 1
@@ -225,17 +225,18 @@ so a drop analysis of the chip should count the SRAMs as sign-off does.
      - 1
      - 70.78
      - 73.08
-     - 70.79 and 73.10
+     - 70.80 and 73.10
 
 The whole block's figure is the top's, in which every partition instance
 counts with its own run's figure. The top's own cells are that figure less
 its partitions' (the report's macro power).
 
 Between acquisitions the block gates its partition clocks. With ``run`` low
-and the drain over, the standard cells of all levels draw 2.23 mW against
-39.23 mW under full load at 0.943 ns, 5.7%, and 2.27 mW against 41.55 mW at
-0.889 ns, 5.5%, or 2.28 against 41.56 mW in steppings B and C (the
-project's idle power check, run release-5, SRAMs left out).
+and the drain over, the standard cells of all levels draw 2.27 mW against
+39.36 mW under full load at 0.943 ns, 5.8%, and 2.31 mW against 41.68 mW at
+0.889 ns, 5.6%, or 2.27 against 39.38 mW and 2.32 against 41.71 mW in
+steppings B and C (the project's idle power check, run release-9, SRAMs
+left out).
 
 Clocks
 ------
@@ -257,7 +258,7 @@ The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Inside the block the core clock reaches every register and SRAM clock
 pin of every level within 223 ps at SS, with 38 ps of skew over its 9,407
 sinks in the base, and within 224 ps over 9,409 in steppings B and C (the
-project's clock tree check, run release-8). The partitions' SRAMs are clocked from the root of their
+project's clock tree check, run release-9). The partitions' SRAMs are clocked from the root of their
 trees, ahead of the registers, which takes hold delay off their write
 inputs. The sign-off constraints allow 28 ps of setup and 8 ps of hold uncertainty and a
 5% derate on cells and wires.
@@ -560,8 +561,8 @@ drain, 64 cycles more than in the base, so that no beat is left in a
 127-beat delay line. BUSY reads 1 and COMMIT is refused until the drain is
 over, plus the lag of the status synchronizer. The other measured figures
 on this page (static drop, scan chains and the power of the levels) are the
-base's and do not carry over. The derivative's own are in its run
-release-7:
+base's and do not carry over. The derivative's own, on the top laid out
+again in release 1.5, are in run release-9:
 
 .. list-table::
    :header-rows: 1
@@ -569,16 +570,16 @@ release-7:
    * - Figure
      - 0.943 ns
      - 0.889 ns
-   * - clock insertion and skew at SS over the 9,665 sinks of every level,
+   * - clock insertion and skew at SS over the 9,675 sinks of every level,
        midway between early and late arrival
-     - 226 ps and 36 ps
+     - 234 ps and 40 ps
      - the same tree
    * - idle standard-cell power, share of full load
-     - 6.4% (2.569 of 40.110 mW)
-     - 6.2% (2.628 of 42.477 mW)
+     - 6.4% (2.568 of 40.150 mW)
+     - 6.2% (2.627 of 42.517 mW)
    * - workload power of the block
-     - 71.66 mW
-     - 74.00 mW
+     - 71.68 mW
+     - 74.01 mW
 
 The flow's own clock report reads the latest arrival and gives more
 insertion and skew, 16 ps and 9 ps more on the first pass (run
@@ -644,5 +645,5 @@ Liberty is typical only.
      - ``brc_fe_long``
 
 The delay lines clock both ports every core cycle, so they need no addition.
-The whole block came to 71.66 mW at 0.943 ns and 74.00 mW at 0.889 ns on
-the same runs.
+The whole block comes to 71.68 mW at 0.943 ns and 74.01 mW at 0.889 ns
+(run release-9).

@@ -43,6 +43,13 @@ commit.
      - The core-reset crossing repaired in the three revisions and the
        derivative, whose tops are laid out again; the partitions as
        released
+   * - 1.5.1
+     - 4ae1d33
+     - release-9
+     - Stepping B's gate that reads ``wrap_boundary`` placed beside the loop
+       group's spares, so that stepping C's spares join their nets within
+       10 um; steppings B and C laid out again, the base top and the
+       partitions as released
 
 The RTL was frozen at commit 2493196 (see *Jetty-BRC plan*, section "RTL
 freeze"), and release 1.5 changes it only in the reset crossing of the top
@@ -51,6 +58,40 @@ in ``eco/``, and stepping C's is the patch in ``eco/c/`` on top of it. The
 SRAM models and the golden cases are the locked copies, unchanged since
 release 1.0. The testbench and its patches are the project's own since
 release 1.5, which adds the ``reset_crossing`` test to them.
+
+Stepping C's spare distance
+---------------------------
+
+Release 1.5.1 changes how stepping B places its cells, and nothing else.
+Stepping C's metal change puts the loop group's spare AO22
+(``spare_14_ao22_0``) between ``wrap_boundary`` and the new gate of stepping
+B that reads it, and the project's spare inventory allows each spare that a
+change uses 10 um to the nearest other pin of every net that it joins
+(*Jetty-BRC plan*, section "Spare cells and stepping C"). Stepping B's
+placement starts each new gate on ``wrap_boundary``'s net 5 um from that
+AO22, on the line to the place where the gate would settle among the swap
+logic, and lets the other new cells settle again around it
+(``flow/eco/edit.tcl``). The gate, an OR2, is placed 4.9 um from the AO22,
+and each net that stepping C's three spares join has another pin within
+4.9 um of the spare (run release-9). The RTL, the base top with its spares,
+the partitions and the derivative keep their released layouts and function.
+
+Stepping B's ECO now adds 118 cells, 16 of them buffers that isolate far
+ECO loads. Steppings B and C keep +70.2 ps of setup slack at 0.943 ns and
++16.2 ps at 0.889 ns in sign-off, +57 and +3 ps flat across the hierarchy;
+hold keeps +7.1 ps in B and +6.2 ps in C, and +8.1 and +6.5 ps flat at FF
+(run release-9).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release``
+from an empty build of a clean clone of 4ae1d33 (run release-9, 82
+minutes) gives SIGNOFF PASS with the release bars, the lock and the record
+check at all fourteen configurations, and every project check passes, so
+the run exits 0. The final DEFs equal the working build's (runs signoff-5
+and signoff-4), and the partitions' equal their released ones. Every
+figure that the base and the derivative report equals release-8's.
 
 Core-reset crossing repair
 --------------------------
@@ -97,17 +138,11 @@ from an empty build of a clean clone of eb39df9 (run release-8) gives
 SIGNOFF PASS with the release bars, the lock and the record check at all
 fourteen configurations. Every project check passes but stepping C's spare
 inventory at both grades, so the run exits 2 and release 1.5 is not signed
-off as a whole. The final DEFs equal the working build's (run signoff-4),
+off as a whole (release 1.5.1 closes it). The final DEFs equal the working build's (run signoff-4),
 and the partitions' equal their released ones.
 
 Open on the repair
 ~~~~~~~~~~~~~~~~~~
-
-- Stepping C's metal change takes the spare AND nearest to its two inputs,
-  and on this layout its output net's other pin lies 15.3 um away, where
-  the spare inventory allows 10 um (run release-8). Three other choices,
-  one with a spare buffer on the output, were tried and none comes within
-  10 um on this layout.
 
 - The flag's 56 cycles cover four ring_clk cycles of 10 ns and the
   synchronizers' lag at the fast grade. A ring clock slower than the
@@ -328,14 +363,15 @@ What release 1.3 changed:
    :width: 560px
    :alt: stepping C's change
 
-   Stepping C's change (run release-5): the three spares that it uses
-   (red), the other spares (green) and the nets on the used spares' pins.
+   Stepping C's change on the layout of run release-9: the three spares
+   that it uses (red), the other spares (green) and the nets on the used
+   spares' pins.
 
 Open on the three revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Stepping B's and C's flat margin at 0.889 ns is +3 ps, against +15.6 ps
-  in sign-off (run release-8; +2.0 and +20.1 ps in release 1.3). The flow's timer is 5 to 6 ps pessimistic on that cone, as
+- Stepping B's and C's flat margin at 0.889 ns is +3 ps, against +16.2 ps
+  in sign-off (run release-9; +2.0 and +20.1 ps in release 1.3). The flow's timer is 5 to 6 ps pessimistic on that cone, as
   measured in release 1.2. A repair limited to failing paths after the
   top's tree gave stepping B far more reserve on release 1.2's layout but
   lost 13 to 15 ps on an earlier one (run top-setup-loss-1), so it was not

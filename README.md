@@ -35,7 +35,7 @@ scripts.
 
 <img src="doc/figures/brc_routed.png" width="420" alt="routed top level">
 
-The routed top level of the base (run release-8): four tap slices in the
+The routed top level of the base (run release-9): four tap slices in the
 outer rows, the front end and the top's own logic in the middle row, band
 pins west, sample pins east, and ring, control and clock pins in the south
 channel.
@@ -52,21 +52,21 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 
 | Target | Limit | 1.06 GHz | Fast (1.125 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end (release-5), +111.3 ps top, B and C +69.6 ps; flat across the hierarchy +78 ps, B and C +57 ps | +13.4, +20.6 ps (release-5), top +57.3 ps, B and C +15.6 ps; flat +24 ps, B and C +3 ps | release-8 |
-| Setup, long-delay | the same | front end +30.9 ps (release-7), top +142.0 ps, flat +73 ps | +19.1 ps (release-7), top +88.0 ps, flat +19 ps | release-8 |
-| Hold (8 ps uncertainty), worst corner | no negative slack | +6.0 ps slice, +5.5 ps front end (release-5), +8.9 ps top, B and C +7.5 ps; flat +8.4 ps at FF, +14.2 at TT, +24.2 at SS (B +7.9, +14.2, +24.2) | the same (hold does not depend on the period) | release-8 |
-| Hold, long-delay | no negative slack | front end +7.7 ps (release-7), top +7.7 ps; flat +7.4 ps at FF, +11.1 at TT, +16.1 at SS | the same | release-8 |
-| Ring clock and scan shift | 10 ns, both modes timed, scan_en an input | shift setup slack +1.51, +1.39 ns (release-5), top +3.90 ns, B and C +3.91 ns; every chain shifts in every revision | the same | release-8 |
-| Port budgets | band 330 ps, run and resync 470 ps, samples 510 ps, ring and shift 4 ns, from the mean clock arrival; partitions 80% of the period | met; the top's port registers within 4.4 ps of their mean clock arrival, B and C 4.5 ps (limit 47 ps); front end band inputs 8.7 ps after their minimum at FF | met, partition maximum 711 ps | release-8, reset-crossing-layouts-1 |
+| Core clock, setup at SS (func) | 0.943 or 0.889 ns, 28 ps uncertainty, 5% OCV | slack +24.4 ps slice, +31.6 ps front end (release-5), +111.3 ps top, B and C +70.2 ps; flat across the hierarchy +78 ps, B and C +57 ps | +13.4, +20.6 ps (release-5), top +57.3 ps, B and C +16.2 ps; flat +24 ps, B and C +3 ps | release-9 |
+| Setup, long-delay | the same | front end +30.9 ps (release-7), top +142.0 ps, flat +73 ps | +19.1 ps (release-7), top +88.0 ps, flat +19 ps | release-9 |
+| Hold (8 ps uncertainty), worst corner | no negative slack | +6.0 ps slice, +5.5 ps front end (release-5), +8.9 ps top, B +7.1 ps, C +6.2 ps; flat +8.4 ps at FF, +14.2 at TT, +24.2 at SS (B +8.1, C +6.5 at FF, both +14.2 at TT and +24.2 at SS) | the same (hold does not depend on the period) | release-9 |
+| Hold, long-delay | no negative slack | front end +7.7 ps (release-7), top +7.7 ps; flat +7.4 ps at FF, +11.1 at TT, +16.1 at SS | the same | release-9 |
+| Ring clock and scan shift | 10 ns, both modes timed, scan_en an input | shift setup slack +1.51, +1.39 ns (release-5), top +3.90 ns, B and C +3.91 ns; every chain shifts in every revision | the same | release-9 |
+| Port budgets | band 330 ps, run and resync 470 ps, samples 510 ps, ring and shift 4 ns, from the mean clock arrival; partitions 80% of the period | met; the top's port registers within 4.4 ps of their mean clock arrival, B and C 4.5 ps (limit 47 ps); front end band inputs 8.7 ps after their minimum at FF | met, partition maximum 711 ps | release-9, reset-crossing-layouts-1 |
 | Port budgets, long-delay | the same; every partition input 15 ps or more after its minimum at FF | met; the closest groups 15.0 ps (front end `scan_in`), 16.8 ps (front end band inputs), 19.7 ps (control); the band maximum keeps 25.7 ps at SS | met | reset-crossing-layouts-1 |
-| Insertion delay, skew over all levels at SS | 595 ps, 100 ps | 223 ps and 38 ps over 9,407 sinks, B 224 and 38 ps over 9,409 | the same tree | release-8 |
-| Insertion and skew, long-delay | 595 ps, 100 ps | 234 and 40 ps over 9,675 sinks | the same tree | release-8 |
-| Workload power at the top | reported at both grades | 70.78 mW, B 70.79 mW | 73.08 mW, B 73.10 mW | release-8 |
-| Workload power, long-delay | reported | 71.68 mW | 74.01 mW | release-8 |
-| Idle standard-cell power, run low | at most 15% of full load | 5.8% (2.266 against 39.360 mW), B 2.272 against 39.380 mW | 5.6% (2.313 against 41.677 mW, full load at 0.889 ns), B and C 2.319 against 41.707 mW | release-8 |
-| Idle power, long-delay | at most 15% | 6.4% (2.568 of 40.150 mW) | 6.2% (2.627 of 42.517 mW) | release-8 |
-| SLVT share | at most 28% of cells at every level | 9.7% of all cells: slice 7.1%, front end 25.0%, top 3.8% (B 3.9%) | the same layout | release-8 |
-| SLVT share, long-delay | at most 28% at every level | top 6.2%, front end 25.0%, slice 7.1%, all 10.1% | the same | release-8 |
+| Insertion delay, skew over all levels at SS | 595 ps, 100 ps | 223 ps and 38 ps over 9,407 sinks, B 224 and 38 ps over 9,409 | the same tree | release-9 |
+| Insertion and skew, long-delay | 595 ps, 100 ps | 234 and 40 ps over 9,675 sinks | the same tree | release-9 |
+| Workload power at the top | reported at both grades | 70.78 mW, B 70.80 mW | 73.08 mW, B 73.10 mW | release-9 |
+| Workload power, long-delay | reported | 71.68 mW | 74.01 mW | release-9 |
+| Idle standard-cell power, run low | at most 15% of full load | 5.8% (2.266 against 39.360 mW), B 2.272 against 39.380 mW | 5.6% (2.313 against 41.677 mW, full load at 0.889 ns), B and C 2.320 against 41.707 mW | release-9 |
+| Idle power, long-delay | at most 15% | 6.4% (2.568 of 40.150 mW) | 6.2% (2.627 of 42.517 mW) | release-9 |
+| SLVT share | at most 28% of cells at every level | 9.7% of all cells: slice 7.1%, front end 25.0%, top 3.8% (B 3.9%) | the same layout | release-9 |
+| SLVT share, long-delay | at most 28% at every level | top 6.2%, front end 25.0%, slice 7.1%, all 10.1% | the same | release-9 |
 | Partition utilization | 54% as placed | 54.3% slice, 53.6% front end as placed; 55.3% and 54.9% in the final layout | the same layout | release-5 |
 | Front end utilization, long-delay | 54% as placed | 54.0% | the same | release-7 |
 | Channels | at most 12 um | 11.95 um widest, 9.95 um narrowest | the same | release-5 |
@@ -76,40 +76,47 @@ kept in the [release notes](doc/releases.rst#earlier-figures).
 | Pin sides | bands west, samples east, ring and control south | as placed at the top; one pin order for every revision, unchanged | the same | release-5, make test |
 | Pins, long-delay | the base's sides and order | top as the base's; front end as the base's, its east control pins on their edge in the placer's order | the same | release-7, pin-sides-1 |
 | Routing layers | partitions M1 to M6, top to M7, power on M8 and M9 | as routed; stepping C's new wire on M2 to M4 | the same | release-5 |
-| Static drop, 3% per rail shared | top 2.2%, each partition 0.8%, at the grade's workload | top 1.52% (B and C 1.52%); slice 0.42%; front end 0.55% | top 1.57%; slice 0.44%; front end 0.57% | release-8 |
-| Static drop, long-delay | top 2.2%, each partition 0.8% | top 1.60%, front end 0.53% | 1.65%, 0.55% | release-8 |
+| Static drop, 3% per rail shared | top 2.2%, each partition 0.8%, at the grade's workload | top 1.52% (B and C 1.52%); slice 0.42%; front end 0.55% | top 1.57%; slice 0.44%; front end 0.57% | release-9 |
+| Static drop, long-delay | top 2.2%, each partition 0.8% | top 1.60%, front end 0.53% | 1.65%, 0.55% | release-9 |
 | Throughput | 8 samples per cycle | 8.000 in every revision | 8.000 | release-5 (workload run) |
 | Trigger alignment, zero band delay | at most 17 cycles (the locked testbench asserts 15) | 15 in every revision | 15 | release-5 (workload run) |
 | Throughput and latency, long-delay | 8 samples a cycle, at most 17 cycles | 8.000, 15 | the same | release-7 |
-| Size | cell ceilings 19,000 top, 22,000 front end, 20,000 slice | 54,768 cells (slice 8,909 x 4, front end 9,651, top 9,481: 9,257 of its own and 224 spares), B's top 9,564 (9,340 and 224), and 18 SRAMs | the same layout | release-8 |
-| Size, long-delay | ceilings 20,000 front end, 19,400 top | front end 10,210; top 10,695 (10,471 of its own and 224 spares); 56,541 cells in all | the same | release-8 |
+| Size | cell ceilings 19,000 top, 22,000 front end, 20,000 slice | 54,768 cells (slice 8,909 x 4, front end 9,651, top 9,481: 9,257 of its own and 224 spares), B's top 9,568 (9,344 and 224), and 18 SRAMs | the same layout | release-9 |
+| Size, long-delay | ceilings 20,000 front end, 19,400 top | front end 10,210; top 10,695 (10,471 of its own and 224 spares); 56,541 cells in all | the same | release-9 |
 | Spare cells | about 14 groups at 20 um in the top logic, one by the loop, one by the ring node; clock and chain of the region | 16 groups of 13 LVT cells and a tie: 208 spares and 16 ties; 15 flops on chain 10 (14 gated, the loop's on the core clock ahead of the gates), one on ring_clk in chain 11 | the same | spares-1, release-5 |
-| Stepping B change | at most 200 top cells added or moved, new flops on existing leaves and chains | 114 added (with 15 buffers that isolate far ECO loads), none moved; 2 new flops in chain 10; every spare kept; proved equal to the patched RTL through its synthesized netlist | the same ECO | release-8, reset-crossing-layouts-1 |
-| Stepping C change | no instance added, removed, moved or resized; masks within M1 to M4 and V1 to V3 | none; masks changed M1, M2, M3, M4, V1, V2, V3; 3 spares used, within 7.1 um of the centre of the pins of each net that they join; proved equal to its RTL through its synthesized netlist | the same change | release-8, reset-crossing-layouts-1 |
-| Coverage | 90% of lines and branches | 100% at every level and in steppings B and C | the same, in the fast configurations' own runs | release-8 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 30/30 and 20/20, front end 30/30 and 19/20, slice 30/30 and all of its control mutants, B and C 30/30 and 20/20 | the same, in the fast configurations' own runs | release-8 |
+| Stepping B change | at most 200 top cells added or moved, new flops on existing leaves and chains | 118 added (with 16 buffers that isolate far ECO loads), none moved; 2 new flops in chain 10; every spare kept; proved equal to the patched RTL through its synthesized netlist | the same ECO | release-9, reset-crossing-layouts-1 |
+| Stepping C change | no instance added, removed, moved or resized; masks within M1 to M4 and V1 to V3 | none; masks changed M1, M2, M3, M4, V1, V2, V3; 3 spares used, each within 4.9 um of another pin of every net that it joins (limit 10 um); proved equal to its RTL through its synthesized netlist | the same change | release-9, reset-crossing-layouts-1 |
+| Coverage | 90% of lines and branches | 100% at every level and in steppings B and C | the same, in the fast configurations' own runs | release-9 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 30/30 and 20/20, front end 30/30 and 19/20, slice 30/30 and all of its control mutants, B and C 30/30 and 20/20 | the same, in the fast configurations' own runs | release-9 |
 | Coverage and mutants, long-delay | 90%; 26 of 30, 14 of 20 in control | 100%; front end 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same | release-7 (front end), reset-crossing-tests-1 (top) |
 
 ## Status
 
-This is release 1.5, commit eb39df9: the core-reset crossing repaired in
-the three revisions and the long-delay derivative. In one `make signoff SIGNOFF_OPTIONS=--release
-LONG_SIGNOFF_OPTIONS=--release` from an empty build of a clean clone of
-that commit (run release-8, 105 minutes), the installed `signoff` command
-gives SIGNOFF PASS with the release bars, the lock check and the record
-check at all fourteen configurations, with no pending row. Every project
-check passes but one: the spare inventory of stepping C, at both grades,
-finds the spare AND that the metal change uses 15.3 um from the nearest
-other pin of the net that it drives, against 10 um, so `make signoff`
-exits 2 and release 1.5 is not signed off as a whole (see Open). The
-final DEFs equal those of the working build's run signoff-4 byte for
-byte, and the partitions' equal their released ones. `make` builds the
-hand-off views of every revision and of the derivative from that build
-(run views-7), and `.ci/run` passes
-from a clean clone of the same commit with an empty HOME (run ci-11). The
-figures in the targets table come from the runs that they name. The
-commits after eb39df9 change documents and records only. Every release and its
-changes are listed in the [release notes](doc/releases.rst).
+This is release 1.5.1, commit 4ae1d33: release 1.5 with stepping B's new
+gate on `wrap_boundary` placed beside the loop group's spare cells, so that
+stepping C's metal change joins every net within 10 um of its spares. In
+one `make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release`
+from an empty build of a clean clone of that commit (run release-9, 82
+minutes), the installed `signoff` command gives SIGNOFF PASS with the
+release bars, the lock check and the record check at all fourteen
+configurations, with no pending row; every project check passes, and
+`make signoff` exits 0. The final DEFs equal those of the working build
+byte for byte (runs signoff-5 and signoff-4), and the partitions' equal
+their released ones. `make` builds the hand-off views of every revision
+and of the derivative from that build (run views-8), and `.ci/run` passes
+from a clean clone with an empty HOME (run ci-12). The figures in the
+targets table come from the runs that they name. The commits after 4ae1d33
+change documents and records only. Every release and its changes are
+listed in the [release notes](doc/releases.rst).
+
+Closed in release 1.5.1:
+
+- Stepping C's spare inventory passes at both grades: its three spares lie
+  within 4.9 um of another pin of every net that they join, against 10 um
+  (run [release-9](runs/release-9.rst)). Stepping
+  B's placement starts its gate on `wrap_boundary` beside the loop group's
+  spare AND, which stepping C puts in front of it ([release
+  notes](doc/releases.rst#stepping-cs-spare-distance)).
 
 Closed in release 1.5:
 
@@ -130,11 +137,6 @@ Closed in release 1.5:
 
 Open:
 
-- Stepping C's metal change uses a spare AND 15.3 um from the nearest other
-  pin of the net that its output takes over, so the project's spare
-  inventory fails at both grades (run
-  [release-8](runs/release-8.rst)); three other choices of spare, one with
-  a spare buffer, were tried and none comes within 10 um on this layout.
 - Sign-off's DRC reads 76 of the 378 windows of each top, and seeded runs
   reached only part of the rest on earlier layouts ([three
   revisions](doc/releases.rst#open-on-the-three-revisions),
