@@ -161,3 +161,4 @@ all,views-7,views,,,,,,,,"make in the release-8 clone and build: 2 min 45 s, exi
 all,signoff-5,signoff,,,,,,,,"working build at ed06094 (stepping B's reader of the boundary flag drawn to the loop group's spare AND; base top and partitions as released): whole runs of the four partitions, then with --record of brc_b, brc_b_fast, brc_c, brc_c_fast: all eight SIGNOFF PASS; setup at 0.943/0.889 ns B and C +70.2/+16.2 ps, hold B +7.1, C +6.2 ps; B adds 118 cells; power B 70.80/73.10 mW"
 all,release-9,signoff,,,,,,,,"release 1.5.1: make signoff SIGNOFF_OPTIONS=--release LONG_SIGNOFF_OPTIONS=--release from an empty build of a clean clone of 4ae1d33: 81.5 min, exit 0; all fourteen configurations SIGNOFF PASS with the release bars, the lock and the record check; every own check passes, stepping C's spare inventory with every join within 4.89 um (limit 10 um); DEFs as signoff-5 (B, C) and signoff-4 (base, long); every recorded figure equal"
 all,views-8,views,,,,,,,,"make in the release-9 clone and build: 1 min 31 s, exit 0; build/views/base 74 files, b 75, c 74, long 50; working tree unchanged (both pin tables as committed)"
+all,ci-12,test,,,,,,,,".ci/run from a clean clone of cca7cea (release 1.5.1 with its documents) with an empty HOME, default thread counts: passes in 462 s, alone on the machine"
